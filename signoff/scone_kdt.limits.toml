@@ -1,0 +1,72 @@
+# Scone-KDT: the specification's limits for the flat block and its leakage-recovery ECO
+
+kind = "block"
+kit = "asap7"
+
+# Planned size: twice the hand-off estimate of about 50,000 cells
+cells = 100000
+
+[limits]
+ir_drop_pct = 2
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw = { fakeram_256x128 = 4.0, fakeram7_256x32 = 1.5 }
+
+# Clocks: the first entry that matches a clock binds, so mode entries come first
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.8888
+
+[[timing.clock]]
+name = ["ring_clk"]
+modes = ["func"]
+period_ns = 10.0
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+
+[[timing.clock]]
+name = ["*"]
+uncertainty_ns = [0.008, 0.027]
+
+# Port budgets by interface
+[[timing.port]]
+name = ["req_*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["res_*"]
+modes = ["func"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = ["ring_*"]
+modes = ["func"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# Sustained workload at six active contexts
+[[goal]]
+figure = "bench_cycles_per_visit"
+max = 0.8

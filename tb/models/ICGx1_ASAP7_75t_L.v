@@ -1,0 +1,20 @@
+// Clock gate cell model for simulation outside sign-off
+
+module ICGx1_ASAP7_75t_L (
+  output wire GCLK,
+  input  wire ENA,
+  input  wire SE,
+  input  wire CLK
+);
+
+  reg enable_latch;
+
+  // Latch the enable while the clock is low
+  always @(*) begin
+    if (!CLK)
+      enable_latch = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
