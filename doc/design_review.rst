@@ -1,0 +1,139 @@
+=======================
+Scone-KDT design review
+=======================
+
+The architecture was reviewed before design work by reviewers who had only
+the requirements and the plan, and who reported only faults they could show
+with a concrete case. Rows R1 to R12 come from that review, and rows S1 to S3
+from a second review of the resets, crossings and result entries. Every fix is
+part of the Scone-KDT specification. A later change to the architecture is
+reviewed the same way and added here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1. Radius query at (1, 0, ...) over a root at the origin with children at
+       (10, 0, ...) and (-10, 0, ...). With one result slot per context the
+       first hit waits for its last flag, the next visit cannot issue, and the
+       query hangs, or loses a hit once the FIFO is full.
+     - serious
+     - Result entries per context, one for the latest hit and the rest for
+       visits in flight, a visit granted only with a free entry. Now four
+       (S3).
+     - +test=radius: the three-node case with ``res_ready`` low for 100
+       cycles then random, and six such queries at once
+   * - R2. New stack entries start live with their bound unknown, and pruned far
+       children are read anyway: about 1.19 slots per reference visit, 0.82
+       to 0.86 cycles per visit against 0.8.
+     - serious
+     - The rounded bound is compared with the best on write and after every
+       best update.
+     - +test=workload: ``FIGURE cycles_per_visit``, and the engine's visit
+       count against the reference's
+   * - R3. A registered ``res_ready`` pops a result that was never taken when
+       ready goes 1 then 0, and presents one twice when it goes 0 then 1.
+     - moderate
+     - ``res_ready`` drives the output register enable and FIFO read pointer
+       through one gate. The outputs stay on flops.
+     - +test=ready, and the port timing of ``res_ready`` at SS in sign-off
+   * - R4. Trusting the request's parent: node 2 at (3, 0, ...) given parent 1 at
+       (-10, 0, ...) lands right of node 1, and a nearest query at (4, 0, ...)
+       prunes node 1 and misses node 2 at distance 1.
+     - serious
+     - The insert descends from the root to the first empty slot. The parent
+       field is only stored.
+     - +test=random: the four-node case, and random inserts with random
+       parents against a brute-force search
+   * - R5. A clear waiting for idle contexts never completes under steady
+       traffic, and one during an insert's writes is lost or leaves the count
+       at 1 with an old root word.
+     - serious
+     - Stop dispatch, drain, set the count to zero, resume. The outcome
+       against traffic is in the Scone-KDT interface, section Where
+       requests meet.
+     - +test=clear: clear under the workload within a bound, clear in each
+       cycle of an insert, a small tree rebuilt afterwards
+   * - R6. A core reset during a transfer to the ring clears the held words, and
+       the ring reports done with zeros. A 40 ns reset is shorter than the
+       42.7 ns round trip, and an old toggle is taken as a new command.
+     - moderate
+     - Held words have no reset and load only with their toggle, last-seen
+       follows the toggle during reset, and the minimum length is derived
+       from the round trip (80 ns).
+     - +test=resets: ``rst_n`` in each core cycle of a transfer to the ring,
+       ``ring_rst_n`` in each ring cycle of a command
+   * - R7. Points (k, k, k, k, k, k) for k = 0 to 32 form a chain, and the 33rd
+       insert is rejected.
+     - moderate
+     - None is possible with a stack in flops. The depth limit of 31 is
+       stated in the Scone-KDT interface and integration notes.
+     - +test=insert_errors: the 33-point chain, expecting status 3 on the
+       last insert
+   * - R8. A node with only a far child needs a subtract, a 16-bit square and a
+       37-bit compare in the select cycle, 1.0 to 1.2 ns against 888.8 ps.
+     - serious
+     - Pre-select q[dim] and p[dim] in the read cycle and push a bound
+       rounded down to a short format. The exact square stays in the
+       distance pipeline.
+     - Placed timing at SS from the lane read register to the next-node
+       register and stack enables, and +test=random with a far-only child just
+       above and just below the best
+   * - R9. Exact 32-bit bounds with a comparator per entry take 8,300 flops and
+       12,000 to 15,000 comparator cells, 65,000 cells in all.
+     - serious
+     - Bounds are stored as an exponent and three mantissa bits, about 3,600
+       flops for six stacks.
+     - Cell count by module at the first synthesis, contexts and stacks
+       against 16,000, in the run table
+   * - R10. The locked ceiling of 100,000 cells lets the size check pass up to
+       150,000 against an estimate of 50,000.
+     - serious
+     - None to the lock, a ceiling against the swing that synthesis settings
+       cause. The project's own count holds the estimate and sets
+       ``NUM_CONTEXTS``.
+     - Cell count at every synthesis in the run table, against 50,000
+   * - R11. The plan gave 800 ps per stage, but the derated period less a scan
+       flop's clock-to-output and setup leaves 720 ps, and a 16-bit square
+       in one stage has no margin.
+     - moderate
+     - 720 ps per stage. The square is split in two, about five stages in
+       all.
+     - Placed timing at SS on the square-stage registers, run table
+   * - R12. Node macros stacked two high are 84 um tall in a south arm of about
+       86 um, and do not fit once the measured cell area is below about
+       7,300 um\ :sup:`2`.
+     - moderate
+     - The four node macros stand in one row, 42 um tall, as two mirrored
+       pairs facing shared pin channels.
+     - Floorplan check script (keep-outs, halos, macro orientation) and the
+       placement check on the first floorplan
+   * - S1. The last-seen toggle followed the other side only during its own
+       domain's reset. A ring reset alone returns the command toggle to 0,
+       and the core, not in reset, repeats the last command.
+     - serious
+     - Last-seen follows while either reset is seen, and the toggle is delayed
+       two cycles beyond the synchronized remote reset, counted in the
+       minimum length.
+     - +test=resets: ``ring_rst_n`` for 80 ns alone, in each ring cycle of a
+       command and of its completion
+   * - S2. With asynchronous assertion, ``rst_n`` just before an edge with
+       ``req_valid`` and ``req_ready`` high drops ready inside the source's
+       setup window, and the two sides disagree on the transfer. The same
+       holds for ``res_valid`` and ``ring_out_valid``.
+     - serious
+     - Assertion is synchronized, and port flops close one cycle before the
+       logic behind them (``port_reset``).
+     - +test=resets: each reset asserted in each cycle of a transfer, and the
+       crossing check of sign-off
+   * - S3. Three result entries cannot sustain a radius visit every four cycles.
+       With five distance stages an entry is held nine cycles, giving two
+       visits every nine cycles.
+     - moderate
+     - Four entries, from the loop and the pipeline depth, recomputed if the
+       depth changes.
+     - +test=radius: the request interval of one context
