@@ -1,0 +1,25 @@
+# Timing ECO on the routed design
+
+source [file join [file dirname [info script]] setup.tcl]
+open_stage 8_route propagated
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Time the routed wires
+extract_wires 9_eco_before
+report_stage 9_eco_before
+
+# Repair hold and setup, and route what changed
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup
+detailed_placement
+global_connect
+global_route -end_incremental
+detailed_route -output_drc $layout_dir/reports/9_eco_drc.rpt \
+  -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -top_routing_layer [lindex [split $signal_layers -] 1]
+report_route_markers 9_eco $layout_dir/reports/9_eco_drc.rpt
+
+extract_wires 9_eco
+report_stage 9_eco
+save_stage 9_eco

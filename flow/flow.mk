@@ -1,0 +1,102 @@
+# Layout flow for scone_kdt
+
+LAYOUT_DIR ?= build/layout
+LAYOUT_NETLIST ?= build/synth/scone_kdt.v
+LAYOUT_SDC ?= constraints/scone_kdt_func.sdc
+LAYOUT_SDC_FILES ?= $(LAYOUT_SDC) constraints/scone_kdt_common.sdc
+LAYOUT_COMMON := flow/settings.tcl flow/setup.tcl
+OPENROAD ?= openroad
+KLAYOUT ?= klayout
+PYTHON ?= python3
+PYTHON_EXE ?= $(PYTHON)
+FLOW_HOME ?= /opt/orfs/flow
+
+LAYOUT_ENV := FLOW_HOME=$(FLOW_HOME) LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) \
+	NETLIST=$(abspath $(LAYOUT_NETLIST)) SDC=$(abspath $(LAYOUT_SDC)) \
+	LAYOUT_THREADS=$(LAYOUT_THREADS)
+
+# Run one stage script, with its log and run time kept in the layout folder
+define layout_stage
+	@mkdir -p $(LAYOUT_DIR)/logs
+	@echo "layout: $(1) (log in $(LAYOUT_DIR)/logs/$(1).log)"
+	@start=$$(date +%s); \
+	$(LAYOUT_ENV) $(LAYOUT_TOOL) flow/$(2).tcl > $(LAYOUT_DIR)/logs/$(1).log 2>&1 \
+		|| { tail -20 $(LAYOUT_DIR)/logs/$(1).log; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(LAYOUT_DIR)/logs/times.txt; \
+	cat $(LAYOUT_DIR)/reports/$(1).summary 2>/dev/null || true
+endef
+
+.PHONY: layout layout-floorplan layout-place layout-cts layout-groute layout-route layout-final layout-ci layout-check layout-picture
+
+layout: layout-final
+layout-floorplan: $(LAYOUT_DIR)/2_pdn.odb
+layout-place: $(LAYOUT_DIR)/5_place.odb
+layout-cts: $(LAYOUT_DIR)/6_cts.odb
+layout-groute: $(LAYOUT_DIR)/7_groute.odb
+layout-route: $(LAYOUT_DIR)/9_eco.odb
+layout-final: $(LAYOUT_DIR)/scone_kdt.gds $(LAYOUT_DIR)/scone_kdt.png
+
+# Run through placement and hold the placed design to the floorplan and scan targets
+layout-ci: layout-check
+
+layout-check: $(LAYOUT_DIR)/5_place.odb scripts/check_floorplan.py
+	$(PYTHON) scripts/check_floorplan.py --def $(LAYOUT_DIR)/5_place.def --settings flow/settings.tcl
+
+$(LAYOUT_DIR)/1_floorplan.odb: flow/floorplan.tcl $(LAYOUT_COMMON) $(LAYOUT_NETLIST) $(LAYOUT_SDC_FILES)
+	$(call layout_stage,1_floorplan,floorplan)
+
+$(LAYOUT_DIR)/2_pdn.odb: flow/pdn.tcl $(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_COMMON) $(LAYOUT_SDC_FILES)
+	$(call layout_stage,2_pdn,pdn)
+
+$(LAYOUT_DIR)/3_scan.odb: flow/scan_replace.tcl $(LAYOUT_DIR)/2_pdn.odb $(LAYOUT_COMMON) $(LAYOUT_SDC_FILES)
+	$(call layout_stage,3_scan,scan_replace)
+
+$(LAYOUT_DIR)/4_stitch.odb: flow/scan_stitch.tcl $(LAYOUT_DIR)/3_scan.odb $(LAYOUT_COMMON) $(LAYOUT_SDC_FILES)
+	$(call layout_stage,4_stitch,scan_stitch)
+
+$(LAYOUT_DIR)/5_place.odb: flow/place.tcl $(LAYOUT_DIR)/4_stitch.odb $(LAYOUT_COMMON) $(LAYOUT_SDC_FILES)
+	$(call layout_stage,5_place,place)
+
+$(LAYOUT_DIR)/5_place.def $(LAYOUT_DIR)/5_place.v: $(LAYOUT_DIR)/5_place.odb
+
+$(LAYOUT_DIR)/6_cts.odb: flow/cts.tcl $(LAYOUT_DIR)/5_place.odb $(LAYOUT_COMMON) $(LAYOUT_SDC_FILES)
+	$(call layout_stage,6_cts,cts)
+
+$(LAYOUT_DIR)/7_groute.odb: flow/route_global.tcl $(LAYOUT_DIR)/6_cts.odb $(LAYOUT_COMMON) $(LAYOUT_SDC_FILES)
+	$(call layout_stage,7_groute,route_global)
+
+$(LAYOUT_DIR)/8_route.odb: flow/route_detail.tcl $(LAYOUT_DIR)/7_groute.odb $(LAYOUT_COMMON) $(LAYOUT_SDC_FILES)
+	$(call layout_stage,8_route,route_detail)
+
+$(LAYOUT_DIR)/9_eco.odb: flow/eco.tcl $(LAYOUT_DIR)/8_route.odb $(LAYOUT_COMMON) $(LAYOUT_SDC_FILES)
+	$(call layout_stage,9_eco,eco)
+
+$(LAYOUT_DIR)/10_final.odb: flow/final.tcl $(LAYOUT_DIR)/9_eco.odb $(LAYOUT_COMMON) $(LAYOUT_SDC_FILES)
+	$(call layout_stage,10_final,final)
+
+$(LAYOUT_DIR)/scone_kdt.def $(LAYOUT_DIR)/scone_kdt.v $(LAYOUT_DIR)/scone_kdt.spef: $(LAYOUT_DIR)/10_final.odb
+
+# Merge the cell layouts into the routed design
+# The memories have no layout in the kit, so their cells stay empty.
+$(LAYOUT_DIR)/klayout.lyt: $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--reference-dir $(abspath $(LAYOUT_DIR)) \
+		--lef-files $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+		$(foreach flavor,L SL R,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+		$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef
+
+$(LAYOUT_DIR)/scone_kdt.gds: $(LAYOUT_DIR)/scone_kdt.def $(LAYOUT_DIR)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=scone_kdt \
+		-rd in_def=$(abspath $(LAYOUT_DIR)/scone_kdt.def) \
+		-rd in_files="$(foreach flavor,L SL R,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)" \
+		-rd seal_file="" -rd layer_map="" \
+		-rd out_file=$(abspath $@) -rd tech_file=$(abspath $(LAYOUT_DIR)/klayout.lyt) \
+		-r $(FLOW_HOME)/util/def2stream.py > $(LAYOUT_DIR)/logs/gds.log 2>&1 \
+		|| { tail -20 $(LAYOUT_DIR)/logs/gds.log; exit 1; }
+
+# Draw the layout
+layout-picture: $(LAYOUT_DIR)/5_place.png
+
+$(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.def scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$< PICTURE_IMAGE=$@ \
+		$(OPENROAD) -no_init -exit scripts/layout_picture.tcl > $(LAYOUT_DIR)/logs/picture_$*.log 2>&1

@@ -1,0 +1,91 @@
+# Placement
+
+source [file join [file dirname [info script]] setup.tcl]
+open_stage 4_stitch
+
+# Check the macros
+proc boxes_overlap {a b} {
+  return [expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}]
+}
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set notch [odb::Rect \
+  [expr {round([$die xMax] * (1.0 - $notch_width_share))}] \
+  [expr {round([$die yMax] * (1.0 - $notch_height_share))}] [$die xMax] [$die yMax]]
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [[$inst getBBox] getBox]
+  set name [$inst getName]
+  if {![$inst isFixed]} {
+    error "Macros: $name is not fixed"
+  }
+  if {![$core contains $box] || [boxes_overlap $notch $box]} {
+    error "Macros: $name lies outside the L"
+  }
+  foreach other $macros {
+    if {[boxes_overlap [[$other getBBox] getBox] $box]} {
+      error "Macros: $name overlaps [$other getName]"
+    }
+  }
+  lappend macros $inst
+}
+puts "Macros: [llength $macros] placed inside the L"
+
+# Limit fanout, so that scan_en and the resets get buffer trees
+set_max_fanout $max_fanout [current_design]
+
+# Place for timing
+buffer_ports
+global_placement -timing_driven -density $place_density
+estimate_parasitics -placement
+
+# Buffer scan_en like any other net
+# The constraints hold scan_en low, and repair leaves a port under case analysis unbuffered.
+unset_case_analysis [get_ports scan_en]
+repair_design
+read_constraints
+detailed_placement
+repair_timing -setup
+detailed_placement
+check_placement
+global_connect
+estimate_parasitics -placement
+
+report_stage 5_place
+write_def $layout_dir/5_place.def
+write_verilog $layout_dir/5_place.v
+
+# Check the constraints
+if {[regexp -line {^.*(not found|does nothing|matches nothing).*$} $sdc_messages line]} {
+  error "Constraints: a constraint matches nothing ($line)"
+}
+utl::teeStringBegin
+check_setup -unconstrained_endpoints -no_clock
+set setup_messages [utl::teeStringEnd]
+if {[regexp -line {^.*(unconstrained|unclocked|no clock).*$} $setup_messages line]} {
+  error "Constraints: $line"
+}
+
+# Check the supplies
+set open 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+      puts "Supplies: [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+      incr open
+    }
+  }
+}
+if {$open > 0} {
+  error "Supplies: $open supply pins are not connected"
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage 5_place

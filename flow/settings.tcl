@@ -1,0 +1,105 @@
+# Layout settings for scone_kdt
+
+# Design and kit
+set design_top scone_kdt
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set layout_dir $::env(LAYOUT_DIR)
+set netlist_file $::env(NETLIST)
+set sdc_file $::env(SDC)
+set thread_count [expr {[info exists ::env(LAYOUT_THREADS)] ? $::env(LAYOUT_THREADS) : 6}]
+
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set vt_flavors {L SL R}
+set macro_masters {fakeram_256x128 fakeram7_256x32}
+set site_name asap7sc7p5t
+set site_width 0.054
+set row_height 0.27
+
+# Corners, by the kit's file tag
+set corners {ss SS ff FF}
+set cell_groups {AO INVBUF OA SIMPLE SEQ}
+
+# Cells
+set tap_master TAPCELL_ASAP7_75t_L
+set tie_masters {TIELOx1_ASAP7_75t_* TIEHIx1_ASAP7_75t_*}
+set buffer_master BUFx2_ASAP7_75t_L
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICG*DC*}
+set filler_cells {FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}
+
+# Floorplan outline
+# Leave floorplan_cell_area empty to size the L from the netlist; fix it at RTL freeze.
+set floorplan_cell_area ""
+if {[info exists ::env(FLOORPLAN_CELL_AREA)]} {
+  set floorplan_cell_area $::env(FLOORPLAN_CELL_AREA)
+}
+set target_utilization 0.53
+set utilization_tolerance 0.02
+set aspect_ratio 1.6
+set notch_width_share 0.35
+set notch_height_share 0.40
+set core_margin 1.08
+set notch_clearance 0.1
+
+# Macros
+# Rows under 14 um beside a macro get no taps, so each channel keeps 15 um of
+# rows inside its halos for the banks' registers and their hold buffers.
+set macro_halo 1.08
+set point_channel 17.28
+set node_channel 17.28
+set macro_y_step 0.048
+set macro_back_gap 0.216
+set tap_distance 25
+
+# Pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_edge_clearance 2.0
+set corner_pin_window 4.0
+set result_pin_start 0.25
+
+# Power grid
+set supply_pin_layer M9
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 10.8 offset 0.3}
+set m6_strap {width 0.288 spacing 0.096 pitch 10.8 offset 0.513}
+set m7_strap {width 0.544 spacing 0.544 pitch 21.6 offset 2.0}
+set m8_strap {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
+set m9_strap {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
+set macro_m5_strap {width 0.12 spacing 0.072 pitch 2.16 offset 0.5}
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m8_m9 0.114
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# Scan
+set core_chain_count 15
+set ring_chain_count 1
+set core_clock clk
+set ring_clock ring_clk
+set scan_flop_map {
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+  DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL
+  DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
+  DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
+  DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+  DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
+  DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
+}
+set synchronizer_patterns {*.u_sync.* *stage1_q* *stage2_q*}
+
+# Placement
+set place_density 0.62
+set max_fanout 24
+
+# Clock tree
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_wire_layer M5
+set hold_margin 5
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set route_adjustment 0.25

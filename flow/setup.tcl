@@ -1,0 +1,192 @@
+# Layout setup
+
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $thread_count
+
+# Read technology and cell views
+read_lef $tech_lef
+foreach flavor $vt_flavors {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+foreach macro $macro_masters {
+  read_lef $platform_dir/lef/$macro.lef
+}
+
+# Read timing views
+# The memories have one view only, so it serves both corners.
+define_corners {*}[dict keys $corners]
+dict for {corner tag} $corners {
+  foreach flavor $vt_flavors {
+    foreach group $cell_groups {
+      set files [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavor}VT_${tag}_nldm_*]]
+      read_liberty -corner $corner [lindex $files 0]
+    }
+  }
+  foreach macro $macro_masters {
+    read_liberty -corner $corner $platform_dir/lib/NLDM/$macro.lib
+  }
+}
+
+proc apply_timing_setup {} {
+  global platform_dir m8_resistance m9_resistance clock_wire_layer dont_use_cells
+
+  # Set wire parasitics
+  # The kit gives M8 and M9 no resistance, which stops the grid analysis.
+  source $platform_dir/setRC.tcl
+  set_layer_rc -layer M8 -resistance $m8_resistance
+  set_layer_rc -layer M9 -resistance $m9_resistance
+  set_wire_rc -clock -layer $clock_wire_layer
+
+  set_dont_use $dont_use_cells
+}
+
+# Keep what reading the constraints reported, for the checks at placement
+proc read_constraints {} {
+  global sdc_file sdc_messages
+  utl::teeStringBegin
+  read_sdc $sdc_file
+  set sdc_messages [utl::teeStringEnd]
+}
+
+# Read the port budgets again once the wires are known, since the mean clock
+# arrival that they count from moves with them
+proc update_port_budgets {} {
+  read_constraints
+  set_propagated_clock [all_clocks]
+}
+
+# Stages behind the clock tree read the constraints with the tree built, since
+# the port budgets count from its mean arrival
+proc open_stage {name {clocks ideal}} {
+  global layout_dir
+  read_db $layout_dir/$name.odb
+  set ::clock_tree_built [expr {$clocks eq "propagated"}]
+  read_constraints
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+  apply_timing_setup
+}
+
+# Extract the routed wires and hand them to the timer at each corner
+proc extract_wires {name} {
+  global layout_dir platform_dir corners
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $layout_dir/$name.spef
+  foreach corner [dict keys $corners] {
+    read_spef -corner $corner $layout_dir/$name.spef
+  }
+  update_port_budgets
+}
+
+proc report_route_markers {stage file} {
+  set report [open $file]
+  set markers [regexp -all {violation type} [read $report]]
+  close $report
+  puts "$stage: $markers routing violations"
+}
+
+proc save_stage {name} {
+  global layout_dir
+  write_db $layout_dir/$name.odb
+}
+
+proc microns {dbu_value} {
+  return [expr {double($dbu_value) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+}
+
+proc master_area {master} {
+  return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
+proc master_width {name} {
+  return [microns [[[ord::get_db] findMaster $name] getWidth]]
+}
+
+proc master_height {name} {
+  return [microns [[[ord::get_db] findMaster $name] getHeight]]
+}
+
+proc snap_up {value step} {
+  return [format %.4f [expr {ceil($value / $step - 1e-6) * $step}]]
+}
+
+proc snap_down {value step} {
+  return [format %.4f [expr {floor($value / $step + 1e-6) * $step}]]
+}
+
+proc macros_of {master} {
+  set names {}
+  foreach cell [get_cells -hierarchical -filter "ref_name == $master" *] {
+    lappend names [get_full_name $cell]
+  }
+  return [lsort -dictionary $names]
+}
+
+proc bus_bits {name} {
+  set names {}
+  foreach port [get_ports $name*] {
+    lappend names [get_full_name $port]
+  }
+  return [lsort -dictionary $names]
+}
+
+proc is_synchronizer {inst} {
+  global synchronizer_patterns
+  foreach pattern $synchronizer_patterns {
+    if {[string match $pattern [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc scan_twin {inst} {
+  global scan_flop_map
+  set name [[$inst getMaster] getName]
+  if {![dict exists $scan_flop_map $name] || [is_synchronizer $inst]} {
+    return ""
+  }
+  return [[ord::get_db] findMaster [dict get $scan_flop_map $name]]
+}
+
+# Core area of the L: the core less its overlap with the notch
+proc l_area {} {
+  global notch_width_share notch_height_share
+  set die [ord::get_die_area]
+  set core [ord::get_core_area]
+  lassign $core left bottom right top
+  set notch_x [expr {[lindex $die 2] * (1.0 - $notch_width_share)}]
+  set notch_y [expr {[lindex $die 3] * (1.0 - $notch_height_share)}]
+  set overlap [expr {max(0.0, $right - $notch_x) * max(0.0, $top - $notch_y)}]
+  return [expr {($right - $left) * ($top - $bottom) - $overlap}]
+}
+
+proc report_stage {stage} {
+  global layout_dir
+  file mkdir $layout_dir/reports
+  set report $layout_dir/reports/$stage.rpt
+  report_checks -corner ss -path_delay max -group_path_count 20 -sort_by_slack -format end > $report
+  report_checks -corner ss -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded >> $report
+  report_checks -corner ff -path_delay min -group_path_count 20 -sort_by_slack -format end >> $report
+  report_checks -corner ff -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded >> $report
+  report_check_types -violators -max_slew -max_capacitance -max_fanout >> $report
+
+  set cell_area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![string match FILLER* $name] && ![string match DECAP* $name]} {
+      set cell_area [expr {$cell_area + [master_area [$inst getMaster]]}]
+    }
+  }
+  set lines [list \
+    [format "%s: worst setup slack %.1f ps, TNS %.1f ps at ss" $stage [worst_slack -max -corner ss] [total_negative_slack -max -corner ss]] \
+    [format "%s: worst hold slack %.1f ps at ss, %.1f ps at ff" $stage [worst_slack -min -corner ss] [worst_slack -min -corner ff]] \
+    [format "%s: utilization of the L %.1f %% (%.0f um2 of cells and macros)" $stage [expr {100.0 * $cell_area / [l_area]}] $cell_area]]
+  foreach line $lines {
+    puts $line
+  }
+  set summary [open $layout_dir/reports/$stage.summary w]
+  puts $summary [join $lines \n]
+  close $summary
+}
