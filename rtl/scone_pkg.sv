@@ -1,4 +1,4 @@
-// Scone-KDT shared definitions
+// Scone-KDT common definitions
 
 package scone_pkg;
 
