@@ -1,0 +1,1973 @@
+// Scone-KDT testbench sequences
+
+package scone_kdt_bench_pkg;
+
+  import scone_pkg::*;
+  import scone_kdt_ref_pkg::*;
+
+  class scone_kdt_bench;
+
+    virtual scone_kdt_pins pins;
+
+    // Run selection
+    string test_name = "random";
+    int seed = 1;
+    real clk_period_ns = 0.8888;
+    real ring_period_ns = 10.0;
+    real ring_phase_ns = 3.0;
+    real reset_ns = 80.0;
+    real watchdog_us = 2000.0;
+
+    // Values the testbench top puts on the design's inputs at each drive edge
+    logic         drive_rst_n = 1'b0;
+    logic         drive_req_valid = 1'b0;
+    logic [159:0] drive_req_data = '0;
+    logic         drive_res_ready = 1'b0;
+    logic         drive_ring_rst_n = 1'b0;
+    logic [3:0]   drive_ring_station = 4'd0;
+    logic         drive_ring_in_valid = 1'b0;
+    logic [47:0]  drive_ring_in_data = '0;
+
+    // Reset inputs as last applied
+    logic         applied_rst_n = 1'b0;
+    logic         applied_ring_rst_n = 1'b0;
+
+    function new(virtual scone_kdt_pins bench_pins, real period_ns);
+      pins = bench_pins;
+      clk_period_ns = period_ns;
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Pass and fail bookkeeping
+
+    int errors = 0;
+    longint checks = 0;
+
+    function void fail(string message);
+      errors++;
+      $display("[%0t ps] MISMATCH %s", $time, message);
+      $display("BENCH FAIL");
+      $error("%s", message);
+    endfunction
+
+    function void check(bit condition, string message);
+      checks++;
+      if (!condition)
+        fail(message);
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Pseudo-random numbers, seeded from +seed so that runs repeat
+
+    logic [63:0] rng_state = 64'h9E37_79B9_7F4A_7C15;
+
+    function logic [31:0] random32();
+      rng_state ^= rng_state << 13;
+      rng_state ^= rng_state >> 7;
+      rng_state ^= rng_state << 17;
+      return rng_state[47:16];
+    endfunction
+
+    function bit random_bit();
+      logic [31:0] value;
+      value = random32();
+      return value[0];
+    endfunction
+
+    function int random_coord();
+      logic [31:0] value;
+      value = random32();
+      return int'(signed'(value[15:0]));
+    endfunction
+
+    function int random_below(int limit);
+      if (limit <= 1)
+        return 0;
+      return int'(random32() % 32'(limit));
+    endfunction
+
+    function int random_range(int low, int high);
+      return low + random_below(high - low + 1);
+    endfunction
+
+    function bit chance(int percent);
+      return random_below(100) < percent;
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Cycle counts
+
+    longint core_cycle = 0;
+
+    // ------------------------------------------------------------------
+    // Reset windows. The logic behind the ports is in reset from the fourth
+    // edge after the reset input falls to the third edge after it rises
+    // (two synchronizer stages and the port stage).
+
+    int core_low_edges = 0;
+    int core_high_edges = 0;
+    bit core_armed = 0;
+    int ring_low_edges = 0;
+    int ring_high_edges = 0;
+    bit ring_armed = 0;
+    bit ring_low_at_edge = 1;
+
+    function void core_posedge();
+      core_cycle++;
+      if (applied_rst_n !== 1'b1) begin
+        core_low_edges++;
+        core_high_edges = 0;
+        if (core_low_edges >= 4)
+          core_armed = 1;
+      end else begin
+        core_high_edges++;
+        core_low_edges = 0;
+        if (core_high_edges >= 4)
+          core_armed = 0;
+      end
+    endfunction
+
+    function void ring_posedge();
+      ring_low_at_edge = (applied_ring_rst_n !== 1'b1);
+      if (ring_low_at_edge) begin
+        ring_low_edges++;
+        ring_high_edges = 0;
+        if (ring_low_edges >= 4)
+          ring_armed = 1;
+      end else begin
+        ring_high_edges++;
+        ring_low_edges = 0;
+        if (ring_high_edges >= 4)
+          ring_armed = 0;
+      end
+    endfunction
+
+    function bit core_reset_at_next_edge();
+      if (drive_rst_n !== 1'b1)
+        return core_low_edges + 1 >= 4;
+      return core_armed && core_high_edges + 1 <= 3;
+    endfunction
+
+    function bit ring_reset_at_last_edge();
+      if (ring_low_at_edge)
+        return ring_low_edges >= 4;
+      return ring_armed && ring_high_edges <= 3;
+    endfunction
+
+    // Outputs are judged only once the first reset has acted
+    bit core_judged = 0;
+    bit ring_judged = 0;
+
+    // ------------------------------------------------------------------
+    // Reference and scoreboard
+
+    scone_kdt_ref reference;
+    scone_kdt_ref empty_reference;
+
+    typedef struct packed {
+      int     start;
+      int     length;
+      int     alt_start;
+      int     alt_length;
+      int     received;
+      bit     primary_ok;
+      bit     alt_ok;
+      bit     in_phase;
+      logic [1:0] op;
+      int     index;
+    } pending_t;
+
+    logic [RES_BITS-1:0] expect_pool [$];
+    pending_t pending [int];
+    bit tag_in_use [int];
+    int resolved_alt [int];
+    logic [15:0] next_tag = 16'd1;
+    int last_tag = 0;
+
+    // Requests dispatched after a clear that is in flight may see either tree,
+    // but dispatch keeps acceptance order, so no request that saw the old
+    // tree may follow one that saw the empty tree
+    bit alt_empty_window = 0;
+    longint first_empty_index = 0;
+    longint last_old_index = 0;
+
+    // Results kept for directed cases
+    logic [RES_BITS-1:0] result_log [$];
+    bit log_results = 0;
+
+    // Counters as the engine should report them since the last core reset
+    longint expect_queries = 0;
+    longint expect_inserts = 0;
+    longint expect_rejects = 0;
+    longint insert_visits = 0;
+    longint results_checked = 0;
+    longint requests_accepted = 0;
+
+    // Sustained-phase measurement
+    bit phase_active = 0;
+    longint phase_first_accept = -1;
+    longint phase_last_result = -1;
+    longint phase_visits = 0;
+
+    // First request taken after a core reset
+    longint core_release_cycle = 0;
+    longint first_accept_after_release = 0;
+
+    // Last accepted request, for tests that time a single request
+    longint last_accept_cycle = 0;
+    longint last_complete_cycle = 0;
+
+    function logic [15:0] allocate_tag();
+      while (tag_in_use.exists(int'(next_tag)) || next_tag == 16'd0)
+        next_tag++;
+      tag_in_use[int'(next_tag)] = 1;
+      return next_tag++;
+    endfunction
+
+    function logic [159:0] build_request(logic [1:0] op, int point [DIMS], longint argument);
+      logic [159:0] request;
+      request = '0;
+      request[REQ_OP_LSB +: 2] = op;
+      request[REQ_TAG_LSB +: TAG_BITS] = allocate_tag();
+      last_tag = int'(request[REQ_TAG_LSB +: TAG_BITS]);
+      for (int d = 0; d < DIMS; d++)
+        request[REQ_COORD_LSB + COORD_BITS*d +: COORD_BITS] = COORD_BITS'(point[d]);
+      if (op == OP_INSERT)
+        request[REQ_PARENT_LSB +: NODE_ID_BITS] = NODE_ID_BITS'(argument);
+      else
+        request[REQ_ARG_LSB +: DIST_BITS] = DIST_BITS'(argument);
+      return request;
+    endfunction
+
+    function string show_result(logic [RES_BITS-1:0] result);
+      return $sformatf("tag %0d node %0d dist %0d last %0d", result[RES_TAG_LSB +: TAG_BITS],
+                       result[RES_NODE_LSB +: NODE_ID_BITS], result[RES_DIST_LSB +: DIST_BITS], result[0]);
+    endfunction
+
+    function void accept(logic [159:0] request);
+      logic [RES_BITS-1:0] results [$];
+      logic [RES_BITS-1:0] alt_results [$];
+      int visits;
+      int alt_visits;
+      int tag;
+      logic [1:0] op;
+      pending_t entry;
+
+      tag = int'(request[REQ_TAG_LSB +: TAG_BITS]);
+      op = request[REQ_OP_LSB +: 2];
+      if (pending.exists(tag))
+        fail($sformatf("tag %0d accepted twice by the bench", tag));
+
+      reference.apply(request, results, visits);
+      entry = '0;
+      entry.op = op;
+      entry.start = expect_pool.size();
+      entry.length = results.size();
+      foreach (results[i])
+        expect_pool.push_back(results[i]);
+      entry.primary_ok = 1;
+
+      // Either tree is acceptable while a clear is in flight
+      if (alt_empty_window) begin
+        empty_reference.clear();
+        empty_reference.apply(request, alt_results, alt_visits);
+        entry.alt_start = expect_pool.size();
+        entry.alt_length = alt_results.size();
+        foreach (alt_results[i])
+          expect_pool.push_back(alt_results[i]);
+        entry.alt_ok = 1;
+      end
+
+      entry.in_phase = phase_active;
+      entry.index = int'(requests_accepted);
+      pending[tag] = entry;
+      requests_accepted++;
+      last_accept_cycle = core_cycle + 1;
+      if (first_accept_after_release < 0)
+        first_accept_after_release = core_cycle + 1;
+      if (phase_active) begin
+        if (phase_first_accept < 0)
+          phase_first_accept = core_cycle + 1;
+        phase_visits += visits;
+      end
+
+      case (op)
+        OP_NEAREST, OP_RADIUS: expect_queries++;
+        OP_INSERT: begin
+          insert_visits += visits;
+          if (results[0][RES_DIST_LSB +: DIST_BITS] == STATUS_INSERTED)
+            expect_inserts++;
+          else
+            expect_rejects++;
+        end
+        default: expect_rejects++;
+      endcase
+    endfunction
+
+    function void consume(logic [RES_BITS-1:0] result);
+      int tag;
+      int index;
+      bit primary_match;
+      bit alt_match;
+      pending_t entry;
+
+      results_checked++;
+      if ($isunknown(result)) begin
+        fail($sformatf("result with unknown bits %h", result));
+        return;
+      end
+      tag = int'(result[RES_TAG_LSB +: TAG_BITS]);
+      if (!pending.exists(tag)) begin
+        fail($sformatf("result for no outstanding request: %s", show_result(result)));
+        return;
+      end
+      if (log_results)
+        result_log.push_back(result);
+      entry = pending[tag];
+      index = entry.received;
+      primary_match = entry.primary_ok && index < entry.length &&
+                      expect_pool[entry.start + index] == result;
+      alt_match = entry.alt_ok && index < entry.alt_length &&
+                  expect_pool[entry.alt_start + index] == result;
+      checks++;
+      if (!primary_match && !alt_match) begin
+        if (entry.primary_ok && index < entry.length)
+          fail($sformatf("result %0d of op %0d: got %s, expected %s", index, entry.op,
+                         show_result(result), show_result(expect_pool[entry.start + index])));
+        else
+          fail($sformatf("result %0d of op %0d: got %s beyond the expected stream", index, entry.op,
+                         show_result(result)));
+        pending.delete(tag);
+        tag_in_use.delete(tag);
+        return;
+      end
+      entry.primary_ok = primary_match;
+      entry.alt_ok = alt_match;
+      entry.received = index + 1;
+
+      if ((primary_match && index + 1 == entry.length) || (alt_match && index + 1 == entry.alt_length)) begin
+        resolved_alt[tag] = (alt_match && !primary_match) ? 1 : (alt_match ? 2 : 0);
+        if (entry.alt_length > 0 && alt_match && !primary_match && entry.index < first_empty_index)
+          first_empty_index = entry.index;
+        if (entry.alt_length > 0 && primary_match && !alt_match && entry.index > last_old_index)
+          last_old_index = entry.index;
+        pending.delete(tag);
+        tag_in_use.delete(tag);
+        last_complete_cycle = core_cycle + 1;
+        if (entry.in_phase)
+          phase_last_result = core_cycle + 1;
+      end else begin
+        pending[tag] = entry;
+      end
+    endfunction
+
+    // Forget every request the core dropped in its reset
+    function void drop_outstanding();
+      foreach (pending[tag])
+        tag_in_use.delete(tag);
+      pending.delete();
+      reference.clear();
+      expect_queries = 0;
+      expect_inserts = 0;
+      expect_rejects = 0;
+      insert_visits = 0;
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Request and result ports
+
+    logic [159:0] req_queue [$];
+    bit request_presented = 0;
+    int request_gap_percent = 0;
+    bit core_random_stimulus = 1;
+
+    typedef enum int {READY_ALWAYS, READY_1010, READY_1100, READY_RANDOM, READY_LOW} ready_mode_t;
+    ready_mode_t ready_mode = READY_ALWAYS;
+    int ready_percent = 50;
+
+    bit last_res_valid = 0;
+    bit last_res_taken = 0;
+    logic [63:0] last_res_data = '0;
+    bit last_core_window = 0;
+
+    function void core_drive_edge();
+      bit window;
+      bit ready_value;
+
+      window = core_reset_at_next_edge();
+      if (core_low_edges >= 4)
+        core_judged = 1;
+
+      // Judge the ports against the reset window
+      if (core_judged) begin
+        if (window) begin
+          check(pins.req_ready === 1'b0, "req_ready high while the core logic is in reset");
+          check(pins.res_valid === 1'b0, "res_valid high while the core logic is in reset");
+        end else begin
+          check(!$isunknown(pins.req_ready), "req_ready unknown after reset");
+          check(!$isunknown(pins.res_valid), "res_valid unknown after reset");
+          if (last_res_valid && !last_res_taken && !last_core_window && !window) begin
+            check(pins.res_valid === 1'b1, "res_valid dropped before the result was taken");
+            check(pins.res_data === last_res_data, "res_data changed before the result was taken");
+          end
+        end
+      end
+
+      if (core_random_stimulus) begin
+        drive_req_valid = random_bit();
+        drive_req_data = {random32(), random32(), random32(), random32(), random32()};
+        drive_res_ready = random_bit();
+        last_res_valid = 0;
+      end else begin
+        // Present the next request, holding it until it is taken
+        if (!request_presented && req_queue.size() > 0 && !chance(request_gap_percent)) begin
+          drive_req_data = req_queue.pop_front();
+          request_presented = 1;
+        end
+        drive_req_valid = request_presented;
+        if (request_presented && pins.req_ready === 1'b1) begin
+          accept(drive_req_data);
+          request_presented = 0;
+        end
+
+        // Choose res_ready for the next edge
+        case (ready_mode)
+          READY_ALWAYS: ready_value = 1;
+          READY_1010: ready_value = core_cycle[0];
+          READY_1100: ready_value = core_cycle[1];
+          READY_RANDOM: ready_value = chance(ready_percent);
+          default: ready_value = 0;
+        endcase
+        drive_res_ready = ready_value;
+        if (pins.res_valid === 1'b1 && ready_value && !window)
+          consume(pins.res_data);
+        last_res_valid = (pins.res_valid === 1'b1);
+        last_res_taken = ready_value;
+        last_res_data = pins.res_data;
+      end
+      last_core_window = window;
+      if (drive_rst_n === 1'b1 && applied_rst_n !== 1'b1) begin
+        core_release_cycle = core_cycle;
+        first_accept_after_release = -1;
+      end
+      applied_rst_n = drive_rst_n;
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Ring port. Every flit leaves one ring cycle after it enters.
+
+    logic [47:0] ring_queue [$];
+    int ring_queue_id [$];
+    int ring_next_id = 1;
+    bit ring_random_stimulus = 1;
+    logic [47:0] ring_response [int];
+    bit ring_dropped [int];
+
+    bit ring_sent_valid = 0;
+    logic [47:0] ring_sent_flit = '0;
+    int ring_sent_id = 0;
+    longint ring_flits_answered = 0;
+    longint ring_flits_passed = 0;
+
+    function void ring_drive_edge();
+      bit window;
+      bit either;
+      logic [47:0] expected;
+
+      window = ring_reset_at_last_edge();
+      either = ring_low_at_edge && ring_low_edges == 3;
+      if (ring_low_edges >= 4)
+        ring_judged = 1;
+
+      // Judge what left the station at the last edge
+      if (ring_judged) begin
+        if (window) begin
+          check(pins.ring_out_valid === 1'b0, "ring_out_valid high while the ring logic is in reset");
+          if (ring_sent_valid && ring_sent_id != 0)
+            ring_dropped[ring_sent_id] = 1;
+        end else if (either && pins.ring_out_valid !== 1'b1) begin
+          if (ring_sent_valid && ring_sent_id != 0)
+            ring_dropped[ring_sent_id] = 1;
+        end else begin
+          check(pins.ring_out_valid === ring_sent_valid,
+                $sformatf("ring_out_valid %b one cycle after ring_in_valid %b", pins.ring_out_valid, ring_sent_valid));
+          if (ring_sent_valid && pins.ring_out_valid === 1'b1) begin
+            if (!ring_sent_flit[FLIT_RESPONSE] && ring_sent_flit[FLIT_STATION_LSB +: 4] == drive_ring_station) begin
+              expected = ring_sent_flit;
+              expected[FLIT_RESPONSE] = 1'b1;
+              check(pins.ring_out_data[47:32] === expected[47:32],
+                    $sformatf("ring response header %h for request %h", pins.ring_out_data, ring_sent_flit));
+              if (ring_sent_flit[FLIT_WRITE])
+                check(pins.ring_out_data[31:0] === ring_sent_flit[31:0],
+                      $sformatf("write response data %h for written %h", pins.ring_out_data[31:0], ring_sent_flit[31:0]));
+              else
+                check(!$isunknown(pins.ring_out_data[31:0]), "ring read data unknown");
+              ring_flits_answered++;
+            end else begin
+              check(pins.ring_out_data === ring_sent_flit,
+                    $sformatf("passing flit changed from %h to %h", ring_sent_flit, pins.ring_out_data));
+              ring_flits_passed++;
+            end
+            if (ring_sent_id != 0)
+              ring_response[ring_sent_id] = pins.ring_out_data;
+          end
+        end
+      end
+
+      // Drive the next flit
+      if (ring_random_stimulus) begin
+        drive_ring_in_valid = random_bit();
+        drive_ring_in_data = {random32(), random32()};
+        ring_sent_valid = 0;
+        ring_sent_id = 0;
+      end else begin
+        if (ring_queue.size() > 0) begin
+          ring_sent_flit = ring_queue.pop_front();
+          ring_sent_id = ring_queue_id.pop_front();
+          ring_sent_valid = 1;
+        end else begin
+          ring_sent_valid = 0;
+          ring_sent_id = 0;
+          ring_sent_flit = {random32(), random32()};
+        end
+        drive_ring_in_valid = ring_sent_valid;
+        drive_ring_in_data = ring_sent_flit;
+      end
+      applied_ring_rst_n = drive_ring_rst_n;
+    endfunction
+
+    function logic [47:0] make_flit(bit write, logic [3:0] station, logic [9:0] address,
+                                              logic [31:0] data);
+      return {1'b0, write, station, address, data};
+    endfunction
+
+    function int ring_post(logic [47:0] flit);
+      int id;
+      id = ring_next_id++;
+      ring_queue.push_back(flit);
+      ring_queue_id.push_back(id);
+      return id;
+    endfunction
+
+    task ring_wait(int id, output logic [47:0] response, output bit dropped);
+      int waited;
+      waited = 0;
+      while (!ring_response.exists(id) && !ring_dropped.exists(id)) begin
+        @(negedge pins.ring_clk);
+        waited++;
+        if (waited > 1000) begin
+          fail($sformatf("ring flit %0d never came back", id));
+          break;
+        end
+      end
+      dropped = ring_dropped.exists(id);
+      response = ring_response.exists(id) ? ring_response[id] : '0;
+      ring_response.delete(id);
+      ring_dropped.delete(id);
+    endtask
+
+    task ring_read_raw(logic [9:0] address, output logic [31:0] data, output bit dropped);
+      logic [47:0] response;
+      int id;
+      id = ring_post(make_flit(0, drive_ring_station, address, 32'h0));
+      ring_wait(id, response, dropped);
+      data = response[31:0];
+    endtask
+
+    task ring_read(logic [9:0] address, output logic [31:0] data);
+      bit dropped;
+      ring_read_raw(address, data, dropped);
+      check(!dropped, $sformatf("read of register %h dropped", address));
+    endtask
+
+    task ring_write(logic [9:0] address, logic [31:0] data);
+      logic [47:0] response;
+      bit dropped;
+      int id;
+      id = ring_post(make_flit(1, drive_ring_station, address, data));
+      ring_wait(id, response, dropped);
+      check(!dropped, $sformatf("write of register %h dropped", address));
+    endtask
+
+    task ring_expect(logic [9:0] address, logic [31:0] value, string what);
+      logic [31:0] data;
+      ring_read(address, data);
+      check(data === value, $sformatf("%s: register %h reads %h, expected %h", what, address, data, value));
+    endtask
+
+    // Read STATUS until the command is no longer busy
+    task command_wait(int bound_reads, output logic [31:0] status, output int reads);
+      reads = 0;
+      do begin
+        ring_read(REG_STATUS, status);
+        reads++;
+      end while (status[1] && reads < bound_reads);
+    endtask
+
+    task command(int code, string what);
+      logic [31:0] status;
+      int reads;
+      ring_write(REG_COMMAND, 32'(code));
+      command_wait(200, status, reads);
+      check(status[2:0] == 3'b101, $sformatf("%s: STATUS %h after %0d reads", what, status, reads));
+    endtask
+
+    task clear_tree(string what);
+      command(CMD_CLEAR, what);
+      reference.clear();
+    endtask
+
+    // Cycles, visits, queries, inserts, rejects
+    task snapshot(output logic [31:0] counters [5]);
+      command(CMD_SNAPSHOT, "snapshot");
+      for (int i = 0; i < 5; i++)
+        ring_read(REG_CYCLES + 10'(i), counters[i]);
+    endtask
+
+    task node_read(int node, output logic [31:0] words [5]);
+      ring_write(REG_NODE_ADDR, 32'(node));
+      command(CMD_NODE_READ, "node read");
+      for (int i = 0; i < 5; i++)
+        ring_read(REG_NODE_DATA0 + 10'(i), words[i]);
+    endtask
+
+    function logic [31:0] node_mask(logic [31:0] word);
+      logic [31:0] mask;
+      mask = '1;
+      if (!word[NODE_LEFT_VALID])
+        mask[NODE_LEFT_LSB +: NODE_ID_BITS] = '0;
+      if (!word[NODE_RIGHT_VALID])
+        mask[NODE_RIGHT_LSB +: NODE_ID_BITS] = '0;
+      return mask;
+    endfunction
+
+    task check_node(int node);
+      logic [31:0] words [5];
+      logic [31:0] expected_node;
+      logic [127:0] expected_point;
+      if (node >= reference.count) begin
+        fail($sformatf("testbench reads node %0d of a tree of %0d", node, reference.count));
+        return;
+      end
+      node_read(node, words);
+      expected_node = reference.node_word(node);
+      expected_point = reference.point_word(node);
+      check((words[0] & node_mask(expected_node)) === expected_node,
+            $sformatf("node %0d word %h, expected %h", node, words[0], expected_node));
+      check({words[4], words[3], words[2], words[1]} === expected_point,
+            $sformatf("node %0d point %h, expected %h", node, {words[4], words[3], words[2], words[1]},
+                      expected_point));
+    endtask
+
+    task check_counters(string what);
+      logic [31:0] counters [5];
+      snapshot(counters);
+      check(counters[2] == 32'(expect_queries), $sformatf("%s: QUERIES %0d, expected %0d", what, counters[2], expect_queries));
+      check(counters[3] == 32'(expect_inserts), $sformatf("%s: INSERTS %0d, expected %0d", what, counters[3], expect_inserts));
+      check(counters[4] == 32'(expect_rejects), $sformatf("%s: REJECTS %0d, expected %0d", what, counters[4], expect_rejects));
+      $display("[%0t ps] %s: cycles %0d visits %0d queries %0d inserts %0d rejects %0d", $time, what,
+               counters[0], counters[1], counters[2], counters[3], counters[4]);
+    endtask
+
+    // ------------------------------------------------------------------
+    // Traffic generation
+
+    int num_contexts = 0;
+
+    function void push_request(logic [159:0] request);
+      req_queue.push_back(request);
+    endfunction
+
+    function void push_op(logic [1:0] op, int point [DIMS], longint argument);
+      push_request(build_request(op, point, argument));
+    endfunction
+
+    typedef enum int {POINTS_FULL, POINTS_SMALL, POINTS_MIXED} point_kind_t;
+
+    function void random_point(point_kind_t kind, output int point [DIMS]);
+      int pick;
+      for (int d = 0; d < DIMS; d++) begin
+        pick = random_below(100);
+        if (kind == POINTS_SMALL || (kind == POINTS_MIXED && pick < 45))
+          point[d] = random_range(-24, 24);
+        else if (kind == POINTS_MIXED && pick < 55)
+          point[d] = (pick % 3 == 0) ? -32768 : ((pick % 3 == 1) ? 32767 : 0);
+        else
+          point[d] = random_coord();
+      end
+    endfunction
+
+    // Copy a node's point, sometimes one step off in one coordinate, so
+    // that distances tie and coordinates equal the split values
+    function void near_existing_point(output int point [DIMS]);
+      int node;
+      int d;
+      node = random_below(reference.count);
+      for (int k = 0; k < DIMS; k++)
+        point[k] = reference.coord[node][k];
+      if (chance(50)) begin
+        d = random_below(DIMS);
+        point[d] = point[d] + (chance(50) ? 1 : -1);
+        if (point[d] > 32767)
+          point[d] = 32767;
+        if (point[d] < -32768)
+          point[d] = -32768;
+      end
+    endfunction
+
+    function longint random_radius(point_kind_t kind);
+      int pick;
+      pick = random_below(100);
+      if (pick < 10)
+        return 0;
+      if (pick < 12)
+        return longint'(NO_POINT) - 1;
+      if (kind == POINTS_SMALL)
+        return longint'(random_below(1200));
+      return longint'(random32()) * longint'(random_below(4) + 1);
+    endfunction
+
+    function bit all_quiet();
+      return req_queue.size() == 0 && !request_presented && pending.size() == 0;
+    endfunction
+
+    task wait_quiet(longint bound_cycles, string what);
+      longint start;
+      start = core_cycle;
+      while (!all_quiet() && core_cycle - start < bound_cycles)
+        @(negedge pins.clk);
+      check(all_quiet(), $sformatf("%s: %0d requests queued and %0d outstanding after %0d cycles", what,
+                                   req_queue.size(), pending.size(), bound_cycles));
+      if (!all_quiet()) begin
+        foreach (pending[tag])
+          $display("  outstanding tag %0d op %0d received %0d", tag, pending[tag].op, pending[tag].received);
+      end
+    endtask
+
+    task wait_queue_below(int depth);
+      while (req_queue.size() > depth)
+        @(negedge pins.clk);
+    endtask
+
+    task core_cycles(int count);
+      repeat (count) @(negedge pins.clk);
+    endtask
+
+    task ring_cycles(int count);
+      repeat (count) @(negedge pins.ring_clk);
+    endtask
+
+    // Read a directed case: op, parent or radius, then six coordinates per line
+    logic [63:0] case_words [0:1023];
+
+    task load_case(string path, output int requests);
+      for (int i = 0; i < 1024; i++)
+        case_words[i] = '1;
+      $readmemh(path, case_words);
+      requests = 0;
+      while (requests < 128 && case_words[requests * 8] != '1)
+        requests++;
+      check(requests > 0, $sformatf("no requests read from %s", path));
+    endtask
+
+    function void push_case(int index);
+      int point [DIMS];
+      for (int d = 0; d < DIMS; d++)
+        point[d] = int'(signed'(case_words[index * 8 + 2 + d][15:0]));
+      push_op(case_words[index * 8][1:0], point, longint'(case_words[index * 8 + 1]));
+    endfunction
+
+    // Expected results of a directed case: request index, node, distance, last
+    logic [63:0] expect_words [0:1023];
+    logic [15:0] case_tags [128];
+
+    // ------------------------------------------------------------------
+    // Resets
+
+    // Core clock cycles that cover the minimum reset length
+    function int core_reset_cycles();
+      return int'($ceil(reset_ns / clk_period_ns));
+    endfunction
+
+    // Reset inputs change at the drive edge after the rising edge that the
+    // task waits for, so the lengths below are whole clock periods.
+    task core_reset_pulse(int cycles, bit randomize_stimulus, bit access_at_release);
+      int point [DIMS];
+      @(posedge pins.clk);
+      drive_rst_n = 1'b0;
+
+      // Wait for the ports to close, then forget what the core dropped
+      repeat (4) @(posedge pins.clk);
+      drop_outstanding();
+      if (randomize_stimulus) begin
+        core_random_stimulus = 1;
+        request_presented = 0;
+      end
+      repeat (cycles - 5) @(posedge pins.clk);
+      core_random_stimulus = 0;
+      if (access_at_release && req_queue.size() == 0 && !request_presented) begin
+        for (int d = 0; d < DIMS; d++)
+          point[d] = -7 * d;
+        push_op(OP_INSERT, point, 0);
+      end
+      @(posedge pins.clk);
+      drive_rst_n = 1'b1;
+    endtask
+
+    task ring_reset_pulse(int cycles);
+      @(posedge pins.ring_clk);
+      drive_ring_rst_n = 1'b0;
+      repeat (cycles) @(posedge pins.ring_clk);
+      drive_ring_rst_n = 1'b1;
+    endtask
+
+    // Read a register until the ring answers, after a ring reset
+    task ring_read_when_up(logic [9:0] address, output logic [31:0] data);
+      bit dropped;
+      int tries;
+      tries = 0;
+      do begin
+        ring_read_raw(address, data, dropped);
+        tries++;
+      end while (dropped && tries < 20);
+      check(!dropped, "ring does not answer after reset");
+    endtask
+
+    // Set the active contexts and wait for the core to take the new level
+    task set_contexts(int contexts, bit enable);
+      ring_write(REG_CONTROL, {24'h0, 4'(contexts), 3'b000, enable});
+      ring_cycles(4);
+    endtask
+
+    // Check the ring and the core after the run's first reset
+    task start_up();
+      logic [31:0] id;
+      logic [31:0] status;
+      int reads;
+
+      ring_read_when_up(REG_ID, id);
+      check(id[31:8] == {ID_MAGIC, ID_VERSION}, $sformatf("ID %h", id));
+      num_contexts = int'(id[7:0]);
+      check(num_contexts >= 4 && num_contexts <= 8, $sformatf("NUM_CONTEXTS %0d outside 4 to 8", num_contexts));
+      reads = 0;
+      do begin
+        ring_read(REG_STATUS, status);
+        reads++;
+      end while (status[0] !== 1'b1 && reads < 20);
+      check(status == 32'h1, $sformatf("STATUS %h after reset", status));
+      ring_expect(REG_CONTROL, {24'h0, 4'(num_contexts), 4'h1}, "CONTROL after reset");
+      if (num_contexts != 6)
+        set_contexts(num_contexts < 6 ? num_contexts : 6, 1);
+      $display("[%0t ps] engine up, %0d contexts built, %0d active", $time, num_contexts,
+               num_contexts < 6 ? num_contexts : 6);
+    endtask
+
+    // ------------------------------------------------------------------
+    // Run 1: random traffic against the reference
+
+    task run_random();
+      int point [DIMS];
+      int total;
+      int op_pick;
+      longint radius;
+      point_kind_t kind;
+      logic [31:0] words [5];
+
+      total = 1400;
+      ready_mode = READY_RANDOM;
+      ready_percent = 70;
+      request_gap_percent = 30;
+      for (int i = 0; i < total; i++) begin
+        kind = (i / 350) % 2 == 0 ? POINTS_MIXED : POINTS_SMALL;
+        op_pick = random_below(100);
+        random_point(kind, point);
+        if (reference.count > 0 && chance(15))
+          near_existing_point(point);
+        if (op_pick < (reference.count < 250 ? 45 : 15))
+          push_op(OP_INSERT, point, random_below(reference.count + 3));
+        else if (op_pick < 65)
+          push_op(OP_NEAREST, point, 0);
+        else if (op_pick < 97) begin
+          radius = random_radius(kind);
+          push_op(OP_RADIUS, point, radius);
+        end else
+          push_op(OP_RESERVED, point, random32());
+
+        // Let the queue drain now and then, and change the result pressure
+        if (i % 50 == 49) begin
+          wait_queue_below(8);
+          ready_mode = ready_mode_t'(random_below(4));
+          ready_percent = random_range(20, 95);
+          request_gap_percent = random_below(3) * 20;
+        end
+        if (i % 400 == 399) begin
+          wait_quiet(400000, "random traffic");
+          check_counters("random traffic");
+          for (int k = 0; k < 3; k++)
+            if (reference.count > 0)
+              check_node(random_below(reference.count));
+        end
+      end
+      wait_quiet(400000, "random traffic");
+      check_counters("random traffic end");
+      check(results_checked > 1500, $sformatf("only %0d results checked", results_checked));
+      $display("[%0t ps] random traffic: %0d requests, %0d results, tree of %0d nodes", $time,
+               requests_accepted, results_checked, reference.count);
+    endtask
+
+    // ------------------------------------------------------------------
+    // Directed cases from files, checked against their stated results as
+    // well as against the reference
+
+    task run_case(string name);
+      int requests;
+      int expects;
+      int position;
+      int seen;
+      int stated;
+      int count_stated;
+      string request_path;
+      string expect_path;
+      logic [63:0] result;
+
+      request_path = {"tests/cases/", name, ".req"};
+      expect_path = {"tests/cases/", name, ".exp"};
+      load_case(request_path, requests);
+      for (int i = 0; i < 1024; i++)
+        expect_words[i] = '1;
+      $readmemh(expect_path, expect_words);
+      expects = 0;
+      while (expects < 250 && expect_words[expects * 4] != '1)
+        expects++;
+      check(expects > 0, $sformatf("no expected results read from %s", expect_path));
+
+      result_log.delete();
+      log_results = 1;
+      for (int i = 0; i < requests; i++) begin
+        push_case(i);
+        case_tags[i] = 16'(last_tag);
+      end
+      wait_quiet(20000, name);
+      log_results = 0;
+
+      // Each request's results in order against the stated ones
+      seen = 0;
+      for (int i = 0; i < requests; i++) begin
+        position = 0;
+        stated = 0;
+        for (int e = 0; e < expects; e++)
+          if (int'(expect_words[e * 4]) == i)
+            stated++;
+        foreach (result_log[k]) begin
+          result = result_log[k];
+          if (result[RES_TAG_LSB +: TAG_BITS] != case_tags[i])
+            continue;
+          count_stated = 0;
+          for (int e = 0; e < expects; e++) begin
+            if (int'(expect_words[e * 4]) != i)
+              continue;
+            if (count_stated == position)
+              check(result[RES_NODE_LSB +: NODE_ID_BITS] == expect_words[e * 4 + 1][9:0] &&
+                    result[RES_DIST_LSB +: DIST_BITS] == expect_words[e * 4 + 2][36:0] &&
+                    result[0] == expect_words[e * 4 + 3][0],
+                    $sformatf("%s request %0d result %0d: %s, stated node %0d dist %0d last %0d", name, i,
+                              position, show_result(result), expect_words[e * 4 + 1],
+                              expect_words[e * 4 + 2], expect_words[e * 4 + 3]));
+            count_stated++;
+          end
+          position++;
+          seen++;
+        end
+        check(position == stated, $sformatf("%s request %0d: %0d results, %0d stated", name, i, position, stated));
+      end
+      check(seen == expects, $sformatf("%s: %0d results, %0d stated", name, seen, expects));
+      $display("[%0t ps] case %s: %0d requests, %0d stated results seen", $time, name, requests, seen);
+    endtask
+
+    // ------------------------------------------------------------------
+    // Run 2: radius streams under backpressure, and the visit interval
+
+    task run_radius();
+      int point [DIMS];
+      int requests;
+      logic [31:0] counts_before [5];
+      logic [31:0] counts_after [5];
+      longint time_small;
+      longint time_all;
+      longint visits_small;
+      longint visits_all;
+      longint accepted_before;
+      real interval;
+
+      // Three-node case with six queries at once, results held back
+      accepted_before = requests_accepted;
+      ready_mode = READY_LOW;
+      request_gap_percent = 0;
+      fork
+        run_case("r1_three_node");
+        begin
+          while (requests_accepted < accepted_before + 9 && core_cycle < 20000)
+            @(negedge pins.clk);
+          core_cycles(100);
+          ready_mode = READY_RANDOM;
+          ready_percent = 40;
+        end
+      join
+      clear_tree("clear after three-node case");
+
+      // Random tree for the stream and interval checks
+      ready_mode = READY_ALWAYS;
+      for (int i = 0; i < 64; i++) begin
+        random_point(POINTS_FULL, point);
+        push_op(OP_INSERT, point, 0);
+      end
+      wait_quiet(20000, "build of 64 nodes");
+
+      // One query alone, so there is no bank contention
+      for (int d = 0; d < DIMS; d++)
+        point[d] = 32767;
+      snapshot(counts_before);
+      push_op(OP_RADIUS, point, 0);
+      wait_quiet(20000, "small radius");
+      time_small = last_complete_cycle - last_accept_cycle;
+      snapshot(counts_after);
+      visits_small = longint'(counts_after[1] - counts_before[1]);
+
+      snapshot(counts_before);
+      push_op(OP_RADIUS, point, longint'(NO_POINT) - 1);
+      wait_quiet(20000, "all-hit radius");
+      time_all = last_complete_cycle - last_accept_cycle;
+      snapshot(counts_after);
+      visits_all = longint'(counts_after[1] - counts_before[1]);
+      check(visits_all == 64, $sformatf("all-hit radius visited %0d nodes of 64", visits_all));
+      interval = visits_all > visits_small ?
+                 real'(time_all - time_small) / real'(visits_all - visits_small) : 99.0;
+      $display("[%0t ps] radius alone: %0d visits in %0d cycles, %0d visits in %0d cycles", $time,
+               visits_small, time_small, visits_all, time_all);
+      $display("FIGURE visit_interval_cycles %0.3f", interval);
+      check(interval <= 4.0, $sformatf("radius visit interval %0.3f cycles, above 4", interval));
+
+      // Many streams at once with random backpressure
+      for (int round = 0; round < 4; round++) begin
+        ready_mode = round == 0 ? READY_LOW : READY_RANDOM;
+        ready_percent = 15 + 20 * round;
+        for (int i = 0; i < 24; i++) begin
+          random_point(POINTS_FULL, point);
+          push_op(OP_RADIUS, point, i % 6 == 0 ? longint'(NO_POINT) - 1 : longint'(random32()) * 6);
+        end
+        if (round == 0) begin
+          core_cycles(300);
+          ready_mode = READY_RANDOM;
+        end
+        wait_quiet(100000, "radius streams");
+      end
+      check_counters("radius streams");
+    endtask
+
+    // ------------------------------------------------------------------
+    // Run 3: result handshake patterns
+
+    task run_ready();
+      int point [DIMS];
+      ready_mode = READY_ALWAYS;
+      for (int i = 0; i < 120; i++) begin
+        random_point(POINTS_SMALL, point);
+        push_op(OP_INSERT, point, 0);
+      end
+      wait_quiet(40000, "build of 120 nodes");
+
+      for (int pattern = 0; pattern < 5; pattern++) begin
+        case (pattern)
+          0: ready_mode = READY_1010;
+          1: ready_mode = READY_1100;
+          2: begin ready_mode = READY_RANDOM; ready_percent = 50; end
+          3: begin ready_mode = READY_RANDOM; ready_percent = 10; end
+          default: begin ready_mode = READY_RANDOM; ready_percent = 90; end
+        endcase
+        request_gap_percent = pattern == 4 ? 40 : 0;
+        for (int i = 0; i < 60; i++) begin
+          random_point(POINTS_SMALL, point);
+          case (i % 4)
+            0: push_op(OP_NEAREST, point, 0);
+            1: push_op(OP_RADIUS, point, longint'(random_below(600)));
+            2: push_op(OP_RADIUS, point, longint'(random_below(60)));
+            default: push_op(i % 8 == 3 ? OP_INSERT : OP_NEAREST, point, 0);
+          endcase
+        end
+        wait_quiet(100000, $sformatf("ready pattern %0d", pattern));
+        $display("[%0t ps] ready pattern %0d done, %0d results so far", $time, pattern, results_checked);
+      end
+      check_counters("ready patterns");
+    endtask
+
+    // ------------------------------------------------------------------
+    // Run 4: insert statuses and the parent field
+
+    task run_insert();
+      int point [DIMS];
+      logic [31:0] counts_before [5];
+      logic [31:0] counts_after [5];
+      longint visits_before;
+      int attempts;
+
+      // Parent field is stored, never used to place the node
+      run_case("r4_parent");
+      check_node(0);
+      check_node(1);
+      check_node(2);
+
+      // Reserved op, and parent at or above the count
+      for (int d = 0; d < DIMS; d++)
+        point[d] = d;
+      push_op(OP_RESERVED, point, 0);
+      push_op(OP_INSERT, point, reference.count);
+      push_op(OP_INSERT, point, 1023);
+      push_op(OP_INSERT, point, reference.count - 1);
+      wait_quiet(4000, "parent statuses");
+      check_counters("statuses");
+
+      // Chain of 33 equal-coordinate points
+      clear_tree("clear before chain");
+      snapshot(counts_before);
+      visits_before = insert_visits;
+      run_case("r7_chain");
+      snapshot(counts_after);
+      check(longint'(counts_after[1] - counts_before[1]) == insert_visits - visits_before,
+            $sformatf("chain visits %0d, expected %0d", counts_after[1] - counts_before[1], insert_visits - visits_before));
+      check_node(31);
+      check_node(30);
+
+      // Hang a leaf off every level of the chain: equal to the chain's point
+      // except one below it in that level's split dimension, so it goes right
+      // down to its level and left there
+      for (int k = 0; k < MAX_DEPTH; k++) begin
+        for (int d = 0; d < DIMS; d++)
+          point[d] = k;
+        point[k % DIMS] = k - 1;
+        push_op(OP_INSERT, point, k);
+      end
+      wait_quiet(20000, "leaves on the chain");
+      check(reference.count == 2 * MAX_DEPTH + 1, $sformatf("chain with leaves holds %0d nodes", reference.count));
+
+      // Search from the far end, one far child pushed per level
+      for (int i = 0; i < 2 * DIMS; i++) begin
+        for (int d = 0; d < DIMS; d++)
+          point[d] = 40 + i;
+        if (i % 3 == 2)
+          push_op(OP_NEAREST, point, 0);
+        else
+          push_op(OP_RADIUS, point, i % 3 == 0 ? longint'(NO_POINT) - 1 : longint'(random_below(20000)));
+      end
+      wait_quiet(20000, "searches down the chain");
+      check_node(0);
+      check_node(MAX_DEPTH + 1);
+
+      // Empty tree answers, and the first insert keeps any parent field
+      clear_tree("clear before random inserts");
+      for (int d = 0; d < DIMS; d++)
+        point[d] = -d;
+      push_op(OP_NEAREST, point, 0);
+      push_op(OP_RADIUS, point, longint'(NO_POINT) - 1);
+      push_op(OP_INSERT, point, 1023);
+      wait_quiet(4000, "empty tree");
+      check_node(0);
+
+      // Random inserts with random parent fields, up to a full tree
+      ready_mode = READY_RANDOM;
+      ready_percent = 80;
+      attempts = 0;
+      while (reference.count < MAX_NODES && attempts < 3000) begin
+        random_point(attempts % 2 == 0 ? POINTS_FULL : POINTS_MIXED, point);
+        if (reference.count > 0 && chance(5))
+          near_existing_point(point);
+        push_op(OP_INSERT, point, chance(85) ? random_below(reference.count + 1) : random_below(1024));
+        if (attempts % 5 == 0) begin
+          random_point(POINTS_FULL, point);
+          push_op(OP_NEAREST, point, 0);
+        end
+        attempts++;
+        if (attempts % 40 == 0)
+          wait_quiet(60000, "random inserts");
+      end
+      wait_quiet(60000, "random inserts");
+      check(reference.count == MAX_NODES, $sformatf("tree holds %0d nodes", reference.count));
+
+      // Full tree: full before parent, reserved before full
+      push_op(OP_INSERT, point, 0);
+      push_op(OP_INSERT, point, 1023);
+      push_op(OP_RESERVED, point, 0);
+      for (int i = 0; i < 6; i++) begin
+        random_point(POINTS_FULL, point);
+        push_op(OP_NEAREST, point, 0);
+      end
+      wait_quiet(60000, "full tree");
+      check_counters("full tree");
+
+      // Radius over the whole full tree from every context, so that the
+      // deepest stack entries hold far children
+      ready_mode = READY_ALWAYS;
+      for (int i = 0; i < 2 * DIMS; i++) begin
+        random_point(POINTS_FULL, point);
+        push_op(OP_RADIUS, point, longint'(NO_POINT) - 1);
+      end
+      wait_quiet(200000, "radius over the full tree");
+      for (int i = 0; i < 6; i++)
+        check_node(random_below(MAX_NODES));
+      check_node(MAX_NODES - 1);
+    endtask
+
+    // ------------------------------------------------------------------
+    // Run 5: clear under traffic and across an insert
+
+    // A clear waits for the searches in flight to drain. A search of all
+    // 1,024 nodes at one visit every four cycles takes about 3.6 us, and the
+    // bound leaves room for result backpressure.
+    localparam int CLEAR_BOUND_NS = 20000;
+
+    task run_clear();
+      int point [DIMS];
+      logic [31:0] status;
+      int reads;
+      realtime clear_start;
+      realtime clear_time;
+      int stop_traffic;
+      int sweep_alt;
+      int sweep_primary;
+      int tag;
+
+      // Build a tree, then keep queries and inserts flowing
+      ready_mode = READY_RANDOM;
+      ready_percent = 85;
+      for (int i = 0; i < 300; i++) begin
+        random_point(POINTS_FULL, point);
+        push_op(OP_INSERT, point, 0);
+      end
+      wait_quiet(100000, "build of 300 nodes");
+
+      for (int round = 0; round < 3; round++) begin
+        stop_traffic = 0;
+        fork
+          begin
+            while (!stop_traffic) begin
+              if (req_queue.size() < 6) begin
+                random_point(POINTS_FULL, point);
+                if (!alt_empty_window && chance(20))
+                  push_op(OP_INSERT, point, 0);
+                else
+                  push_op(chance(80) ? OP_NEAREST : OP_RADIUS, point, longint'(random32()) * 4);
+              end
+              @(negedge pins.clk);
+            end
+          end
+          begin
+            core_cycles(2000);
+
+            // Hold inserts back, and let every request taken before the window
+            // finish, so that only requests with both answers can meet the clear
+            alt_empty_window = 1;
+            first_empty_index = 64'h7FFF_FFFF_FFFF_FFFF;
+            last_old_index = -1;
+            while (has_insert_queued() || has_request_with_one_answer())
+              @(negedge pins.clk);
+            clear_start = $realtime;
+            ring_write(REG_COMMAND, CMD_CLEAR);
+            command_wait(2000, status, reads);
+            clear_time = $realtime - clear_start;
+            check(status[2:0] == 3'b101, $sformatf("clear under traffic: STATUS %h", status));
+            check(clear_time <= real'(CLEAR_BOUND_NS),
+                  $sformatf("clear under traffic took %0.1f ns, bound %0d ns", clear_time, CLEAR_BOUND_NS));
+            $display("[%0t ps] clear under traffic done in %0.1f ns", $time, clear_time);
+
+            // Everything accepted from here on is dispatched after the clear
+            reference.clear();
+            alt_empty_window = 0;
+            core_cycles(1500);
+            stop_traffic = 1;
+          end
+        join
+        wait_quiet(100000, "traffic around clear");
+        $display("[%0t ps] around clear %0d: last request on the old tree %0d, first on the empty tree %0d",
+                 $time, round, last_old_index, first_empty_index);
+        check(last_old_index < first_empty_index,
+              $sformatf("request %0d saw the old tree after request %0d saw the empty one", last_old_index,
+                        first_empty_index));
+      end
+      check_counters("clear under traffic");
+
+      // Sweep an insert across the clear
+      ready_mode = READY_ALWAYS;
+      sweep_alt = 0;
+      sweep_primary = 0;
+      for (int offset = 10; offset < 80; offset++) begin
+        clear_tree("clear before sweep point");
+        for (int i = 0; i < 3; i++) begin
+          for (int d = 0; d < DIMS; d++)
+            point[d] = (i + 1) * 100 * (d % 2 == 0 ? 1 : -1);
+          push_op(OP_INSERT, point, 0);
+        end
+        wait_quiet(2000, "sweep setup");
+
+        for (int d = 0; d < DIMS; d++)
+          point[d] = 7 - d;
+        @(negedge pins.ring_clk);
+        #1;
+        alt_empty_window = 1;
+        fork
+          begin
+            repeat (3) @(negedge pins.ring_clk);
+            #1;
+            void'(ring_post(make_flit(1, drive_ring_station, REG_COMMAND, CMD_CLEAR)));
+          end
+          begin
+            repeat (offset) @(negedge pins.clk);
+            push_op(OP_INSERT, point, 0);
+            tag = last_tag;
+          end
+        join
+        wait_quiet(4000, "sweep insert");
+        command_wait(200, status, reads);
+        check(status[2:0] == 3'b101, $sformatf("sweep %0d: STATUS %h", offset, status));
+        alt_empty_window = 0;
+
+        // The insert either came before the clear or after it
+        reference.clear();
+        if (resolved_alt.exists(tag) && resolved_alt[tag] == 1) begin
+          sweep_alt++;
+          void'(reference.insert(point, 0, reads, reads));
+        end else begin
+          sweep_primary++;
+        end
+        for (int d = 0; d < DIMS; d++)
+          point[d] = 5;
+        push_op(OP_NEAREST, point, 0);
+        push_op(OP_INSERT, point, 0);
+        push_op(OP_NEAREST, point, 0);
+        wait_quiet(4000, "sweep check");
+        check_node(0);
+      end
+      $display("[%0t ps] insert sweep: %0d inserts before the clear, %0d after", $time, sweep_primary, sweep_alt);
+      check(sweep_alt > 0 && sweep_primary > 0, "insert sweep did not cover both sides of the clear");
+
+      // Rebuild a small tree and read it back
+      clear_tree("clear before rebuild");
+      for (int i = 0; i < 20; i++) begin
+        random_point(POINTS_SMALL, point);
+        push_op(OP_INSERT, point, i > 0 ? i - 1 : 1023);
+        random_point(POINTS_SMALL, point);
+        push_op(OP_NEAREST, point, 0);
+      end
+      wait_quiet(20000, "rebuild");
+      for (int n = 0; n < 20; n++)
+        check_node(n);
+    endtask
+
+    function bit has_request_with_one_answer();
+      foreach (pending[tag])
+        if (!pending[tag].alt_ok)
+          return 1;
+      return 0;
+    endfunction
+
+    function bit has_insert_queued();
+      foreach (req_queue[i])
+        if (req_queue[i][REQ_OP_LSB +: 2] == OP_INSERT)
+          return 1;
+      if (request_presented && drive_req_data[REQ_OP_LSB +: 2] == OP_INSERT)
+        return 1;
+      foreach (pending[tag])
+        if (pending[tag].op == OP_INSERT)
+          return 1;
+      return 0;
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Run 6: resets
+
+    task build_small_tree(int nodes);
+      int point [DIMS];
+      for (int i = 0; i < nodes; i++) begin
+        for (int d = 0; d < DIMS; d++)
+          point[d] = (i * 37 + d * 11) % 200 - 100;
+        push_op(OP_INSERT, point, 0);
+      end
+      wait_quiet(4000, "small tree");
+    endtask
+
+    bit traffic_stop = 0;
+
+    task keep_traffic(bit with_inserts);
+      int point [DIMS];
+      while (!traffic_stop) begin
+        if (req_queue.size() < 4) begin
+          random_point(POINTS_SMALL, point);
+          if (with_inserts && chance(25) && reference.count < 900)
+            push_op(OP_INSERT, point, 0);
+          else
+            push_op(chance(70) ? OP_NEAREST : OP_RADIUS, point, longint'(random_below(400)));
+        end
+        @(negedge pins.clk);
+      end
+    endtask
+
+    // The request held across the release must be taken as soon as the
+    // port opens and no sooner: three edges of synchronizer and port stage,
+    // then the ready flop.
+    task check_first_access(string what);
+      while (first_accept_after_release < 0 && core_cycle - core_release_cycle < 40)
+        @(negedge pins.clk);
+      check(first_accept_after_release >= 0, $sformatf("%s: no request taken within 40 cycles of release", what));
+      $display("[%0t ps] %s: first request taken %0d cycles after release", $time, what,
+               first_accept_after_release - core_release_cycle);
+      check(first_accept_after_release - core_release_cycle >= 5,
+            $sformatf("%s: request taken %0d cycles after release, before the synchronizer let go", what,
+                      first_accept_after_release - core_release_cycle));
+      check(first_accept_after_release - core_release_cycle <= 6,
+            $sformatf("%s: first request taken %0d cycles after release", what,
+                      first_accept_after_release - core_release_cycle));
+      wait_quiet(4000, what);
+    endtask
+
+    // Insert into the emptied tree
+    task restart_tree(string what);
+      int point [DIMS];
+      for (int d = 0; d < DIMS; d++)
+        point[d] = 3 * d;
+      push_op(OP_INSERT, point, 777);
+      wait_quiet(4000, what);
+    endtask
+
+    task check_ring_reset_values(string what);
+      logic [31:0] data;
+      int reads;
+      reads = 0;
+      do begin
+        ring_read_when_up(REG_STATUS, data);
+        reads++;
+      end while (data[0] !== 1'b1 && reads < 10);
+      check(data == 32'h1, $sformatf("%s: STATUS %h", what, data));
+      ring_expect(REG_CONTROL, {24'h0, 4'(num_contexts), 4'h1}, what);
+      ring_expect(REG_COMMAND, 32'h0, what);
+      ring_expect(REG_NODE_ADDR, 32'h0, what);
+      for (int i = 0; i < 5; i++) begin
+        ring_expect(REG_NODE_DATA0 + 10'(i), 32'h0, what);
+        ring_expect(REG_CYCLES + 10'(i), 32'h0, what);
+      end
+    endtask
+
+    task run_reset();
+      int point [DIMS];
+      logic [31:0] data;
+      logic [31:0] status;
+      logic [31:0] words [5];
+      logic [31:0] expected_node;
+      logic [127:0] expected_point;
+      int reads;
+      int saw_down;
+      int completed;
+      int cancelled;
+      int taken;
+      int not_taken;
+      int tag;
+      int ring_first_id;
+      int command_id;
+      bit dropped;
+      logic [47:0] response;
+
+      // Core reset alone in mid-traffic, ring registers kept
+      ready_mode = READY_RANDOM;
+      ready_percent = 80;
+      request_gap_percent = 10;
+      build_small_tree(60);
+      ring_write(REG_NODE_ADDR, 32'h155);
+      set_contexts(5, 1);
+      traffic_stop = 0;
+      saw_down = 0;
+      fork
+        keep_traffic(1);
+        begin
+          core_cycles(300);
+          fork
+            core_reset_pulse(core_reset_cycles(), 0, 1);
+            begin
+              ring_cycles(2);
+              repeat (6) begin
+                ring_read(REG_STATUS, status);
+                if (status[0] === 1'b0)
+                  saw_down++;
+              end
+            end
+          join
+          traffic_stop = 1;
+        end
+      join
+      req_queue.delete();
+      check(saw_down > 0, "STATUS never showed the core in reset");
+      check_first_access("core reset alone");
+      ring_expect(REG_CONTROL, 32'h51, "CONTROL across core reset");
+      ring_expect(REG_NODE_ADDR, 32'h155, "NODE_ADDR across core reset");
+      ring_read(REG_STATUS, status);
+      check(status == 32'h1, $sformatf("STATUS %h after core reset", status));
+      check_counters("after core reset");
+      set_contexts(6, 1);
+
+      // Ring reset alone in mid-traffic, core tree and traffic kept
+      build_small_tree(40);
+      traffic_stop = 0;
+      fork
+        keep_traffic(1);
+        begin
+          core_cycles(200);
+          ring_reset_pulse(8);
+
+          // Offer a flit in every ring cycle from the release on
+          ring_first_id = ring_next_id;
+          for (int i = 0; i < 8; i++)
+            void'(ring_post(make_flit(0, drive_ring_station, REG_ID, 32'h0)));
+          ring_cycles(10);
+          for (int i = 0; i < 8; i++) begin
+            ring_wait(ring_first_id + i, response, dropped);
+            if (i >= 4)
+              check(!dropped, $sformatf("ring flit %0d cycles after release dropped", i));
+          end
+          check_ring_reset_values("ring reset alone");
+          core_cycles(300);
+          traffic_stop = 1;
+        end
+      join
+      wait_quiet(40000, "traffic across ring reset");
+      set_contexts(6, 1);
+      check_counters("after ring reset");
+      for (int n = 0; n < 4; n++)
+        check_node(n);
+
+      // Both resets together at the minimum length, stimulus random meanwhile
+      traffic_stop = 0;
+      fork
+        keep_traffic(1);
+        begin
+          core_cycles(150);
+          traffic_stop = 1;
+        end
+      join
+      fork
+        core_reset_pulse(core_reset_cycles(), 1, 1);
+        begin
+          repeat (4) @(posedge pins.clk);
+          ring_reset_pulse(8);
+        end
+      join
+      req_queue.delete();
+      check_first_access("both resets");
+      check_ring_reset_values("both resets");
+      set_contexts(6, 1);
+
+      // Core reset in each core cycle of a node read and of a clear
+      completed = 0;
+      cancelled = 0;
+      ready_mode = READY_ALWAYS;
+      request_gap_percent = 0;
+      for (int offset = 0; offset < 64; offset++) begin
+        build_small_tree(3);
+        node_read(1, words);
+        ring_write(REG_NODE_ADDR, 32'd2);
+        expected_node = reference.node_word(2);
+        expected_point = reference.point_word(2);
+        @(negedge pins.ring_clk);
+        #1;
+        fork
+          begin
+            repeat (1) @(negedge pins.ring_clk);
+            #1;
+            void'(ring_post(make_flit(1, drive_ring_station, REG_COMMAND, offset % 2 == 0 ? CMD_NODE_READ : CMD_CLEAR)));
+          end
+          begin
+            repeat (10 + offset) @(negedge pins.clk);
+            core_reset_pulse(core_reset_cycles(), 0, 0);
+          end
+        join
+        ring_cycles(6);
+        command_wait(40, status, reads);
+        check(status[1] == 1'b0, $sformatf("core reset sweep %0d: STATUS %h still busy", offset, status));
+        if (status[2]) begin
+          completed++;
+          if (offset % 2 == 0) begin
+            for (int i = 0; i < 5; i++)
+              ring_read(REG_NODE_DATA0 + 10'(i), words[i]);
+            check(words[0] === expected_node && {words[4], words[3], words[2], words[1]} === expected_point,
+                  $sformatf("core reset sweep %0d: node read marked done with %h %h", offset, words[0],
+                            {words[4], words[3], words[2], words[1]}));
+          end
+        end else begin
+          cancelled++;
+        end
+
+        // Nothing may complete later, and the command must not run again
+        restart_tree("core reset sweep");
+        build_small_tree(2);
+        ring_cycles(8);
+        for (int i = 0; i < 3; i++) begin
+          ring_read(REG_STATUS, data);
+          check(data == status, $sformatf("core reset sweep %0d: STATUS moved from %h to %h", offset, status, data));
+        end
+        push_op(OP_NEAREST, point, 0);
+        push_op(OP_INSERT, point, 0);
+        wait_quiet(4000, "core reset sweep check");
+        command(CMD_SNAPSHOT, "snapshot after core reset sweep point");
+      end
+      $display("[%0t ps] core reset sweep: %0d commands completed, %0d cancelled", $time, completed, cancelled);
+      check(completed > 0 && cancelled > 0, "core reset sweep did not cover both outcomes");
+
+      // Ring reset in each ring cycle of a clear and of a node read
+      taken = 0;
+      not_taken = 0;
+      for (int offset = 0; offset < 30; offset++) begin
+        // End with a clear, so that a replay of the last command after the
+        // reset would empty the tree
+        if (offset % 3 == 2)
+          node_read(0, words);
+        clear_tree("clear before ring reset point");
+        build_small_tree(3);
+        @(negedge pins.ring_clk);
+        #1;
+        alt_empty_window = 1;
+        fork
+          begin
+            repeat (4) @(negedge pins.ring_clk);
+            #1;
+            command_id = ring_post(make_flit(1, drive_ring_station, REG_COMMAND,
+                                             offset % 3 == 2 ? CMD_NODE_READ : CMD_CLEAR));
+          end
+          begin
+            repeat (offset / 3) @(negedge pins.ring_clk);
+            ring_reset_pulse(8);
+          end
+        join
+        ring_wait(command_id, response, dropped);
+        check_ring_reset_values($sformatf("ring reset sweep %0d", offset));
+        set_contexts(6, 1);
+
+        // The clear is taken exactly once or not at all
+        ring_cycles(8);
+        for (int d = 0; d < DIMS; d++)
+          point[d] = 9 + d;
+        push_op(OP_INSERT, point, 0);
+        tag = last_tag;
+        wait_quiet(4000, "ring reset sweep insert");
+        alt_empty_window = 0;
+        if (resolved_alt.exists(tag) && resolved_alt[tag] == 1) begin
+          taken++;
+          check(offset % 3 != 2, $sformatf("ring reset sweep %0d: a node read cleared the tree", offset));
+          check(!dropped, $sformatf("ring reset sweep %0d: tree cleared although the command was dropped", offset));
+          reference.clear();
+          void'(reference.insert(point, 0, reads, reads));
+        end else begin
+          not_taken++;
+        end
+        ring_cycles(20);
+        for (int i = 0; i < 3; i++) begin
+          ring_read(REG_STATUS, data);
+          check(data == 32'h1, $sformatf("ring reset sweep %0d: STATUS %h later", offset, data));
+        end
+        for (int i = 0; i < 5; i++)
+          ring_expect(REG_NODE_DATA0 + 10'(i), 32'h0, "NODE_DATA after ring reset");
+        push_op(OP_NEAREST, point, 0);
+        push_op(OP_INSERT, point, 0);
+        wait_quiet(4000, "ring reset sweep check");
+      end
+      $display("[%0t ps] ring reset sweep: %0d clears taken, %0d not taken", $time, taken, not_taken);
+      check(taken > 0 && not_taken > 0, "ring reset sweep did not cover both outcomes");
+    endtask
+
+    // ------------------------------------------------------------------
+    // Run 7: ring registers and flits
+
+    task run_ring();
+      logic [31:0] data;
+      logic [31:0] first [5];
+      logic [31:0] second [5];
+      logic [47:0] flit;
+      logic [47:0] response;
+      int ids [$];
+      int point [DIMS];
+      bit dropped;
+      realtime time_first;
+      realtime time_second;
+      longint expected_cycles;
+      longint visits_before;
+      logic [9:0] unmapped [8];
+      int reads;
+      logic [31:0] expected_word;
+      logic [127:0] expected_low;
+
+      // Identification and CONTROL
+      ring_expect(REG_CONTROL, {24'h0, 4'(num_contexts < 6 ? num_contexts : 6), 4'h1}, "CONTROL after set");
+      ring_write(REG_CONTROL, 32'hFFFF_FFFF);
+      ring_expect(REG_CONTROL, 32'h0000_00F1, "CONTROL all ones");
+      ring_write(REG_CONTROL, 32'h0000_0F0E);
+      ring_expect(REG_CONTROL, 32'h0000_0000, "CONTROL other bits");
+      ring_write(REG_ID, 32'h0);
+      ring_read(REG_ID, data);
+      check(data[31:8] == {ID_MAGIC, ID_VERSION} && int'(data[7:0]) == num_contexts, "ID written");
+
+      // Disabled engine takes no request
+      for (int d = 0; d < DIMS; d++)
+        point[d] = d;
+      ring_cycles(4);
+      push_op(OP_INSERT, point, 0);
+      core_cycles(300);
+      check(requests_accepted == 0, "request taken with CONTROL enable 0");
+      set_contexts(0, 1);
+      wait_quiet(2000, "request after enable");
+
+      // One context (clamped from 0), then all of them
+      for (int i = 0; i < 30; i++) begin
+        random_point(POINTS_SMALL, point);
+        push_op(i % 3 == 0 ? OP_INSERT : (i % 3 == 1 ? OP_NEAREST : OP_RADIUS), point, i % 3 == 0 ? 0 : 300);
+      end
+      wait_quiet(20000, "one context");
+      set_contexts(15, 1);
+      ring_expect(REG_CONTROL, 32'hF1, "CONTROL contexts 15");
+      for (int i = 0; i < 30; i++) begin
+        random_point(POINTS_SMALL, point);
+        push_op(i % 3 == 0 ? OP_INSERT : OP_RADIUS, point, i % 3 == 0 ? 0 : 300);
+      end
+      wait_quiet(20000, "all contexts");
+      set_contexts(6, 1);
+
+      // NODE_ADDR width, and writes to read-only and unmapped registers
+      ring_write(REG_NODE_ADDR, 32'hFFFF_FFFF);
+      ring_expect(REG_NODE_ADDR, 32'h0000_03FF, "NODE_ADDR all ones");
+      ring_write(REG_NODE_ADDR, 32'h0000_0000);
+      unmapped = '{10'h005, 10'h006, 10'h007, 10'h00D, 10'h00F, 10'h015, 10'h080, 10'h3FF};
+      foreach (unmapped[i]) begin
+        ring_write(unmapped[i], 32'hA5A5_0000 | 32'(i));
+        ring_expect(unmapped[i], 32'h0, "unmapped register");
+      end
+      ring_read(REG_STATUS, data);
+      ring_write(REG_STATUS, 32'hFFFF_FFF8);
+      ring_expect(REG_STATUS, data, "STATUS written");
+      ring_write(REG_NODE_DATA0, 32'h1234_5678);
+      ring_write(REG_CYCLES, 32'h1234_5678);
+      ring_expect(REG_NODE_DATA0, 32'h0, "NODE_DATA0 written before any node read");
+      ring_expect(REG_CYCLES, 32'h0, "CYCLES written before any snapshot");
+      ring_expect(REG_COMMAND, 32'h0, "COMMAND before any command");
+
+      // Every node word of a small tree
+      for (int n = 0; n < reference.count; n++)
+        check_node(n);
+
+      // NODE_DATA keeps the last node read while the next one is in flight,
+      // even after another command has returned its own result
+      expected_word = reference.node_word(reference.count - 1);
+      expected_low = reference.point_word(reference.count - 1);
+      command(CMD_SNAPSHOT, "snapshot between node reads");
+      ids.delete();
+      ids.push_back(ring_post(make_flit(1, drive_ring_station, REG_NODE_ADDR, 32'h1)));
+      ids.push_back(ring_post(make_flit(1, drive_ring_station, REG_COMMAND, CMD_NODE_READ)));
+      ids.push_back(ring_post(make_flit(0, drive_ring_station, REG_NODE_DATA0, 32'h0)));
+      ids.push_back(ring_post(make_flit(0, drive_ring_station, REG_NODE_DATA0 + 10'd1, 32'h0)));
+      foreach (ids[i]) begin
+        ring_wait(ids[i], response, dropped);
+        check(!dropped, "flit dropped around a node read");
+        if (i == 2)
+          check((response[31:0] & node_mask(expected_word)) == expected_word,
+                $sformatf("NODE_DATA0 %h while a node read is in flight, expected %h", response[31:0], expected_word));
+        if (i == 3)
+          check(response[31:0] == expected_low[31:0],
+                $sformatf("NODE_DATA1 %h while a node read is in flight, expected %h", response[31:0], expected_low[31:0]));
+      end
+      command_wait(100, data, reads);
+      check(data[2:0] == 3'b101, $sformatf("STATUS %h after node read", data));
+      check_node(1);
+
+      // COMMAND: zero is ignored, a command while busy is ignored
+      ring_expect(REG_COMMAND, CMD_NODE_READ, "COMMAND after node read");
+      ring_write(REG_COMMAND, 32'h0);
+      ring_expect(REG_COMMAND, CMD_NODE_READ, "COMMAND after writing 0");
+      ring_read(REG_STATUS, data);
+      check(data == 32'h5, $sformatf("STATUS %h after writing 0", data));
+      ids.delete();
+      ids.push_back(ring_post(make_flit(1, drive_ring_station, REG_COMMAND, CMD_SNAPSHOT)));
+      ids.push_back(ring_post(make_flit(1, drive_ring_station, REG_COMMAND, CMD_CLEAR)));
+      ids.push_back(ring_post(make_flit(0, drive_ring_station, REG_STATUS, 32'h0)));
+      foreach (ids[i]) begin
+        ring_wait(ids[i], response, dropped);
+        check(!dropped, "back-to-back flits dropped");
+        if (i == 2)
+          check(response[2:0] == 3'b011, $sformatf("STATUS %h right after a command", response[31:0]));
+      end
+      command_wait(100, data, reads);
+      ring_expect(REG_COMMAND, CMD_SNAPSHOT, "COMMAND after a write while busy");
+      check_counters("after a command while busy");
+      random_point(POINTS_SMALL, point);
+      push_op(OP_INSERT, point, 0);
+      push_op(OP_NEAREST, point, 0);
+      wait_quiet(4000, "tree after a clear while busy");
+
+      // Counters: exact counts, insert visits, cycles against elapsed time
+      snapshot(first);
+      time_first = $realtime;
+      visits_before = insert_visits;
+      for (int i = 0; i < 25; i++) begin
+        random_point(POINTS_SMALL, point);
+        push_op(OP_INSERT, point, 0);
+      end
+      wait_quiet(20000, "counted inserts");
+      snapshot(second);
+      time_second = $realtime;
+      check(longint'(second[1] - first[1]) == insert_visits - visits_before,
+            $sformatf("VISITS rose by %0d over inserts, expected %0d", second[1] - first[1], insert_visits - visits_before));
+      expected_cycles = longint'((time_second - time_first) / clk_period_ns);
+      check(longint'(second[0] - first[0]) > expected_cycles - 60 && longint'(second[0] - first[0]) < expected_cycles + 60,
+            $sformatf("CYCLES rose by %0d in %0d core cycles", second[0] - first[0], expected_cycles));
+      check_counters("ring counters");
+
+      // Flits for other stations and responses pass unchanged, back to back
+      for (int i = 0; i < 300; i++) begin
+        flit = {16'(random32()), random32()};
+        if (i % 5 == 0)
+          flit[FLIT_STATION_LSB +: 4] = drive_ring_station;
+        else if (flit[FLIT_STATION_LSB +: 4] == drive_ring_station && !flit[FLIT_RESPONSE])
+          flit[FLIT_STATION_LSB +: 4] = drive_ring_station + 4'd1;
+        if (i % 5 == 0 && !flit[FLIT_WRITE])
+          flit[FLIT_ADDR_LSB +: 10] = REG_ID;
+        else if (i % 5 == 0)
+          flit[FLIT_ADDR_LSB +: 10] = REG_NODE_ADDR;
+        void'(ring_post(flit));
+      end
+      ring_cycles(320);
+      check(ring_flits_passed > 200, $sformatf("only %0d flits passed", ring_flits_passed));
+      ring_write(REG_NODE_ADDR, 32'h0);
+    endtask
+
+    // ------------------------------------------------------------------
+    // Run 8: far-only child and the sustained workload
+
+    task run_workload();
+      int point [DIMS];
+      logic [31:0] counts_before [5];
+      logic [31:0] counts_after [5];
+      longint cycles;
+      longint engine_visits;
+      real cycles_per_visit;
+
+      run_case("r8_far_child");
+      clear_tree("clear before workload");
+
+      // Build 768 nodes of uniform random points
+      ready_mode = READY_ALWAYS;
+      request_gap_percent = 0;
+      for (int i = 0; i < 768; i++) begin
+        random_point(POINTS_FULL, point);
+        push_op(OP_INSERT, point, random_below(i));
+      end
+      wait_quiet(400000, "build of 768 nodes");
+      check(reference.count == 768, $sformatf("built %0d nodes", reference.count));
+      $display("[%0t ps] tree of 768 nodes built", $time);
+
+      // Four nearest queries per insert until the tree holds 1,024 nodes
+      snapshot(counts_before);
+      phase_active = 1;
+      phase_visits = 0;
+      for (int i = 0; i < 1280; i++) begin
+        random_point(POINTS_FULL, point);
+        if (i % 5 == 4)
+          push_op(OP_INSERT, point, random_below(768 + i / 5));
+        else
+          push_op(OP_NEAREST, point, 0);
+      end
+      wait_quiet(2000000, "workload");
+      phase_active = 0;
+      check(reference.count == MAX_NODES, $sformatf("workload ended with %0d nodes", reference.count));
+      snapshot(counts_after);
+
+      cycles = phase_last_result - phase_first_accept;
+      engine_visits = longint'(counts_after[1] - counts_before[1]);
+      cycles_per_visit = real'(cycles) / real'(phase_visits);
+      $display("[%0t ps] workload: %0d cycles, %0d reference visits, %0d engine visits", $time, cycles,
+               phase_visits, engine_visits);
+      $display("FIGURE cycles_per_visit %0.4f", cycles_per_visit);
+      $display("FIGURE engine_visits %0d", engine_visits);
+      $display("FIGURE reference_visits %0d", phase_visits);
+      check(cycles_per_visit <= 0.8, $sformatf("cycles_per_visit %0.4f above 0.8", cycles_per_visit));
+      check_counters("workload");
+    endtask
+
+    // ------------------------------------------------------------------
+    // Main sequence
+
+    task main();
+      void'($value$plusargs("test=%s", test_name));
+      void'($value$plusargs("seed=%d", seed));
+      rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h0000_0100_0000_01B3);
+      repeat (4)
+        void'(random32());
+      ring_phase_ns = 0.5 + real'(random_below(4000)) / 1000.0;
+      drive_ring_station = 4'(random_below(16));
+      case (test_name)
+        "workload": watchdog_us = 1500.0;
+        "reset": watchdog_us = 1500.0;
+        default: watchdog_us = 1000.0;
+      endcase
+      reference = new();
+      empty_reference = new();
+      $display("[%0t ps] run %s seed %0d, core clock %0.4f ns, ring station %0d", $time, test_name, seed,
+               clk_period_ns, drive_ring_station);
+
+      // Both resets at their minimum length, with random stimulus
+      drive_rst_n = 1'b0;
+      drive_ring_rst_n = 1'b0;
+      drive_req_valid = 1'b0;
+      drive_req_data = '0;
+      drive_res_ready = 1'b0;
+      drive_ring_in_valid = 1'b0;
+      drive_ring_in_data = '0;
+      core_random_stimulus = 1;
+      ring_random_stimulus = 1;
+      pins.clocks_running = 1'b1;
+
+      // Stop the run if it hangs
+      fork
+        begin
+          #(watchdog_us * 1000.0);
+          fail($sformatf("watchdog: %s still running after %0.0f us", test_name, watchdog_us));
+          $finish;
+        end
+      join_none
+
+      repeat (6) @(posedge pins.ring_clk);
+      core_random_stimulus = 0;
+      ring_random_stimulus = 0;
+      repeat (2) @(posedge pins.ring_clk);
+      drive_rst_n = 1'b1;
+      drive_ring_rst_n = 1'b1;
+      start_up();
+
+      case (test_name)
+        "random": run_random();
+        "radius": run_radius();
+        "ready": run_ready();
+        "insert": run_insert();
+        "clear": run_clear();
+        "reset": run_reset();
+        "ring": run_ring();
+        "workload": run_workload();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+
+      // Every request answered, nothing left over
+      wait_quiet(100000, "end of run");
+      core_cycles(200);
+      check(pending.size() == 0, "requests still outstanding at the end");
+      $display("[%0t ps] %s: %0d checks, %0d requests, %0d results, %0d ring answers, %0d errors", $time,
+               test_name, checks, requests_accepted, results_checked, ring_flits_answered, errors);
+      if (errors == 0 && checks > 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL");
+      $finish;
+    endtask
+
+  endclass
+
+endpackage

@@ -1,0 +1,102 @@
+#!/usr/bin/env bash
+# Scone-KDT testbench runner
+
+set -u
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+
+build=build/tb/obj
+threads=${BENCH_THREADS:-4}
+
+# RANDOM_START=N starts every flop, memory and variable from random values
+# (seed N) instead of zeros
+build_options=()
+run_options=()
+if [ -n "${RANDOM_START:-}" ]; then
+  build=build/tb/obj_random
+  build_options=(--x-initial unique --x-assign unique)
+  run_options=(+verilator+rand+reset+2 "+verilator+seed+$RANDOM_START")
+fi
+period_ns=0.8888
+
+# One entry per run, as listed for sign-off
+runs=(
+  "+test=random +seed=1"
+  "+test=random +seed=11"
+  "+test=radius +seed=2"
+  "+test=ready +seed=3"
+  "+test=insert +seed=4"
+  "+test=clear +seed=5"
+  "+test=reset +seed=6"
+  "+test=reset +seed=16"
+  "+test=ring +seed=7"
+  "+test=workload +seed=8"
+)
+
+# Pick runs by test name
+if [ $# -gt 0 ]; then
+  picked=()
+  for name in "$@"; do
+    for run in "${runs[@]}"; do
+      case "$run" in
+        "+test=$name "*) picked+=("$run") ;;
+      esac
+    done
+  done
+  runs=("${picked[@]}")
+fi
+if [ ${#runs[@]} -eq 0 ]; then
+  echo "no run matches: $*"
+  exit 1
+fi
+
+# Build
+sources=(rtl/scone_pkg.sv)
+for file in rtl/*.sv; do
+  [ "$file" = rtl/scone_pkg.sv ] || sources+=("$file")
+done
+sources+=(tb/models/*.v tb/scone_kdt_ref.sv tb/scone_kdt_pins.sv tb/scone_kdt_bench.sv tb/scone_kdt_tb.sv)
+
+echo "building testbench in $build"
+mkdir -p "$build"
+start=$(date +%s.%N)
+if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+    --timescale 1ns/1ps --top-module scone_kdt_tb "${build_options[@]}" \
+    -j "$threads" --Mdir "$build" -o scone_kdt_tb \
+    "${sources[@]}" > "$build/build.log" 2>&1; then
+  tail -n 40 "$build/build.log"
+  echo "build failed"
+  echo "0 passed, ${#runs[@]} failed"
+  exit 1
+fi
+echo "built in $(printf '%.1f' "$(echo "$(date +%s.%N) - $start" | bc)") s"
+
+# Run
+passed=0
+failed=0
+total_start=$(date +%s.%N)
+for run in "${runs[@]}"; do
+  name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
+  log="$build/${name//[=,]/_}.log"
+  run_start=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  timeout 120 "$build/scone_kdt_tb" "${run_options[@]}" $run "+period_ns=$period_ns" > "$log" 2>&1
+  status=$?
+  seconds=$(printf '%.1f' "$(echo "$(date +%s.%N) - $run_start" | bc)")
+  # Verilator's own closing lines start with "- "
+  last=$(grep -v '^- ' "$log" | tail -n 1)
+  if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q -e "BENCH FAIL" -e "%Error" "$log"; then
+    passed=$((passed + 1))
+    echo "PASS $name (${seconds} s)"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name (${seconds} s, exit $status)"
+    grep -m 3 -e "MISMATCH" -e "%Error" "$log" | sed 's/^/    /'
+  fi
+  grep "^FIGURE" "$log" | sed 's/^/    /'
+done
+
+echo "all runs took $(printf '%.1f' "$(echo "$(date +%s.%N) - $total_start" | bc)") s"
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
