@@ -1,0 +1,19 @@
+# Scone-KDT port environment
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM views are typical only, so their arcs carry 10% instead of 5%. Their setup and hold
+# requirements grow by 10% as well (50 ps of hold becomes 55).
+set sram_cells [get_lib_cells {*/fakeram7_256x32 */fakeram_256x128}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+set_timing_derate -early 1.10 -cell_check $sram_cells
+set_timing_derate -late 1.10 -cell_check $sram_cells
