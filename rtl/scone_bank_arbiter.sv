@@ -1,7 +1,7 @@
 // Bank arbiter
 
 module scone_bank_arbiter #(
-  parameter int NUM_CONTEXTS = 6
+  parameter int NUM_CONTEXTS = 8
 ) (
   input  logic                         clk,
   input  logic                         reset,

@@ -1,7 +1,7 @@
 // Ring control levels, core side
 
 module scone_control_sync #(
-  parameter int NUM_CONTEXTS = 6
+  parameter int NUM_CONTEXTS = 8
 ) (
   input  logic       clk,
   input  logic       core_reset,

@@ -1,7 +1,7 @@
 // Search core
 
 module scone_core #(
-  parameter int NUM_CONTEXTS = 6
+  parameter int NUM_CONTEXTS = 8
 ) (
   input  logic         clk,
   input  logic         port_reset,

@@ -3,7 +3,7 @@
 module scone_front_end
   import scone_pkg::*;
 #(
-  parameter int NUM_CONTEXTS = 6
+  parameter int NUM_CONTEXTS = 8
 ) (
   input  logic                    clk,
   input  logic                    port_reset,

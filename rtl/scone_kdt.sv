@@ -1,7 +1,7 @@
 // Scone-KDT top level
 
 module scone_kdt #(
-  parameter int NUM_CONTEXTS = 6
+  parameter int NUM_CONTEXTS = 8
 ) (
   // Core clock and reset
   input  logic         clk,

@@ -1,7 +1,7 @@
 // Visit lane
 
 module scone_lane #(
-  parameter int NUM_CONTEXTS = 6
+  parameter int NUM_CONTEXTS = 8
 ) (
   input  logic                          clk,
   input  logic                          reset,

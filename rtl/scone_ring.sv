@@ -3,7 +3,7 @@
 module scone_ring
   import scone_pkg::*;
 #(
-  parameter int NUM_CONTEXTS = 6
+  parameter int NUM_CONTEXTS = 8
 ) (
   // Ring domain
   input  logic                    ring_clk,
