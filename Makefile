@@ -11,6 +11,7 @@ all: layout
 include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
+include tools/own_checks.mk
 
 # Reference model
 model-test:
