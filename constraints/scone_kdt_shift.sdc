@@ -62,3 +62,9 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] 10000
 # Hold between asynchronous clocks has no meaning.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# Reset synchronizers
+# With test_mode high each reset port bypasses its synchronizer, so what the first stage samples
+# from the port is never used in this mode and its hold check is dropped.
+set reset_first_stages [get_cells {u_core_reset_sync.u_sync.stage1_q* u_ring_reset_sync.u_sync.stage1_q*}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}] -to [get_pins -of_objects $reset_first_stages -filter "direction == input"]

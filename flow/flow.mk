@@ -57,7 +57,9 @@ $(LAYOUT_DIR)/4_stitch.odb: flow/scan_stitch.tcl $(LAYOUT_DIR)/3_scan.odb $(LAYO
 $(LAYOUT_DIR)/5_place.odb: flow/place.tcl $(LAYOUT_DIR)/4_stitch.odb $(LAYOUT_COMMON) $(LAYOUT_SDC_FILES)
 	$(call layout_stage,5_place,place)
 
+# Written by the stage itself; the empty recipe makes make look at their dates again
 $(LAYOUT_DIR)/5_place.def $(LAYOUT_DIR)/5_place.v: $(LAYOUT_DIR)/5_place.odb
+	@:
 
 $(LAYOUT_DIR)/6_cts.odb: flow/cts.tcl $(LAYOUT_DIR)/5_place.odb $(LAYOUT_COMMON) $(LAYOUT_SDC_FILES)
 	$(call layout_stage,6_cts,cts)
@@ -75,6 +77,7 @@ $(LAYOUT_DIR)/10_final.odb: flow/final.tcl $(LAYOUT_DIR)/9_eco.odb $(LAYOUT_COMM
 	$(call layout_stage,10_final,final)
 
 $(LAYOUT_DIR)/scone_kdt.def $(LAYOUT_DIR)/scone_kdt.v $(LAYOUT_DIR)/scone_kdt.spef: $(LAYOUT_DIR)/10_final.odb
+	@:
 
 # Merge the cell layouts into the routed design
 # The memories have no layout in the kit, so their cells stay empty.
