@@ -18,6 +18,7 @@
   "rtl/scone_merger.sv",
   "rtl/scone_node_ram.sv",
   "rtl/scone_point_ram.sv",
+  "rtl/scone_reset_bypass.sv",
   "rtl/scone_reset_sync.sv",
   "rtl/scone_result_fifo.sv",
   "rtl/scone_ring.sv",

@@ -10,6 +10,7 @@ module scone_reset_sync (
 
   logic sync_reset;
   logic reset_q;
+  logic early_reset;
 
   // Synchronize assertion and release alike
   scone_sync u_sync (
@@ -25,7 +26,20 @@ module scone_reset_sync (
   end
 
   // Bypass the synchronizer in test mode
-  assign port_reset = test_mode ? ~rst_n : (sync_reset | reset_q);
-  assign reset = test_mode ? ~rst_n : reset_q;
+  assign early_reset = sync_reset | reset_q;
+
+  scone_reset_bypass u_port_bypass (
+    .test_mode  (test_mode),
+    .rst_n      (rst_n),
+    .sync_reset (early_reset),
+    .reset      (port_reset)
+  );
+
+  scone_reset_bypass u_logic_bypass (
+    .test_mode  (test_mode),
+    .rst_n      (rst_n),
+    .sync_reset (reset_q),
+    .reset      (reset)
+  );
 
 endmodule
