@@ -27,6 +27,7 @@ package scone_kdt_bench_pkg;
     logic [3:0]   drive_ring_station = 4'd0;
     logic         drive_ring_in_valid = 1'b0;
     logic [47:0]  drive_ring_in_data = '0;
+    logic         drive_test_mode = 1'b0;
 
     // Reset inputs as last applied
     logic         applied_rst_n = 1'b0;
@@ -142,13 +143,19 @@ package scone_kdt_bench_pkg;
       end
     endfunction
 
+    // With test_mode high both resets follow their pins, so a port is
+    // closed exactly after the edges at which its reset pin was low
     function bit core_reset_at_next_edge();
+      if (drive_test_mode === 1'b1)
+        return applied_rst_n !== 1'b1;
       if (drive_rst_n !== 1'b1)
         return core_low_edges + 1 >= 4;
       return core_armed && core_high_edges + 1 <= 3;
     endfunction
 
     function bit ring_reset_at_last_edge();
+      if (drive_test_mode === 1'b1)
+        return ring_low_at_edge;
       if (ring_low_at_edge)
         return ring_low_edges >= 4;
       return ring_armed && ring_high_edges <= 3;
@@ -212,6 +219,10 @@ package scone_kdt_bench_pkg;
     // First request taken after a core reset
     longint core_release_cycle = 0;
     longint first_accept_after_release = 0;
+
+    // Cycles from acceptance to the last result, by tag
+    longint accept_cycle_by_tag [int];
+    longint latency_by_tag [int];
 
     // Last accepted request, for tests that time a single request
     longint last_accept_cycle = 0;
@@ -281,6 +292,8 @@ package scone_kdt_bench_pkg;
       entry.in_phase = phase_active;
       entry.index = int'(requests_accepted);
       pending[tag] = entry;
+      accept_cycle_by_tag[tag] = core_cycle + 1;
+      latency_by_tag.delete(tag);
       requests_accepted++;
       last_accept_cycle = core_cycle + 1;
       if (first_accept_after_release < 0)
@@ -354,6 +367,8 @@ package scone_kdt_bench_pkg;
         pending.delete(tag);
         tag_in_use.delete(tag);
         last_complete_cycle = core_cycle + 1;
+        if (accept_cycle_by_tag.exists(tag))
+          latency_by_tag[tag] = core_cycle + 1 - accept_cycle_by_tag[tag];
         if (entry.in_phase)
           phase_last_result = core_cycle + 1;
       end else begin
@@ -475,7 +490,7 @@ package scone_kdt_bench_pkg;
       logic [47:0] expected;
 
       window = ring_reset_at_last_edge();
-      either = ring_low_at_edge && ring_low_edges == 3;
+      either = ring_low_at_edge && ring_low_edges == 3 && drive_test_mode !== 1'b1;
       if (ring_low_edges >= 4)
         ring_judged = 1;
 
@@ -1062,6 +1077,80 @@ package scone_kdt_bench_pkg;
         wait_quiet(100000, "radius streams");
       end
       check_counters("radius streams");
+
+      check_radius_visits();
+    endtask
+
+    // Radius visits against the rounded-bound rule. Each batch holds two
+    // queries per context, all with radii in one class of leading-one parity
+    // and three mantissa bits, and none with a far child in the gray zone,
+    // so the engine must visit exactly the reference's nodes.
+    task check_radius_visits();
+      int point [DIMS];
+      int query_point [DIMS];
+      logic [31:0] counts_before [5];
+      logic [31:0] counts_after [5];
+      longint radius;
+      longint best_radius;
+      longint batch_visits;
+      longint engine_visits;
+      int exponent;
+      int gray;
+      int band;
+      int best_band;
+      int sensitive;
+
+      for (int i = 0; i < 64; i++) begin
+        random_point(POINTS_FULL, point);
+        push_op(OP_INSERT, point, 0);
+      end
+      wait_quiet(40000, "build for visit bounds");
+      set_contexts(num_contexts, 1);
+      ready_mode = READY_ALWAYS;
+
+      sensitive = 0;
+      snapshot(counts_before);
+      for (int class_index = 0; class_index < 16; class_index++) begin
+        batch_visits = 0;
+        for (int c = 0; c < 2 * num_contexts; c++) begin
+          // Pick the candidate with the most far children just past the gray zone
+          best_band = -1;
+          best_radius = 0;
+          for (int attempt = 0; attempt < 60; attempt++) begin
+            random_point(POINTS_FULL, point);
+            exponent = 16 + 2 * random_below(8) + class_index / 8;
+            radius = (longint'(1) << exponent) | (longint'(class_index % 8) << (exponent - 3)) |
+                     longint'(random_below(1 << (exponent - 3)));
+            void'(reference.radius_profile(point, radius, gray, band));
+            if (gray == 0 && band > best_band) begin
+              best_band = band;
+              best_radius = radius;
+              query_point = point;
+            end
+          end
+          if (best_band < 0) begin
+            for (int d = 0; d < DIMS; d++)
+              query_point[d] = 0;
+            best_radius = 0;
+            void'(reference.radius_profile(query_point, 0, gray, band));
+            best_band = 0;
+          end
+          if (best_band > 0)
+            sensitive++;
+          batch_visits += reference.radius_profile(query_point, best_radius, gray, band);
+          push_op(OP_RADIUS, query_point, best_radius);
+        end
+        wait_quiet(20000, "visit-bound batch");
+        snapshot(counts_after);
+        engine_visits = longint'(counts_after[1] - counts_before[1]);
+        check(engine_visits == batch_visits,
+              $sformatf("radius class %0d: engine visited %0d nodes, the rounded-bound rule allows exactly %0d",
+                        class_index, engine_visits, batch_visits));
+        counts_before = counts_after;
+      end
+      $display("[%0t ps] visit bounds: 16 radius classes, %0d queries on %0d contexts, %0d with far children past the gray zone",
+               $time, 32 * num_contexts, num_contexts, sensitive);
+      set_contexts(6, 1);
     endtask
 
     // ------------------------------------------------------------------
@@ -1103,8 +1192,14 @@ package scone_kdt_bench_pkg;
     // ------------------------------------------------------------------
     // Run 4: insert statuses and the parent field
 
+    // Nine result slots served in turn, 16 FIFO entries and the output
+    // register, with margin
+    localparam int INSERT_LATENCY_BOUND = 64;
+
     task run_insert();
       int point [DIMS];
+      int insert_tags [$];
+      longint worst_latency = 0;
       logic [31:0] counts_before [5];
       logic [31:0] counts_after [5];
       longint visits_before;
@@ -1149,7 +1244,14 @@ package scone_kdt_bench_pkg;
       wait_quiet(20000, "leaves on the chain");
       check(reference.count == 2 * MAX_DEPTH + 1, $sformatf("chain with leaves holds %0d nodes", reference.count));
 
-      // Search from the far end, one far child pushed per level
+      // Search from the far end, one far child pushed per level, starting
+      // with an all-ones radius in every context
+      set_contexts(num_contexts, 1);
+      for (int i = 0; i < num_contexts; i++) begin
+        for (int d = 0; d < DIMS; d++)
+          point[d] = 50 + i;
+        push_op(OP_RADIUS, point, longint'(NO_POINT) - 1);
+      end
       for (int i = 0; i < 2 * DIMS; i++) begin
         for (int d = 0; d < DIMS; d++)
           point[d] = 40 + i;
@@ -1159,6 +1261,7 @@ package scone_kdt_bench_pkg;
           push_op(OP_RADIUS, point, i % 3 == 0 ? longint'(NO_POINT) - 1 : longint'(random_below(20000)));
       end
       wait_quiet(20000, "searches down the chain");
+      set_contexts(6, 1);
       check_node(0);
       check_node(MAX_DEPTH + 1);
 
@@ -1206,11 +1309,38 @@ package scone_kdt_bench_pkg;
       // Radius over the whole full tree from every context, so that the
       // deepest stack entries hold far children
       ready_mode = READY_ALWAYS;
-      for (int i = 0; i < 2 * DIMS; i++) begin
+      set_contexts(num_contexts, 1);
+      for (int i = 0; i < num_contexts; i++) begin
+        random_point(POINTS_FULL, point);
+        push_op(OP_RADIUS, point, longint'(NO_POINT) - 1);
+      end
+
+      // Rejected inserts while every context streams hits, each answered
+      // within one round of the result slots and a pass through the FIFO
+      core_cycles(300);
+      insert_tags.delete();
+      for (int i = 0; i < 6; i++) begin
+        push_op(OP_INSERT, point, 0);
+        insert_tags.push_back(last_tag);
+        core_cycles(400);
+      end
+      foreach (insert_tags[i]) begin
+        check(latency_by_tag.exists(insert_tags[i]), $sformatf("insert %0d under radius streams not answered", i));
+        if (latency_by_tag.exists(insert_tags[i])) begin
+          worst_latency = latency_by_tag[insert_tags[i]] > worst_latency ? latency_by_tag[insert_tags[i]] : worst_latency;
+          check(latency_by_tag[insert_tags[i]] <= INSERT_LATENCY_BOUND,
+                $sformatf("insert %0d answered %0d cycles after acceptance under radius streams, bound %0d", i,
+                          latency_by_tag[insert_tags[i]], INSERT_LATENCY_BOUND));
+        end
+      end
+      $display("[%0t ps] rejected inserts under %0d radius streams: worst latency %0d cycles", $time, num_contexts,
+               worst_latency);
+      for (int i = num_contexts; i < 2 * DIMS; i++) begin
         random_point(POINTS_FULL, point);
         push_op(OP_RADIUS, point, longint'(NO_POINT) - 1);
       end
       wait_quiet(200000, "radius over the full tree");
+      set_contexts(6, 1);
       for (int i = 0; i < 6; i++)
         check_node(random_below(MAX_NODES));
       check_node(MAX_NODES - 1);
@@ -1359,6 +1489,132 @@ package scone_kdt_bench_pkg;
       wait_quiet(20000, "rebuild");
       for (int n = 0; n < 20; n++)
         check_node(n);
+
+      check_held_queries();
+    endtask
+
+    // Build a chain along the diagonal. A query from far above visits it in
+    // id order with the right child as the near child at every node.
+    task build_diagonal_chain(int nodes);
+      int point [DIMS];
+      for (int k = 0; k < nodes; k++) begin
+        for (int d = 0; d < DIMS; d++)
+          point[d] = 10 * k;
+        push_op(OP_INSERT, point, k > 0 ? k - 1 : 0);
+      end
+      wait_quiet(8000, "diagonal chain");
+    endtask
+
+    // Radius queries held by a full result path, against inserts and clears
+    task check_held_queries();
+      int point [DIMS];
+      int query [DIMS];
+      logic [31:0] status;
+      int reads;
+      realtime clear_start;
+      realtime clear_time;
+      int held_tag;
+
+      clear_tree("clear before held queries");
+      ready_mode = READY_ALWAYS;
+      request_gap_percent = 0;
+      set_contexts(num_contexts, 1);
+      build_diagonal_chain(20);
+
+      // Fill the FIFO and the result slots, then let one more query stall
+      // on its own result entries a few nodes into the chain
+      ready_mode = READY_LOW;
+      for (int d = 0; d < DIMS; d++)
+        query[d] = 1000;
+      for (int i = 0; i < 3; i++) begin
+        push_op(OP_RADIUS, query, longint'(NO_POINT) - 1);
+        core_cycles(150);
+      end
+      held_tag = last_tag;
+
+      // Attach two nodes below the last chain node, on the held query's
+      // near and far sides. Neither is visible to it.
+      for (int d = 0; d < DIMS; d++)
+        point[d] = 200;
+      push_op(OP_INSERT, point, 19);
+      point[19 % DIMS] = 189;
+      for (int d = 0; d < DIMS; d++)
+        if (d != 19 % DIMS)
+          point[d] = 190;
+      push_op(OP_INSERT, point, 19);
+      core_cycles(200);
+      check_node(19);
+      check_node(21);
+
+      // Clear while the query is held. The core stops dispatch and waits for
+      // the contexts, so the clear stays busy until the results drain.
+      ring_write(REG_COMMAND, CMD_CLEAR);
+      for (int i = 0; i < 6; i++) begin
+        ring_read(REG_STATUS, status);
+        check(status[2:0] == 3'b011, $sformatf("clear against a held query: STATUS %h while results are held", status));
+      end
+
+      // Queue inserts behind the clear, which the core has taken by now
+      reference.clear();
+      for (int k = 0; k < 2; k++) begin
+        for (int d = 0; d < DIMS; d++)
+          point[d] = -5 * k - d;
+        push_op(OP_INSERT, point, 0);
+      end
+      core_cycles(300);
+      ring_read(REG_STATUS, status);
+      check(status[2:0] == 3'b011, $sformatf("clear against a held query: STATUS %h later", status));
+      check(pending.exists(held_tag), "held query finished while the result port was closed");
+
+      clear_start = $realtime;
+      ready_mode = READY_ALWAYS;
+      command_wait(2000, status, reads);
+      clear_time = $realtime - clear_start;
+      check(status[2:0] == 3'b101, $sformatf("clear against a held query: STATUS %h", status));
+      wait_quiet(20000, "held queries");
+      $display("[%0t ps] clear against held queries done %0.1f ns after the port opened", $time, clear_time);
+      check_node(0);
+      check_node(1);
+
+      // Fill the request queue with queries behind held contexts, then clear. The clear must not wait for the queue, and the queued
+      // queries may fall on either side of it.
+      build_diagonal_chain(20);
+      ready_mode = READY_LOW;
+      for (int i = 0; i < num_contexts; i++) begin
+        query[0] = 1000 + i;
+        push_op(OP_RADIUS, query, longint'(NO_POINT) - 1);
+      end
+      core_cycles(300);
+      alt_empty_window = 1;
+      first_empty_index = 64'h7FFF_FFFF_FFFF_FFFF;
+      last_old_index = -1;
+      for (int i = 0; i < 3; i++) begin
+        query[0] = 2000 + i;
+        push_op(i == 1 ? OP_NEAREST : OP_RADIUS, query, longint'(NO_POINT) - 1);
+      end
+      core_cycles(100);
+      check(req_queue.size() == 0 && request_presented && pins.req_ready === 1'b0,
+            "request queue not full behind held contexts");
+      ring_write(REG_COMMAND, CMD_CLEAR);
+      ring_cycles(4);
+      ring_read(REG_STATUS, status);
+      check(status[2:0] == 3'b011, $sformatf("clear against a full queue: STATUS %h while results are held", status));
+
+      clear_start = $realtime;
+      ready_mode = READY_ALWAYS;
+      command_wait(2000, status, reads);
+      clear_time = $realtime - clear_start;
+      check(status[2:0] == 3'b101, $sformatf("clear against a full queue: STATUS %h", status));
+      check(clear_time <= real'(CLEAR_BOUND_NS),
+            $sformatf("clear against a full queue took %0.1f ns, bound %0d ns", clear_time, CLEAR_BOUND_NS));
+      reference.clear();
+      wait_quiet(20000, "queue behind a clear");
+      alt_empty_window = 0;
+      check(last_old_index < first_empty_index,
+            $sformatf("request %0d saw the old tree after request %0d saw the empty one", last_old_index,
+                      first_empty_index));
+      $display("[%0t ps] clear against a full queue done in %0.1f ns", $time, clear_time);
+      set_contexts(6, 1);
     endtask
 
     function bit has_request_with_one_answer();
@@ -1412,16 +1668,18 @@ package scone_kdt_bench_pkg;
     // The request held across the release must be taken as soon as the
     // port opens and no sooner: three edges of synchronizer and port stage,
     // then the ready flop.
-    task check_first_access(string what);
+    task check_first_access(string what, int earliest = 5, int latest = 6);
+      while (applied_rst_n !== 1'b1)
+        @(negedge pins.clk);
       while (first_accept_after_release < 0 && core_cycle - core_release_cycle < 40)
         @(negedge pins.clk);
       check(first_accept_after_release >= 0, $sformatf("%s: no request taken within 40 cycles of release", what));
       $display("[%0t ps] %s: first request taken %0d cycles after release", $time, what,
                first_accept_after_release - core_release_cycle);
-      check(first_accept_after_release - core_release_cycle >= 5,
+      check(first_accept_after_release - core_release_cycle >= earliest,
             $sformatf("%s: request taken %0d cycles after release, before the synchronizer let go", what,
                       first_accept_after_release - core_release_cycle));
-      check(first_accept_after_release - core_release_cycle <= 6,
+      check(first_accept_after_release - core_release_cycle <= latest,
             $sformatf("%s: first request taken %0d cycles after release", what,
                       first_accept_after_release - core_release_cycle));
       wait_quiet(4000, what);
@@ -1452,6 +1710,73 @@ package scone_kdt_bench_pkg;
         ring_expect(REG_NODE_DATA0 + 10'(i), 32'h0, what);
         ring_expect(REG_CYCLES + 10'(i), 32'h0, what);
       end
+    endtask
+
+    // Both resets with test_mode high, where they follow their pins. The
+    // port checks at each edge then close the ports exactly one edge after
+    // the pin falls and keep every ring flit outside the low edges.
+    task check_bypassed_resets();
+      int point [DIMS];
+      int first_id;
+      int dropped_count;
+      int reads;
+      logic [31:0] status;
+      logic [47:0] response;
+      bit dropped;
+
+      wait_quiet(4000, "before test mode");
+      ready_mode = READY_ALWAYS;
+      request_gap_percent = 0;
+      @(posedge pins.clk);
+      drive_test_mode = 1'b1;
+      core_cycles(20);
+      build_small_tree(5);
+      check_node(1);
+      core_cycles(4);
+      check(pins.req_ready === 1'b1, "req_ready low on an idle engine in test mode");
+
+      // Reset the core, the request port opening one edge after release
+      core_reset_pulse(core_reset_cycles(), 0, 1);
+      check_first_access("core reset in test mode", 1, 2);
+
+      // The ring sees the core reset through its own synchronizer, and
+      // ignores a command until STATUS[0] is back
+      reads = 0;
+      do begin
+        ring_read(REG_STATUS, status);
+        reads++;
+      end while (status[0] !== 1'b1 && reads < 10);
+      check(status[0] === 1'b1, "STATUS[0] still low after a core reset in test mode");
+      check_counters("after core reset in test mode");
+      ring_expect(REG_CONTROL, 32'h61, "CONTROL across core reset in test mode");
+
+      // Ring reset with a flit in every cycle across it
+      first_id = ring_next_id;
+      for (int i = 0; i < 16; i++)
+        void'(ring_post(make_flit(0, drive_ring_station, REG_ID, 32'h0)));
+      ring_cycles(3);
+      ring_reset_pulse(8);
+      dropped_count = 0;
+      for (int i = 0; i < 16; i++) begin
+        ring_wait(first_id + i, response, dropped);
+        if (dropped)
+          dropped_count++;
+      end
+      check(dropped_count == 8, $sformatf("test mode ring reset of 8 cycles dropped %0d flits", dropped_count));
+      check_ring_reset_values("ring reset in test mode");
+      set_contexts(6, 1);
+
+      // Traffic after both resets, then back to function mode
+      for (int d = 0; d < DIMS; d++)
+        point[d] = 3 * d;
+      push_op(OP_NEAREST, point, 0);
+      push_op(OP_INSERT, point, 0);
+      push_op(OP_NEAREST, point, 0);
+      wait_quiet(4000, "traffic in test mode");
+      @(posedge pins.clk);
+      drive_test_mode = 1'b0;
+      core_cycles(20);
+      $display("[%0t ps] resets in test mode done", $time);
     endtask
 
     task run_reset();
@@ -1676,6 +2001,8 @@ package scone_kdt_bench_pkg;
       end
       $display("[%0t ps] ring reset sweep: %0d clears taken, %0d not taken", $time, taken, not_taken);
       check(taken > 0 && not_taken > 0, "ring reset sweep did not cover both outcomes");
+
+      check_bypassed_resets();
     endtask
 
     // ------------------------------------------------------------------

@@ -159,6 +159,74 @@ package scone_kdt_ref_pkg;
       end
     endfunction
 
+    // Radius search profile for visit bounds. A far child with bound b is
+    // visited exactly when b <= r2. An engine that keeps the magnitude of
+    // diff to its leading one and three more bits holds a stored square
+    // above 64/81 of b, so it may also visit one with 64 b < 81 r2 (gray).
+    // Band children, from 81/64 r2 to 4/3 r2, lie just beyond that.
+    function int radius_profile(int query [DIMS], longint radius_sq, output int gray, output int band);
+      int visits;
+      int node;
+      int near_child;
+      int far_child;
+      bit near_valid;
+      bit far_valid;
+      longint diff;
+      longint bound;
+      bit found;
+
+      stack_node.delete();
+      stack_bound.delete();
+      gray = 0;
+      band = 0;
+      visits = 0;
+      if (count == 0)
+        return 0;
+
+      node = 0;
+      forever begin
+        visits++;
+        diff = longint'(query[depth[node] % DIMS]) - longint'(coord[node][depth[node] % DIMS]);
+        if (diff < 0) begin
+          near_valid = left_valid[node];
+          near_child = left[node];
+          far_valid = right_valid[node];
+          far_child = right[node];
+        end else begin
+          near_valid = right_valid[node];
+          near_child = right[node];
+          far_valid = left_valid[node];
+          far_child = left[node];
+        end
+
+        // Classify the far child against the radius
+        if (far_valid) begin
+          bound = diff * diff;
+          if (bound <= radius_sq) begin
+            stack_node.push_back(far_child);
+            stack_bound.push_back(bound);
+          end else if (64 * bound < 81 * radius_sq) begin
+            gray++;
+          end else if (3 * bound <= 4 * radius_sq) begin
+            band++;
+          end
+        end
+
+        if (near_valid) begin
+          node = near_child;
+        end else begin
+          found = 0;
+          if (stack_node.size() > 0) begin
+            node = stack_node.pop_back();
+            void'(stack_bound.pop_back());
+            found = 1;
+          end
+          if (!found)
+            return visits;
+        end
+      end
+    endfunction
+
     // Insert by descent from the root; returns the status code
     function int insert(int point [DIMS], int parent, output int node, output int visits);
       int current;

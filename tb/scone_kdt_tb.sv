@@ -104,6 +104,7 @@ module scone_kdt_tb;
     req_valid = bench.drive_req_valid;
     req_data = bench.drive_req_data;
     res_ready = bench.drive_res_ready;
+    test_mode = bench.drive_test_mode;
   end
 
   always @(posedge ring_drive) if (bench != null) begin

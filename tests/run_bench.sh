@@ -6,7 +6,7 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
-build=build/tb/obj
+build=${BENCH_BUILD:-build/tb/obj}
 threads=${BENCH_THREADS:-4}
 
 # RANDOM_START=N starts every flop, memory and variable from random values
@@ -14,7 +14,7 @@ threads=${BENCH_THREADS:-4}
 build_options=()
 run_options=()
 if [ -n "${RANDOM_START:-}" ]; then
-  build=build/tb/obj_random
+  build=${build}_random
   build_options=(--x-initial unique --x-assign unique)
   run_options=(+verilator+rand+reset+2 "+verilator+seed+$RANDOM_START")
 fi
