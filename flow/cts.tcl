@@ -95,6 +95,7 @@ update_port_budgets
 
 # Repair hold, then setup, on the built tree
 repair_timing -hold -hold_margin $hold_margin
+repair_shift_hold
 repair_timing -setup
 detailed_placement
 check_placement

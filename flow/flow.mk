@@ -3,7 +3,8 @@
 LAYOUT_DIR ?= build/layout
 LAYOUT_NETLIST ?= build/synth/scone_kdt.v
 LAYOUT_SDC ?= constraints/scone_kdt_func.sdc
-LAYOUT_SDC_FILES ?= $(LAYOUT_SDC) constraints/scone_kdt_common.sdc
+LAYOUT_SHIFT_SDC ?= constraints/scone_kdt_shift.sdc
+LAYOUT_SDC_FILES ?= $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) constraints/scone_kdt_common.sdc
 LAYOUT_COMMON := flow/settings.tcl flow/setup.tcl
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
@@ -13,6 +14,7 @@ FLOW_HOME ?= /opt/orfs/flow
 
 LAYOUT_ENV := FLOW_HOME=$(FLOW_HOME) LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) \
 	NETLIST=$(abspath $(LAYOUT_NETLIST)) SDC=$(abspath $(LAYOUT_SDC)) \
+	SHIFT_SDC=$(abspath $(LAYOUT_SHIFT_SDC)) \
 	LAYOUT_THREADS=$(LAYOUT_THREADS)
 
 # Run one stage script, with its log and run time kept in the layout folder

@@ -39,14 +39,15 @@ puts "Macros: [llength $macros] placed inside the L"
 # Limit fanout, so that scan_en and the resets get buffer trees
 set_max_fanout $max_fanout [current_design]
 
+# Buffer the scan ports like any other
+# The constraints hold scan_in and scan_en low, and port buffering and repair
+# leave a port under case analysis unbuffered.
+unset_case_analysis [get_ports {scan_in[*] scan_en}]
+
 # Place for timing
 buffer_ports
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
-
-# Buffer scan_en like any other net
-# The constraints hold scan_en low, and repair leaves a port under case analysis unbuffered.
-unset_case_analysis [get_ports scan_en]
 repair_design
 read_constraints
 detailed_placement

@@ -6,6 +6,7 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set layout_dir $::env(LAYOUT_DIR)
 set netlist_file $::env(NETLIST)
 set sdc_file $::env(SDC)
+set shift_sdc_file $::env(SHIFT_SDC)
 set thread_count [expr {[info exists ::env(LAYOUT_THREADS)] ? $::env(LAYOUT_THREADS) : 6}]
 
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -60,11 +61,11 @@ set result_pin_start 0.25
 # Power grid
 set supply_pin_layer M9
 set rail_width 0.018
-set m5_strap {width 0.12 spacing 0.072 pitch 10.8 offset 0.3}
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 10.8 offset 0.513}
-set m7_strap {width 0.544 spacing 0.544 pitch 21.6 offset 2.0}
-set m8_strap {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
-set m9_strap {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
+set m7_strap {width 0.544 spacing 0.544 pitch 10.8 offset 2.0}
+set m8_strap {width 1.6 spacing 1.6 pitch 10.8 offset 4.0}
+set m9_strap {width 1.6 spacing 1.6 pitch 10.8 offset 4.0}
 set macro_m5_strap {width 0.12 spacing 0.072 pitch 2.16 offset 0.5}
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
@@ -98,6 +99,7 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_wire_layer M5
 set hold_margin 5
+set eco_weak_fanout 6
 
 # Routing
 set signal_layers M2-M7

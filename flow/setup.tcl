@@ -48,6 +48,20 @@ proc read_constraints {} {
   set sdc_messages [utl::teeStringEnd]
 }
 
+# Repair hold in scan shift as well
+# The functional constraints hold scan_in and scan_en, so the paths from scan_in
+# to the first flop of each chain are seen only in mode shift. The functional
+# constraints are read again afterwards and win where both set a value.
+proc repair_shift_hold {} {
+  global shift_sdc_file hold_margin
+  unset_case_analysis [get_ports {scan_in[*] scan_en test_mode}]
+  read_sdc $shift_sdc_file
+  set_propagated_clock [all_clocks]
+  repair_timing -hold -hold_margin $hold_margin
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  update_port_budgets
+}
+
 # Read the port budgets again once the wires are known, since the mean clock
 # arrival that they count from moves with them
 proc update_port_budgets {} {

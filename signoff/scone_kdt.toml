@@ -64,9 +64,9 @@ from = ["u_ring.u_command_port.u_result_sender.held_data"]
 to = ["u_ring.node_data", "u_ring.snapshot"]
 reason = "result word held until the ring has seen the synchronized result toggle"
 
-# Scan outputs in the functional mode have no budget in the specification; they are held to the
-# tightest one, no time outside the block.
+# Scan outputs carry no functional value; in the functional mode they keep the shift budget and
+# a false path.
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 5.0]
