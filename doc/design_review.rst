@@ -7,7 +7,8 @@ the requirements and the plan, and who reported only faults they could show
 with a concrete case. Rows R1 to R12 come from that review, and rows S1 to S3
 from a second review of the resets, crossings and result entries. Every fix is
 part of the Scone-KDT specification. A later change to the architecture is
-reviewed the same way and added here.
+reviewed the same way and added here. Bench runs are named with their seeds
+as the sign-off configuration lists them. The run table is kept in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -23,32 +24,35 @@ reviewed the same way and added here.
        query hangs, or loses a hit once the FIFO is full.
      - serious
      - Result entries per context, one for the latest hit and the rest for
-       visits in flight, a visit granted only with a free entry. Now four
-       (S3).
-     - +test=radius: the three-node case with ``res_ready`` low for 100
-       cycles then random, and six such queries at once
+       visits in flight, a visit granted only with a free entry. Four, see
+       S3.
+     - ``+test=radius +seed=2``: the three-node case with six queries at
+       once and ``res_ready`` low for 100 cycles, then random
    * - R2. New stack entries start live with their bound unknown, and pruned far
        children are read anyway: about 1.19 slots per reference visit, 0.82
        to 0.86 cycles per visit against 0.8.
      - serious
-     - The rounded bound is compared with the best on write and after every
+     - A far child is pushed only when its rounded bound passes the limit
+       code, and every entry is compared again in the two cycles after a
        best update.
-     - +test=workload: ``FIGURE cycles_per_visit``, and the engine's visit
-       count against the reference's
+     - ``+test=workload +seed=8``: ``FIGURE cycles_per_visit`` and the
+       engine's visit count. ``+test=radius +seed=2``: visit counts equal to
+       the rounded-bound rule
    * - R3. A registered ``res_ready`` pops a result that was never taken when
        ready goes 1 then 0, and presents one twice when it goes 0 then 1.
      - moderate
      - ``res_ready`` drives the output register enable and FIFO read pointer
        through one gate. The outputs stay on flops.
-     - +test=ready, and the port timing of ``res_ready`` at SS in sign-off
+     - ``+test=ready +seed=3``, and the port timing of ``res_ready`` at SS in
+       sign-off
    * - R4. Trusting the request's parent: node 2 at (3, 0, ...) given parent 1 at
        (-10, 0, ...) lands right of node 1, and a nearest query at (4, 0, ...)
        prunes node 1 and misses node 2 at distance 1.
      - serious
      - The insert descends from the root to the first empty slot. The parent
        field is only stored.
-     - +test=random: the four-node case, and random inserts with random
-       parents against a brute-force search
+     - ``+test=insert +seed=4``: the four-node case. ``+test=random`` with
+       seeds 1 and 11: random parents against the reference
    * - R5. A clear waiting for idle contexts never completes under steady
        traffic, and one during an insert's writes is lost or leaves the count
        at 1 with an old root word.
@@ -56,62 +60,66 @@ reviewed the same way and added here.
      - Stop dispatch, drain, set the count to zero, resume. The outcome
        against traffic is in the Scone-KDT interface, section Where
        requests meet.
-     - +test=clear: clear under the workload within a bound, clear in each
-       cycle of an insert, a small tree rebuilt afterwards
+     - ``+test=clear +seed=5``: clear under traffic within a bound, in each
+       cycle of an insert, against held queries and a full request buffer,
+       and a small tree rebuilt afterwards
    * - R6. A core reset during a transfer to the ring clears the held words, and
        the ring reports done with zeros. A 40 ns reset is shorter than the
        42.7 ns round trip, and an old toggle is taken as a new command.
      - moderate
      - Held words have no reset and load only with their toggle, last-seen
        follows the toggle during reset, and the minimum length is derived
-       from the round trip (80 ns).
-     - +test=resets: ``rst_n`` in each core cycle of a transfer to the ring,
-       ``ring_rst_n`` in each ring cycle of a command
+       from the crossings (42.7 ns and 62.7 ns), specified as 80 ns.
+     - ``+test=reset`` with seeds 6 and 16: ``rst_n`` in each core cycle of
+       a node read and a clear, ``ring_rst_n`` in each ring cycle of both,
+       and both resets at 80 ns
    * - R7. Points (k, k, k, k, k, k) for k = 0 to 32 form a chain, and the 33rd
        insert is rejected.
      - moderate
      - None is possible with a stack in flops. The depth limit of 31 is
        stated in the Scone-KDT interface and integration notes.
-     - +test=insert_errors: the 33-point chain, expecting status 3 on the
-       last insert
+     - ``+test=insert +seed=4``: the 33-point chain, expecting status 3 on
+       the last insert
    * - R8. A node with only a far child needs a subtract, a 16-bit square and a
        37-bit compare in the select cycle, 1.0 to 1.2 ns against 888.8 ps.
      - serious
-     - Pre-select q[dim] and p[dim] in the read cycle and push a bound
-       rounded down to a short format. The exact square stays in the
-       distance pipeline.
-     - Placed timing at SS from the lane read register to the next-node
-       register and stack enables, and +test=random with a far-only child just
-       above and just below the best
+     - Pre-select q[dim] at the grant and p[dim] in the read cycle, and
+       compare a 9-bit bound code with a threshold register. The exact
+       square stays in the distance pipeline.
+     - Placed timing at SS in the run table (lane read register to the
+       next-node register and the stack). ``+test=workload +seed=8``: the
+       far-only child case just above and just below the best
    * - R9. Exact 32-bit bounds with a comparator per entry take 8,300 flops and
        12,000 to 15,000 comparator cells, 65,000 cells in all.
      - serious
-     - Bounds are stored as an exponent and three mantissa bits, about 3,600
-       flops for six stacks.
-     - Cell count by module at the first synthesis, contexts and stacks
-       against 16,000, in the run table
+     - Bounds are stored as a 9-bit code, an entry being 23 flops and a
+       stack 736.
+     - Cell count by unit at every synthesis in the run table, contexts and
+       stacks against the plan's 2,700 cells per context
    * - R10. The locked ceiling of 100,000 cells lets the size check pass up to
        150,000 against an estimate of 50,000.
      - serious
      - None to the lock, a ceiling against the swing that synthesis settings
-       cause. The project's own count holds the estimate and sets
-       ``NUM_CONTEXTS``.
+       cause. The project's own count holds the estimate and set
+       ``NUM_CONTEXTS`` to 8 (51,357 cells at trial synthesis).
      - Cell count at every synthesis in the run table, against 50,000
    * - R11. The plan gave 800 ps per stage, but the derated period less a scan
        flop's clock-to-output and setup leaves 720 ps, and a 16-bit square
        in one stage has no margin.
      - moderate
-     - 720 ps per stage. The square is split in two, about five stages in
-       all.
-     - Placed timing at SS on the square-stage registers, run table
+     - 720 ps per stage. The square is split into partial products and a
+       carry-save tree, with the carry-propagate add in a stage of its own,
+       four stages in all.
+     - Placed timing at SS on the distance pipeline in the run table
    * - R12. Node macros stacked two high are 84 um tall in a south arm of about
        86 um, and do not fit once the measured cell area is below about
        7,300 um\ :sup:`2`.
      - moderate
      - The four node macros stand in one row, 42 um tall, as two mirrored
-       pairs facing shared pin channels.
-     - Floorplan check script (keep-outs, halos, macro orientation) and the
-       placement check on the first floorplan
+       pairs, each facing a common pin channel.
+     - ``scripts/check_floorplan.py`` (``make layout-check``, in CI):
+       keep-outs, macro orientation and channels, pin sides. The macro check
+       of the placement stage
    * - S1. The last-seen toggle followed the other side only during its own
        domain's reset. A ring reset alone returns the command toggle to 0,
        and the core, not in reset, repeats the last command.
@@ -119,8 +127,8 @@ reviewed the same way and added here.
      - Last-seen follows while either reset is seen, and the toggle is delayed
        two cycles beyond the synchronized remote reset, counted in the
        minimum length.
-     - +test=resets: ``ring_rst_n`` for 80 ns alone, in each ring cycle of a
-       command and of its completion
+     - ``+test=reset`` with seeds 6 and 16: ``ring_rst_n`` in each ring cycle
+       of a clear, which must be taken once or not at all
    * - S2. With asynchronous assertion, ``rst_n`` just before an edge with
        ``req_valid`` and ``req_ready`` high drops ready inside the source's
        setup window, and the two sides disagree on the transfer. The same
@@ -128,12 +136,15 @@ reviewed the same way and added here.
      - serious
      - Assertion is synchronized, and port flops close one cycle before the
        logic behind them (``port_reset``).
-     - +test=resets: each reset asserted in each cycle of a transfer, and the
-       crossing check of sign-off
+     - ``+test=reset`` with seeds 6 and 16: both resets under random
+       stimulus and the first access after release. The reset check of
+       ``make own-checks`` and the crossing check of sign-off
    * - S3. Three result entries cannot sustain a radius visit every four cycles.
        With five distance stages an entry is held nine cycles, giving two
        visits every nine cycles.
      - moderate
-     - Four entries, from the loop and the pipeline depth, recomputed if the
-       depth changes.
-     - +test=radius: the request interval of one context
+     - Four entries, derived from the built pipeline (four distance stages,
+       compare seven cycles after the grant), recomputed if the depth
+       changes.
+     - ``+test=radius +seed=2``: ``FIGURE visit_interval_cycles`` of one
+       context, at most 4

@@ -16,9 +16,12 @@ Chain the four copies on one ring, ``ring_out`` of one copy to ``ring_in`` of
 the next, and strap each ``ring_station`` to a distinct value. Each copy adds
 one ``ring_clk`` cycle to every flit, and a request returns to the ring master
 as a response after four ring cycles plus the master's own path. A copy whose
-ring is in reset drops the flits that reach it, and the master must time out
-and retry across a ring reset. Change a strap only while that copy's ring is
-in reset.
+ring is in reset drops the flits that reach it, including writes, which are
+then not performed, so the master must time out and retry across a ring
+reset. A copy answers a COMMAND write that it ignores (busy, or its core in
+reset), so the master must read STATUS before it writes a command and after
+it to see that the command was taken. Change a strap only while that copy's
+ring is in reset.
 
 ``clk`` runs at 1.125 GHz (888.8 ps) and ``ring_clk`` at 100 MHz. They are
 asynchronous, and every crossing between them is inside the block. ``rst_n``
@@ -34,8 +37,10 @@ Scan
 ====
 
 Each copy has 16 chains from ``scan_in`` to ``scan_out``. Chains 0 to 14 shift
-on ``clk`` and chain 15 on ``ring_clk``, both at 10 ns. The scan flops have
-inverting outputs, and a bit leaving a chain has been inverted once per flop.
+on ``clk`` and hold 1,009 or 1,010 flops each, and chain 15 shifts on
+``ring_clk`` and holds 405, both clocks at 10 ns. A full load therefore takes
+1,010 shift cycles. The scan flops have inverting outputs, and a bit leaving a
+chain has been inverted once per flop.
 In shift, drive ``scan_en`` and ``test_mode`` to 1. In function, tie both to
 0. ``scan_en`` reaches every clock gate in the block and needs a buffer tree
 at the chip.
@@ -53,9 +58,10 @@ Ports               Budget outside the block    Clock
 every port, shift   5 ns                        both at 10 ns
 ==================  ==========================  ===========================
 
-A budget is the time the chip may spend outside the block, against the ideal
-clock at the block's clock pin, as input delay on inputs and output delay on
-outputs. Inputs are timed as driven by a ``BUFx2_ASAP7_75t_R`` and outputs as
+A budget is the time the chip may spend outside the block, as input delay on
+inputs and output delay on outputs. It counts from the mean clock arrival at
+the block's registers, so balance the chip's clock tree to the block's own
+insertion delay rather than to its clock pin. Inputs are timed as driven by a ``BUFx2_ASAP7_75t_R`` and outputs as
 loaded with 10 fF. A weaker driver or a heavier load takes from the chip's
 budget. ``res_ready`` passes one gate inside the block to the FIFO read
 pointer, so drive it from a flop near the south edge. ``ring_station``,
@@ -66,8 +72,9 @@ Floorplan and power
 ===================
 
 The outline is W x H with W = 1.6 H and the north-east corner notched out,
-0.35 W wide and 0.40 H tall. The outline is set at RTL freeze from the
-measured cell area and stands in the LEF abstract. The notch belongs to the
+0.35 W wide and 0.40 H tall. It is sized from the measured cell area, about
+243.8 x 152.6 um with the notch from (158.4, 91.5) at ``NUM_CONTEXTS`` = 8,
+and is fixed at RTL freeze. The LEF abstract is the reference. The notch belongs to the
 collision-check engine. The block puts no cells, macros, routing or supply
 there, on any layer. Check the notch in the LEF abstract before you place the
 engine.
@@ -90,7 +97,7 @@ rebuilding the tree in another order after a clear.
 Hand-off
 ========
 
-The make flow builds these views from the routed database after the
+The hand-off holds these views, built from the routed database after the
 leakage-recovery ECO:
 
 * GDS and a LEF abstract with pins, supply straps and the L outline

@@ -173,10 +173,10 @@ ignored but still answered.
 =======  ==========  ======  ==============  ======================================================
 Address  Name        Access  Reset           Fields
 =======  ==========  ======  ==============  ======================================================
-0x000    ID          RO      0x6B6401nn      [31:16] 0x6B64, [15:8] version 0x01,
-                                             [7:0] ``NUM_CONTEXTS`` (nn)
-0x001    CONTROL     RW      0x000000n1      [0] enable, [7:4] active contexts (reset
-                                             ``NUM_CONTEXTS``, n)
+0x000    ID          RO      0x6B640108      [31:16] 0x6B64, [15:8] version 0x01,
+                                             [7:0] ``NUM_CONTEXTS``
+0x001    CONTROL     RW      0x00000081      [0] enable, [7:4] active contexts (reset
+                                             ``NUM_CONTEXTS``)
 0x002    COMMAND     RW      0               [1:0] 1 clear, 2 counter snapshot, 3 node read.
                                              Reads the last command accepted
 0x003    STATUS      RO      busy 0, done 0  [0] core out of reset, [1] busy, [2] done
@@ -193,24 +193,30 @@ Address  Name        Access  Reset           Fields
 0x014    REJECTS     RO      0               rejected inserts and reserved ops
 =======  ==========  ======  ==============  ======================================================
 
-The five counter registers hold the values of the last snapshot.
+The five counter registers hold the values of the last snapshot. The reset
+values of ID and CONTROL are those of the block as built, with
+``NUM_CONTEXTS`` = 8.
 
 With CONTROL enable at 0 nothing is dispatched and ``req_ready`` stays low.
 Requests already accepted wait, and those already dispatched run to their
-results. The core clamps the
-active contexts to 1 to ``NUM_CONTEXTS``, and the register reads back the
-value written. A CONTROL write reaches the core within five core cycles and
-applies to later dispatches.
+results. The core clamps the active contexts to 1 to ``NUM_CONTEXTS``, and the
+register reads back the value written. A CONTROL write applies to dispatches
+from at most six core cycles after the ring edge at which its answer leaves,
+so before the next ring cycle.
 
 A COMMAND write of 1, 2 or 3 starts that command, sets busy and clears done,
 unless busy is 1 or STATUS[0] is 0. Such a write, and a write of 0, is
-ignored. When the command completes, busy clears, done sets, and a node read
-or snapshot loads its registers. A clear loads neither.
+ignored but still answered, so read STATUS before you write a command. When
+the command completes, busy clears, done sets, and a node read or snapshot
+loads its registers. A clear loads neither.
 
 The core counts in 32 bits and wraps. VISITS counts every node read for a
-query visit or an insert descent, but not the ring's node reads. The counters
-are cleared by a core reset, never by a clear, and a snapshot takes all five
-in the same core cycle.
+query visit or an insert descent, but not the ring's node reads. A node whose
+subtree is dropped when it is read still counts, and an insert rejected with
+status 3 counts the 32 reads of its descent. A nearest query's count depends
+on how closely the engine prunes, and it can exceed the reference model's.
+The counters are cleared by a core reset, never by a clear, and a snapshot
+takes all five in the same core cycle.
 
 Flits
 =====
@@ -247,12 +253,16 @@ Two inserts
 
 Clear against traffic
   The clear takes effect at one point in the acceptance order, where the
-  core takes the command. Requests before it see the old tree, and requests
-  after it see an empty tree plus the inserts accepted after the point. A
-  clear removes every insert dispatched before it, and those inserts still
+  core stops dispatch, not where the command arrives. Requests dispatched
+  before it see the old tree, and requests after it see an empty tree plus
+  the inserts after the point. Up to two requests that were accepted before
+  the command can still wait in the request buffer and fall after the point.
+  A clear removes every insert dispatched before it, and those inserts still
   return their results. Where the point falls among the requests accepted
-  while the command crosses the ring is free. Requests accepted after you
-  have read done in STATUS are after it.
+  shortly before the command reaches the core is free, so a scoreboard must
+  either wait for every earlier result before it writes the command or accept
+  any single cut point. Requests accepted after you have read done in STATUS
+  are after it.
 
 Node read against inserts
   The node read takes the node word and the point word in one bank access,
@@ -284,18 +294,21 @@ Core reset alone (``rst_n``)
   and then discarded, and gets no result. A result taken on the last edge
   with ``res_valid`` high counts as delivered. No result appears after the
   reset for a request accepted before it. Afterwards the tree is empty and
-  the counters are zero. The ring registers keep their values, STATUS[0]
-  reads 0 while the ring sees the core in reset, and a command in flight is
-  cancelled (busy 0, done 0).
+  the counters are zero. The ring registers keep their values, and the core
+  keeps the active-context count it last took from CONTROL. STATUS[0] reads 0
+  while the ring sees the core in reset, a command in flight is cancelled
+  (busy 0, done 0), and done from a command completed before the reset is
+  kept.
 
 Ring reset alone (``ring_rst_n``)
   ``ring_out_valid`` stays low and arriving flits are dropped, from the cycle
   before the ring logic is reset until the reset ends. A flit is either
-  forwarded once or dropped. The registers return to their reset values, and
-  the core sees CONTROL at its reset value. A command not yet taken by the
-  core is never taken. One already taken completes in the core, with its
-  result dropped, and a command written after the reset waits until that one
-  has completed. The core keeps its tree, and its traffic runs on.
+  forwarded once or dropped, and a dropped write is not performed. The
+  registers return to their reset values, and the core sees CONTROL at its
+  reset value. A command not yet taken by the core is never taken. One
+  already taken completes in the core, with its result dropped. A command
+  written after the reset waits until that one has completed, and STATUS
+  shows it busy meanwhile. The core keeps its tree, and its traffic runs on.
 
 After either reset, the first transfer offered is taken normally. Neither
 reset starts or repeats a command.

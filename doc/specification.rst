@@ -27,8 +27,10 @@ reads both macros of one bank at the same row. A node's split dimension is its
 depth modulo 6, and a context knows each node's dimension before reading it.
 
 Every query and insert takes a snapshot, the count of committed nodes when it
-is dispatched. It never reads a node at or above its snapshot, and treats a
-child pointer at or above it as absent.
+is dispatched. It never reads a node at or above its snapshot. The select
+cycle checks both children against the snapshot, the near child that it
+follows and the far child that it pushes, and treats a child at or above the
+snapshot as absent.
 
 Search
 ------
@@ -45,94 +47,138 @@ empty.
 A nearest query prunes against the best distance so far and returns the
 smallest distance, the lower node id winning a tie. A bound equal to the best
 is still visited, because it may hold a tie with a lower id. The visit
-sequence of a nearest query is free. A radius query prunes against its squared radius and
-returns every visible node within it, in visit order. A subtree whose bound
-exceeds a fixed limit holds no hit, and the radius order does not depend on
-how closely the engine prunes.
+sequence of a nearest query is free. A radius query prunes against its squared
+radius and returns every visible node within it, in visit order. A subtree
+whose bound exceeds the radius holds no hit, so the radius order does not
+depend on how closely the engine prunes.
 
 Insert
 ------
 
 An insert descends from the root along the near path, one visit per level
 through the same lanes as the queries, to the first empty child slot. It takes
-the count as its node id, writes the new node word and point word in one
-cycle, then writes the parent's node word with the new child. The count rises
-only after all three writes. The request's parent field is the planning
+the count as its node id and writes the new node word and point word to their
+bank in one cycle, then the parent's node word with the new child in the next.
+The first insert after a reset or a clear writes only the first two words,
+because the root has no parent. The request's parent field is the planning
 tree's parent. It is stored in the point word and never used to place the
 node.
+
+The order of the writes does not matter, because no query can reach the new
+node before all of them are done. An insert rejected for depth has read one
+node at each of the 32 levels before it finds that the new node would lie at
+depth 32, and those reads count in VISITS like any other descent.
 
 Ordering and clear
 ------------------
 
 Requests are dispatched in acceptance order. A query is dispatched only when
-every insert accepted before it has written all three words, and it takes the
-count at that moment as its snapshot. An insert is dispatched only when the
-insert unit is free, and inserts never overlap. Each query therefore sees
-exactly the inserts accepted before it, while older queries keep running
-during a newer insert.
+the insert unit has no insert in its descent or writes, and it takes the count
+at that moment as its snapshot. An insert is dispatched only when the insert
+unit is idle, with the result of the previous insert handed to the merger, and
+inserts never overlap. Each query therefore sees exactly the inserts accepted before it,
+while older queries keep running during a newer insert.
 
-A clear is a ring command. The core stops dispatch, waits until every context,
-the insert unit and every pending bank write are idle, sets the count to zero
-and resumes. No memory is cleared, because each node word is rewritten when
-its id is given again. Note that the wait includes the queries already
-dispatched. A clear completes only as fast as the result port drains.
+The count rises at the edge where the insert's last write is granted, and
+the insert unit stops counting as busy at that edge. The write reaches the
+array one cycle later, but every later read of that bank is granted after it
+and passes the same address register, so no query can read ahead of the
+write.
+
+A clear is a ring command. The core stops dispatch, waits until every
+context, the insert unit and the bank write registers are idle, sets the count
+to zero and resumes. No memory is cleared, because each node word is rewritten
+when its id is given again, and no id below the count can hold a word from
+before the clear. The clear takes effect where dispatch stops, not where the
+command arrives. A request that was accepted before the command but still
+waits in the request buffer is dispatched after the clear and sees the empty
+tree. The clear does not wait for the request buffer, because dispatch is
+stopped. Note that the wait includes the queries already dispatched, so a
+clear completes only as fast as the result port drains.
 
 
 Units and the visit loop
 ========================
 
-=============================  =========================================  ============
-Module                         Contents                                   Cells (est.)
-=============================  =========================================  ============
-``scone_front_end``            skid buffer, dispatch, scoreboard, count   1,500
-``scone_context``,             query, snapshot, best, four result         12,000 to
-``scone_stack`` (x6)           entries, 32-entry stack in flops           16,000
-``scone_insert``               descent, three writes, status              1,000
-``scone_bank_arbiter``,        bank grants, address and write-data        4,000
-``scone_crossbar``             registers, read muxes
-``scone_lane``,                read register, child select, exact         17,000 +
-``scone_distance`` (x2)        squared-distance pipeline                  1,500
-``scone_merger``               slot per context, 16-entry output FIFO     3,000
-``scone_ring``                 ring station, registers, crossings         3,000
-=============================  =========================================  ============
+==============================  ====================================================
+Module                          Contents
+==============================  ====================================================
+``scone_front_end``             two-entry request buffer, in-order dispatch, count
+``scone_context``,              query, snapshot, best distance and limit code,
+``scone_stack``                 next-node register, four result entries, 32-entry
+(x ``NUM_CONTEXTS``)            stack in flops
+``scone_insert``                descent, two write cycles, status
+``scone_bank_arbiter``,         bank grants, address and write-data registers,
+``scone_crossbar``              read muxes
+``scone_lane``,                 read register, p[dim] pre-select, four-stage
+``scone_distance`` (x2)         squared-distance pipeline, distance rounding
+``scone_merger``,               one slot per context and one for the insert unit,
+``scone_result_fifo``           16-entry FIFO, output register
+``scone_command``               clear, counter snapshot, node read, counters
+``scone_ring`` and crossings    ring station, registers, toggle handshakes,
+                                CONTROL synchronizer
+==============================  ====================================================
 
-The units come to 43,000 to 47,000 cells, and with about 3,600 hold buffers
-and the clock tree the block is planned at about 50,000. SRAMs, clock gates
-and synchronizers sit behind ``scone_node_ram``, ``scone_point_ram``,
-``scone_clock_gate``, ``scone_sync`` and ``scone_reset_sync``.
+SRAMs, clock gates and synchronizers sit behind ``scone_node_ram``,
+``scone_point_ram``, ``scone_clock_gate``, ``scone_sync`` and
+``scone_reset_sync``.
+
+``NUM_CONTEXTS`` can be set from 4 to 8, and the block is built with 8. Trial
+synthesis of the RTL gave 33,975 cells at 4 contexts, 43,108 at 6 and 51,357
+at 8. Eight comes nearest the estimate of about 50,000 cells, and eight
+contexts offer two visits per cycle, which saturates the two lanes. The
+workload target is stated at six active contexts, which you select through
+CONTROL.
 
 Visit loop
 ----------
 
-Each context issues at most one visit every four cycles:
+=====  ========  ==============================================================
+Cycle  Stage     Work
+=====  ========  ==============================================================
+1      Grant     The arbiter grants up to two reads, one per lane and at most
+                 one per bank. The row goes into the bank's address register,
+                 the reader and split dimension into the lane tag, and the
+                 context registers q[dim] and the entry's bound.
+2      Address   The address register drives the macro pins across the
+                 floorplan, and the macros capture at the end of the cycle.
+3      Read      Macro clock-to-output (218 ps, 240 ps with the 10% derate of
+                 the typical-only view), the lane's 4:1 bank mux and the wire
+                 into the lane read register. The lane pre-selects p[dim] and
+                 takes the reader's query point on the way.
+4      Select    Child select, snapshot check of both children, push of a live
+                 far child or pop of the top live entry, into the next-node
+                 register. Distance stage 1 runs beside it.
+5-7    Distance  Distance stages 2 to 4.
+8      Compare   Distance against the best or the radius. The best distance,
+                 its node and the limit code are registered at the end of the
+                 cycle, seven cycles after the grant.
+=====  ========  ==============================================================
 
-1. Grant. The next-node register is arbitrated, and the winner's row goes into
-   the bank's address register, its lane and context into the lane tag.
-2. Address. The address register drives the macro pins across the floorplan.
-3. Read. Macro clock-to-output (218 ps, 240 ps with the 10% derate of the
-   typical-only view), the lane's 4:1 read mux and the wire back into the
-   read register. The lane uses the 330 ps left to pre-select q[dim] and
-   p[dim].
-4. Select. Child select, visibility against the snapshot, push of the far
-   child and pop of the top live entry, into the next-node register.
+Cycles 2 and 3 exist for the wires that turn the corner of the L. A context
+can be granted again in cycle 5, so it issues at most one visit every four
+cycles, and its distances arrive in grant order. The arbiter serves, in this
+order, the insert unit's writes (which take a bank but no lane), its descent
+reads, the ring's node read, then the contexts in round-robin order.
 
-Cycles 2 and 3 exist for the wires that turn the corner of the L. The
-arbiter grants one access per bank per cycle, at most one read per lane, in
-this order: the insert unit's writes, its descent reads, the ring's node read,
-then the contexts in round-robin order.
+The two lanes take two visits per cycle. Six active contexts offer
+6 / 4 = 1.5 visits per cycle, or 0.67 cycles per visit at best. The workload
+target of 0.8 leaves 20% for bank conflicts, inserts, dispatch gaps and the
+extra visits of rounded bounds.
 
-The two lanes take two visits per cycle. Six contexts offer 6 / 4 = 1.5 visits
-per cycle, or 0.67 cycles per visit at best. The workload target of 0.8 leaves
-20% for bank conflicts, inserts, dispatch gaps and the extra visits of rounded
-bounds. You can set ``NUM_CONTEXTS`` from 4 to 8. Eight contexts offer two
-visits per cycle and saturate the lanes, and more would buy nothing.
+The distance pipeline has four stages, set by trial synthesis against the
+720 ps stage budget:
 
-The distance pipeline runs beside the loop in about five stages (difference,
-a 16-bit square split into compression and carry-propagate add, and the adder
-tree), set by trial synthesis against the 720 ps stage budget. The best
-compare and update take one more cycle. The largest squared distance,
-6 x 65,535\ :sup:`2`, is below 2\ :sup:`35`, and never reaches the all-ones
-37-bit value that means "no point".
+1. the six absolute differences, 16 bits each
+2. four partial products of each square (high byte squared, low byte squared,
+   and the high byte times each nibble of the low byte)
+3. a carry-save tree from the 18 terms to two words
+4. the carry-propagate add
+
+The largest squared distance, 6 x 65,535\ :sup:`2`, is below 2\ :sup:`35`, so
+the pipeline is 35 bits wide and never reaches the all-ones 37-bit value that
+means "no point". The lane rounds each distance into a limit code (see below)
+as it leaves the last stage.
 
 Stack and rounded bounds
 ------------------------
@@ -141,42 +187,76 @@ Every stack entry is the far child of a node on the path from the root to the
 node being visited, one at most per node. With the depth limit of 31 the
 stack needs 32 entries.
 
-The select cycle cannot hold a 16-bit square and a 37-bit compare. A pushed
-entry therefore stores the magnitude of diff rounded down to its leading one
-and the three bits below it (an exponent and three mantissa bits). Its square
-is a lower bound of diff\ :sup:`2`. The pruning limit is rounded down onto the
-same grid and the compare is strict, so an entry is dropped only when its
-exact bound exceeds the limit. Each entry has a live bit, set from that compare
-when it is written and recomputed in the cycle after every best update. A
-popped entry is compared exactly when its node is read, and its subtree is
-dropped there if it fails. Results stay exact, and only the visit count moves.
+The select cycle cannot hold a 16-bit square and a 37-bit compare, so bounds
+and the pruning limit are compared as 9-bit codes. Bits [8:3] of a code hold
+an exponent e and bits [2:0] a mantissa m. Code 0 stands for 0, and any other
+code for the number whose leading one is at bit e - 1, followed by the three
+bits m and zeros below, that is (8 + m) x 2\ :sup:`e - 4`. Codes compare as
+unsigned numbers in the order of the values they stand for.
 
-An entry is a 10-bit id, a 5-bit exponent, three mantissa bits and the live
-bit, 19 flops, and six stacks take 6 x 32 x 19 = 3,648 flops. Exact 32-bit
-bounds would take 43 flops an entry (8,256 in all) and a 32-bit comparator
-each.
+* The limit code is the limit rounded down onto this grid. The lane rounds
+  every distance as it leaves the pipeline, and the context loads the code
+  together with a new best distance. A context rounds its starting limit (the
+  squared radius, or all ones for nearest) in the cycle after dispatch.
+* The bound code of a far child is formed from \|diff\| in the select cycle.
+  With the leading one of \|diff\| at bit k and the five bits below it f, a
+  32-entry table gives the largest grid value that does not exceed
+  (32 + f)\ :sup:`2` x 2\ :sup:`2k - 10`. It never exceeds diff\ :sup:`2`, and
+  it can lie more than one grid step below, because the bits under the top six
+  are ignored.
+* The threshold register holds the largest \|diff\| whose bound code does not
+  exceed the limit code. It is formed from the limit code by table and loads
+  one cycle after it.
+
+A far child is live when \|diff\| is at most the threshold, which is the same
+as its bound code not exceeding the limit code. A far child that is not live
+is dropped at once. Each entry has a live bit, cleared when its bound code
+exceeds the limit code. That compare runs in the two cycles after every best
+update, so it also catches an entry pushed against the old threshold. When a
+popped entry's node is granted, its bound code is expanded to 37 bits, and the
+select cycle drops both children of the node if the bound exceeds the exact
+limit.
+
+Pruning is conservative. A bound code is a grid value not above
+diff\ :sup:`2`, and the limit code is the largest grid value not above the
+limit, so a bound code above the limit code means that diff\ :sup:`2` exceeds
+the limit. The threshold passes exactly the magnitudes whose codes pass.
+A stale limit code or threshold is never smaller than the current one, because
+a nearest query's limit only falls and a radius query's limit is fixed. Every
+compare drops only a bound strictly above the limit, so ties are visited.
+Results stay exact, and only the visit count moves.
+
+An entry is a 10-bit node id, its 3-bit split dimension, the 9-bit bound code
+and the live bit, 23 flops, so a stack takes 32 x 23 = 736 flops. A push is
+held for one cycle in a pending register before it reaches its entry, which
+takes the fan-out to the 32 entries off the select cycle. Exact bounds would
+need at least 32 bits an entry and a comparator of that width each.
 
 Result entries
 --------------
 
 A visit reserves a result entry of its context when it is granted and
-releases it when its distance has been compared. With the grant in cycle 1,
-the read register loaded at the end of cycle 3, D distance stages and the
-compare, an entry is held for D + 4 cycles, and ceil((D + 4) / 4) visits are
-in flight at one grant every four cycles. One more entry holds back the
-latest hit until the next hit or the end of the query decides its last flag:
+releases the reservation when its distance has been compared. A context asks
+for a grant only while its free entries outnumber its visits in flight, so a
+full output FIFO stalls the contexts and never drops or reorders a hit.
+
+With D distance stages a visit is in flight from its grant in cycle 1 to its
+compare in cycle D + 4, so at one grant every four cycles
+ceil((D + 4) / 4) visits are in flight when the next grant is due. One more
+entry holds back the latest hit until the next hit or the end of the query
+decides its last flag. When D + 4 is a multiple of 4, the compare falls in the
+cycle just before the next grant, and the hit that it releases is taken by the
+merger no earlier than the grant cycle, so it needs an entry of its own
+(E = 1, else E = 0):
 
 .. math::
 
-   N_{entries} = 1 + \left\lceil \frac{D + 4}{4} \right\rceil
-               = 1 + \left\lceil \frac{9}{4} \right\rceil = 4
-   \qquad (D = 5)
+   N_{entries} = 1 + \left\lceil \frac{D + 4}{4} \right\rceil + E
+               = 1 + 2 + 1 = 4 \qquad (D = 4)
 
-Three entries serve only a four-stage pipeline. A context requests a grant
-only while it has a free entry besides the one kept for the held hit, so a
-full output FIFO
-stalls the contexts and never drops or reorders a hit. If synthesis settles
-the pipeline at another depth, recompute the count with the formula.
+With three entries a radius stream that hits at every node would slip one
+cycle per visit. If the pipeline depth changes, recompute the count with the
+formula (``RESULT_ENTRIES`` in ``scone_core``).
 
 
 Register ring and crossings
@@ -188,8 +268,7 @@ flit unchanged. Only these signals cross between ``clk`` and ``ring_clk``,
 each through ``scone_sync``:
 
 * each domain's reset, into the other domain
-* CONTROL (enable and active contexts) as quasi-static levels, a multi-bit
-  field being taken only when two successive samples agree
+* CONTROL (enable and active contexts) as quasi-static levels
 * the command toggle from the ring, with the held command and node id
 * the done toggle from the core, with the held 160-bit command data
 
@@ -202,6 +281,28 @@ synchronizers resolve a cycle apart. Leaving reset never starts or replays a
 command. At most one command is outstanding, and a new one reaches the core
 only after the previous one has completed.
 
+The ring side follows these rules:
+
+* A COMMAND write is ignored while the ring sees the core in reset
+  (STATUS[0] = 0) or a command is busy. The core can leave reset before the
+  ring sees it, and would otherwise take a command that the ring had already
+  cancelled.
+* A flit that arrives while only the ring's port reset is asserted is dropped,
+  and a write in it is not performed, so a write takes effect only when its
+  answer also leaves.
+* The result receiver follows the done toggle whenever no command is busy, so
+  a late done toggle is consumed and never completes a later command.
+* After a ring reset, a command that the core took before the reset runs to
+  completion in the core and its result is dropped. A new command accepted
+  after the reset waits in the core until then, and STATUS shows it busy
+  meanwhile.
+
+The core takes the active-context count only when two successive synchronized
+samples agree. That register has no reset and keeps its value through a core
+reset, so the core never works with a count that differs from CONTROL. With
+both domains in reset, the ring's reset value is agreed within three core
+cycles.
+
 
 Clocks and clock gating
 =======================
@@ -210,10 +311,10 @@ Clocks and clock gating
 asynchronous. Both carry 27 ps of setup and 8 ps of hold uncertainty. In mode
 ``shift`` both run at 10 ns.
 
-Every register group with an enable (stacks, contexts, lane data, FIFO, front
-end, ring registers) is clocked through an ICG in ``scone_clock_gate`` with SE
-tied to ``scan_en``. Only the state machines and the synchronizers run on the
-free clock.
+Every register group with an enable (stacks, contexts, lane data, distance
+stages, FIFO, front end, ring registers) is clocked through an ICG in
+``scone_clock_gate`` with SE tied to ``scan_en``. State machines, valid bits,
+pointers and the synchronizers run on the free clock.
 
 
 Resets
@@ -227,10 +328,11 @@ the reset's own domain, and the clock must run during reset.
 ``res_valid`` and ``ring_out_valid`` use ``port_reset``, so a port closes one
 cycle before the logic behind it. A transfer accepted on the last open edge is
 still taken, by logic not yet in reset, and no port accepts a transfer while
-that logic is in reset. Every other flop resets synchronously on ``reset``,
-and every flop but the synchronizer stages is a scan flop. Each clock gate's
-enable includes the reset, because a gated register needs a clock edge to
-reset. In ``test_mode`` both resets follow their pins directly.
+that logic is in reset. There are no asynchronous resets. Control flops reset
+synchronously on ``reset``, and data registers that load only with their
+valid or toggle have no reset. A gated register that resets has the reset in
+its clock gate's enable, because it needs a clock edge to reset. In
+``test_mode`` both resets follow their pins directly.
 
 A core reset alone empties the tree, idles the contexts, the insert unit, the
 merger and the FIFO, and clears the counters. The ring registers keep their
@@ -243,104 +345,164 @@ what is seen at the ports.
 Minimum length
 --------------
 
-A reset must last until the other domain has seen it and cancelled its side,
-and until the last toggle sent before that has reached the receiver in the
-reset domain. The worst cases are a synchronizer delay of 3 receiving cycles,
-a delayed toggle of 3 + 2 = 5, and an internal reset that asserts up to 4 own
-cycles after the pin and releases at least 2 after it, which makes it up to
-2 own cycles shorter than the pin's. With T\ :sub:`c` = 0.889 ns and
-T\ :sub:`r` = 10 ns:
+A reset must last until every toggle that it changes, or that was sent just
+before the other domain saw it, has been absorbed by the receiver that it
+reaches. The length follows from three properties of the RTL, with
+T\ :sub:`c` = 0.889 ns and T\ :sub:`r` = 10 ns:
 
-=============================================  ======================  ======================
-Step                                           ``ring_rst_n`` alone    ``rst_n`` alone
-=============================================  ======================  ======================
-reset reaches the other domain                 3 T\ :sub:`c`, 2.7 ns   3 T\ :sub:`r`, 30 ns
-other side cancels and stops toggling          1 T\ :sub:`c`, 0.9 ns   1 T\ :sub:`r`, 10 ns
-last toggle reaches the reset domain           5 T\ :sub:`r`, 50 ns    5 T\ :sub:`c`, 4.4 ns
-release asymmetry, 2 own cycles                20 ns                   1.8 ns
-needed at the pin                              73.6 ns                 46.2 ns
-rounded up to whole ring cycles                80 ns                   50 ns
-=============================================  ======================  ======================
+* A two-flop synchronizer passes a change in 1 to 3 receiving cycles (the
+  first edge can follow at once, and a metastable first stage costs one more).
+  A toggle reaches the output of its two delay stages in 3 to 5 cycles, or in
+  2 to 4 while its receiver is itself in reset.
+* The internal reset asserts and releases 2 to 4 own cycles after the pin, so
+  it can be 2 own cycles shorter than the pin pulse.
+* A receiver loads its last-seen toggle at an edge at which it still sees a
+  reset.
 
-Both resets are specified at the larger figure. Hold either reset low for at
-least 8 ring cycles (80 ns), with both clocks running. Every core pipeline
-clears in one cycle of synchronous reset, well within it.
+With the internal reset asserted at edge A and released at edge R, each case
+needs:
+
+=====================  ================================================  ===================================
+Reset                  Toggle to be absorbed                             Internal length R - A
+=====================  ================================================  ===================================
+``rst_n``              the core's done toggle, cleared at A + T\         T\ :sub:`c` + 4 T\ :sub:`r`
+                       :sub:`c`, must reach the output of the ring's     = 40.9 ns
+                       delay stages by the edge at which the ring's
+                       view of the reset ends (R + T\ :sub:`r` at the
+                       earliest)
+``rst_n``              a command toggle sent up to A + 3 T\ :sub:`r`,    3 T\ :sub:`r` + 5 T\ :sub:`c`
+                       before the ring sees the reset, must be loaded    = 34.4 ns
+                       as last seen in the core while it is in reset
+``ring_rst_n``         a done toggle sent up to A + 3 T\ :sub:`c`,       3 T\ :sub:`c` + 4 T\ :sub:`r`
+                       before the core sees the reset, must leave the    = 42.7 ns
+                       ring's synchronizer one cycle before R, so that
+                       the release edge loads it into the delay stages
+                       and it is consumed before the first new command
+``ring_rst_n``         the command toggle, cleared at A + T\ :sub:`r`,   T\ :sub:`r` + 5 T\ :sub:`c`
+                       must be loaded as last seen in the core before    = 14.4 ns
+                       the core's view of the reset ends
+=====================  ================================================  ===================================
+
+Adding the 2 own cycles by which the internal reset can be shorter than the
+pin, ``rst_n`` needs 4 T\ :sub:`r` + 3 T\ :sub:`c` = 42.7 ns and
+``ring_rst_n`` needs 6 T\ :sub:`r` + 3 T\ :sub:`c` = 62.7 ns. Both resets
+are specified at one figure, 8 ring cycles (80 ns), which leaves more than a
+ring cycle of margin over the larger one. Hold either reset low for at least
+80 ns, with both clocks running. Every core pipeline clears in one cycle of synchronous reset, well
+within it.
 
 
 Scan
 ====
 
-There are 16 scan chains. Chains 0 to 14 hold the core-domain flops and are
-balanced, and chain 15 holds the ring-domain flops. No chain mixes clocks, and
-the synchronizer stages are on none. The chains are stitched by location after
-a first global placement. ASAP7's SDFH flop has only a QN output, and each flop
-inverts the shifted bit. In mode ``shift`` both clocks run at 10 ns,
-``scan_en`` = 1 selects the scan inputs and opens every clock gate through its
-SE pin, and ``test_mode`` = 1 hands both resets to their pins. In mode
-``func`` both are held at 0.
+Every flop but the 22 synchronizer stages is swapped for its scan twin after
+the power grid is built (ASAP7's SDFH, same Vt and drive, with only a QN output, so each
+flop inverts the shifted bit). The chains are stitched by location after a
+first global placement. The core-domain flops are sorted from west to east and
+cut into 15 stripes of equal count, chains 0 to 14 of 1,009 or 1,010 flops at
+``NUM_CONTEXTS`` = 8. Each stripe runs north along its west half and south
+along its east half. Chain 15 holds the 405 ring-domain flops in the same
+order. No chain mixes clocks, and each chain ends in a buffer at its
+``scan_out`` pin.
+
+In mode ``shift`` both clocks run at 10 ns, ``scan_en`` = 1 selects the scan
+inputs and opens every clock gate through its SE pin, and ``test_mode`` = 1
+hands both resets to their pins. In mode ``func`` both are held at 0. The
+placement gives ``scan_en`` a buffer tree like any other net.
 
 
 Floorplan
 =========
 
-The outline is W x H with W = 1.6 H, less a notch at the north-east corner of
-0.35 W x 0.40 H. The core is an L of 0.86 W H = 1.376 H\ :sup:`2`. The
-macros take 4 x 1,404.5 + 4 x 351.1 = 7,022 um\ :sup:`2` (16.72 x 84 um point
-macros, 8.36 x 42 um node macros). At 53% utilization of the L, with the
-first estimate of 8,000 um\ :sup:`2` of cells:
+The outline is W x H with W = 1.6 H. The core is the die less a margin of
+m = 1.08 um (four rows) on every side, and the L is the core less its overlap
+with a notch of 0.35 W x 0.40 H at the north-east corner of the die. The
+macros take 4 x 16.72 x 84 + 4 x 8.36 x 42 = 7,022 um\ :sup:`2`. The cell area
+is measured on the synthesized netlist with every flop at its scan twin's
+size, and H solves
 
 .. math::
 
-   H = \sqrt{\frac{A_{cells} + A_{macros}}{0.53 \times 1.376}}
-     = \sqrt{\frac{8{,}000 + 7{,}022}{0.729}}
-     = 143.5\ \mu m, \qquad W = 1.6\,H = 229.6\ \mu m
+   (1.6H - 2m)(H - 2m) - (0.56H - m)(0.40H - m)
+     = \frac{A_{cells} + A_{macros}}{0.53}
 
-The L then has 28,350 um\ :sup:`2`, the notch is 80.4 x 57.4 um, the south
-arm under it 80.4 um wide and 86.1 um tall. At RTL freeze, set the outline
-again with the same formula from the measured cell area.
+before it is rounded up to whole rows (0.27 um) and sites (0.054 um). At
+``NUM_CONTEXTS`` = 8 the netlist has 9,534 um\ :sup:`2` of cells, which needs
+an L of 31,238 um\ :sup:`2` and gives a die of 243.756 x 152.550 um with the
+notch from (158.441, 91.530). The floorplan stage measures the cell area on
+every run until it is fixed in ``flow/settings.tcl`` at RTL freeze. The rows
+stop 0.1 um short of the notch, so that the rails at their ends stay clear of
+the notch obstructions.
 
-The point macros are too tall for the south arm, so they hang from the north
-edge of the west arm as two mirrored pairs, each pair facing a shared pin
-channel (their pins are on the west edge, on M4). The node macros stand in
-one row, 42 um tall, at the east end of the south arm, as two mirrored pairs
-facing shared channels. A channel holds its pair's address and write-data
-registers, read muxes and about five hold buffers per macro input. For a
-point pair that is about 1,380 hold buffers (80 um\ :sup:`2`), 148 flops
-(53 um\ :sup:`2`) and 256 mux cells (34 um\ :sup:`2`), a channel about 4 um
-wide at 50% density along the 84 um of pins.
+The point macros are too tall for the south arm (0.6 H), so they hang from
+the north core edge at the west end as two pairs. In each pair the west macro
+is mirrored (MY) so that its M4 pins face east, across a 17.28 um channel, to
+the west-facing pins of its partner. The pairs stand back to back with a
+0.216 um gap that keeps their obstructions apart. The node macros stand in one
+row, 42 um tall, directly under the notch and flush with the east core edge,
+as two pairs built the same way. Every macro has a 1.08 um halo.
 
-The front end sits at the west edge below the point macros, the contexts in
-the middle, and the arbiter and lanes between the contexts and both macro
-groups. The distance pipelines sit in the south arm west of the node macros,
-the merger and FIFO at the south edge, and the ring unit at the north edge in
-a point-macro channel.
+A channel holds its pair's address and write-data registers, read muxes and
+about five hold buffers per macro input. For a point pair that is about 1,380
+hold buffers (80 um\ :sup:`2`), 148 flops (53 um\ :sup:`2`) and 256 mux cells
+(34 um\ :sup:`2`), about 4 um of width at 50% density along the 84 um of
+pins. The channels are made 17.28 um wide, leaving 15.1 um of rows inside the
+halos, because tap insertion gives no taps to rows narrower than 14 um beside
+a macro. The units are placed by timing-driven global placement at a target
+density of 0.62, with no regions, and the macros and pins set where they go.
 
-Request ports are on the west edge below the point macros, result ports on the
-south edge, and ring ports on the north edge west of the notch, reaching the
-ring unit over the point macros (which block M1 to M4 only). ``clk`` and
-``rst_n`` are on the south edge below the inner corner of the L, and the scan
-ports on the south edge under the south arm. Signals use M1 to M7, and M8 and
-M9 carry power. The notch has no rows, a hard placement blockage, and routing
-and supply obstructions on every layer.
+=========================  ===============================================  =====
+Ports                      Edge and span                                    Layer
+=========================  ===============================================  =====
+``req_*``                  west, from 2 um above the south edge to 2 um     M4
+                           below the point macros
+``res_*``                  south, from 0.25 W to 6 um west of the inner     M5
+                           corner of the L
+``clk``, ``rst_n``         south, within 4 um of the inner corner           M5
+``scan_*``, ``test_mode``  south, from 6 um east of the inner corner to     M5
+                           2 um from the east edge
+``ring_*``                 north, from 2 um east of the point macros to     M5
+                           2 um west of the notch
+=========================  ===============================================  =====
+
+Each interface is placed as one group in the order of its port list. No pin
+lies on the notch edges. The notch has no rows, a hard placement blockage,
+and routing and supply obstructions on every layer.
 
 
 Clock tree and power grid
 =========================
 
-The ``clk`` tree has its root at the pin on the south edge by the corner,
-near the result registers. It is first built over the registers and clock
-gates only, and the eight macro clock pins are then hung on the built tree at
-the branch that feeds their channel. Because the address and read paths stay
-within a channel, a macro needs to match its channel's registers rather than
-the tree's mean, and balancing the tree to eight far sinks would delay every
-register. The ``ring_clk`` tree is small and local to the ring unit.
+The ``clk`` tree has its root at the pin by the inner corner of the L and is
+built from SLVT buffers (BUFx4, BUFx8 and BUFx12f, with a BUFx16f at the
+root). The eight macro clock pins are taken off the net while the tree is
+built, because a tree balanced to them would clock the macros well ahead of
+the registers around them, and hold repair would pay for the difference. Each
+macro then gets a copy of the leaf buffer that clocks the nearest register of
+its own clock, fed from the same net and placed beside the macro's clock pin.
+The macro keeps that register's latency without loading its leaf with 25 fF.
+Hold is repaired on the built tree with a 5 ps margin, then setup. The
+``ring_clk`` tree is built the same way and is small. Clocks are routed on M4
+to M7.
 
-The grid has M1 and M2 rails, sparse M5 and M7 vertical and M6 horizontal
-straps, and an M8 and M9 mesh whose M9 straps are the supply pins. Each macro
-gets M5 straps over its M4 supply pins. Static drop is at most 2% per rail
-(12.6 mV at 0.63 V) from the M9 pins. The macro models carry no usable power,
-so the macros are budgeted at the estimate of 4 x 4.0 + 4 x 1.5 = 22 mW. The
-logic power is measured by sign-off on the activity of the workload run.
+The grid has these layers, all but the rails at a 10.8 um pitch unless noted:
+
+=========  =====================================================================
+Layer      Use
+=========  =====================================================================
+M1, M2     rails along the rows, 0.018 um
+M5         vertical straps, 0.12 um at a 5.4 um pitch, and 0.12 um at a 2.16 um
+           pitch over each macro, tied to its M4 supply pins
+M6         horizontal straps, 0.288 um
+M7         vertical straps, 0.544 um
+M8, M9     mesh of 1.6 um straps. The M9 straps are the block's supply pins.
+=========  =====================================================================
+
+Static drop is at most 2% per rail (12.6 mV at 0.63 V) from the M9 pins. The
+macro models carry no usable power, so the macros are budgeted at the
+estimate of 4 x 4.0 + 4 x 1.5 = 22 mW. The logic power is measured by
+sign-off on the activity of the workload run. The router uses M2 to M7 for
+signals, and M8 and M9 carry only supply.
 
 
 Timing budgets
@@ -353,8 +515,8 @@ and setup (about 22 ps), about 720 ps is left for logic and wire.
 ============  =======  ====================================================
 Ports         Outside  Inside (before derate) and structure
 ============  =======  ====================================================
-``req_``      400 ps   462 ps. Inputs go straight into the skid buffer, and
-                       ``req_ready`` comes from a flop.
+``req_``      400 ps   462 ps. Inputs go straight into the request buffer,
+                       and ``req_ready`` comes from a flop.
 ``res_``      355 ps   507 ps. ``res_valid`` and ``res_data`` come from
                        flops. ``res_ready`` reaches the output register
                        enable and the FIFO read pointer through one gate.
@@ -363,15 +525,16 @@ all, shift    5 ns     5 ns at 10 ns.
 ============  =======  ====================================================
 
 ``res_ready`` has about 500 ps for its one gate, because a registered ready
-would drop or repeat a result. The budgets are counted from the ideal clock at
-the pins. The output paths also carry the insertion delay, and the port
-registers are placed by their pins.
+would drop or repeat a result. The budgets count from the mean clock arrival
+at the block's registers, so the clock tree's insertion delay is not charged
+to the port paths. In mode ``func`` the scan outputs are timed with no time
+outside, and the scan inputs are held by case analysis.
 
 The macros need 50 ps of hold from their typical-only view, 55 ps with the
 10% derate, plus 8 ps of hold uncertainty, at every corner. They have
 (8 + 32 + 2) x 4 + (8 + 128 + 2) x 4 = 720 inputs, and at about five hold
-buffers each that is the 3,600 buffers in the estimate. Figures that rest on
-the macro view are estimates.
+buffers each that is about 3,600 buffers. Figures that rest on the macro
+view are estimates.
 
 
 Vt plan
@@ -383,64 +546,113 @@ RVT in place until at least 30% are RVT, with setup and hold met at every
 corner. Cells are every standard-cell instance except taps, fillers and
 decaps.
 
-The descent loop stays at low Vt. The hold buffers (about 3,600), the stacks
-(3,648 flops and their compares), the merger and FIFO (3,000), the front end
-(1,500) and the ring (3,000) are designed with slack. They come to about
-15,000 cells, about 30% of the block, so the RVT share needs nearly all of
-them. The insert unit and the context registers outside the loop are next in
-line.
-The project's Vt-share script counts the shares on the routed databases
+The descent loop stays at low Vt. The hold buffers, the stacks (eight of 736
+entry flops with their compares), the merger and FIFO, the front end and the
+ring are designed with slack, and the recovery takes its RVT share there
+first. The insert unit and the context registers outside the loop are next in
+line. The project's Vt-share script counts the shares on the routed databases
 before and after recovery.
 
 
 Verification plan
 =================
 
-The specification and a Python reference model come before the RTL. The model
-gives every result bit-exact, the reference visit count and the tree depth.
+The specification and a Python reference model came before the RTL. The
+model gives every result bit-exact, the reference visit count and the tree
+depth.
 
-Two Murphi models, run by ``make model``, check the ordering rules before the
-front end and insert RTL. The first is a message model of dispatch, snapshot,
-insert unit and clear at the smallest size where requests collide (two
-contexts, one insert, two queries), in which an unexpected message is an
-error. The second follows the insert's read-modify-write of a parent word
-through the bank arbiter, cycle by cycle, against a descent reading that
-parent. They check that each query sees exactly the inserts accepted before
-it, that inserts keep their order, that no parent update is lost and that
-nothing deadlocks. What a model leaves out to finish within five minutes is
-listed with it, and each counterexample becomes a testbench case.
+Protocol models
+---------------
+
+Two Murphi models check the ordering rules (``make model``, outside CI). Both
+run at the smallest size where requests collide: three node slots, four
+requests, two query contexts, one insert unit, a request buffer of two and one
+clear. A query stands for a radius query with an all-ones radius, so it must
+visit every node it can see. Coordinates are abstracted to the insert that
+wrote them and the descent direction is left free, so every tree shape is
+reached.
+
+==============  ======================================  =======================================
+Model           Form                                    Checks
+==============  ======================================  =======================================
+``ordering.m``  messages between front end, contexts,   ownership (a new node's words are
+                insert unit, banks and ring over        written only while the node is at or
+                one-slot channels, an unexpected        above the count and every running
+                message being an error. The three       snapshot), data (each query visits
+                writes go out in any order.             exactly the inserts dispatched before
+                                                        it and after the last clear, each once),
+                                                        order (ids and statuses of the
+                                                        acceptance-order run), deadlock
+``pipeline.m``  the visit loop cycle by cycle, with     no read at or above a snapshot, no node
+                two banks so that nodes share a bank,   and point word from different inserts
+                arbitration, the three writes, the      or from before a clear, the same data
+                ring's node read and a hold per         and order checks, and that every state
+                context for a full FIFO                 can reach one with all requests answered
+==============  ======================================  =======================================
+
+``make model-faults`` turns off each guard in turn (snapshot check, query
+waits for the insert, insert waits for the insert, clear waits for the insert
+and for the contexts, clear ignores the request buffer), and each one gives a
+counterexample that is now a testbench case. The rules in Function, sections
+Insert and Ordering and clear, are what the models needed to pass.
+
+The models leave out the result entries, the merger, the rounded bounds and
+pruning, the depth limit and the clock-domain crossings. The cycle model holds
+a context at any visit, which is looser than the RTL, and does not check the
+data of the ring's node read. The parent word's read-modify-write needs no
+check, because only the insert unit writes and inserts never overlap. The
+cycle model moves the count when the last write reaches the array and keeps
+the insert unit busy until then. The RTL moves it one cycle earlier, at the
+last write's grant, and makes the clear wait for the write registers itself.
+That variant is covered by the testbench's clear sweep, not by the model.
+
+Testbench
+---------
 
 The self-checking testbench is written from this specification and the
 Scone-KDT interface by someone other than the RTL's author, with its own
-reference, and all its runs take under 40 seconds together:
+reference, and all its runs take under 40 seconds together. Every run starts
+with both resets at the minimum length under random stimulus and runs at six
+active contexts unless it sets others. ``make bench`` runs them outside
+sign-off.
 
-====================  ==========================================================
-Run                   Covers
-====================  ==========================================================
-+test=random          mixed traffic, random parents and ``res_ready``, directed
-                      trees
-+test=radius          radius streams, held ``res_ready``, one context's interval
-+test=ready           ``res_ready`` patterns
-+test=insert_errors   every status and its order, a 33-point chain, a full tree
-+test=clear           clear under traffic and in each cycle of an insert
-+test=resets          each reset alone and both at 80 ns, from a random state, in
-                      each cycle of a crossing, and an access right after each
-+test=ring            every register and command, other stations' flits
-+test=workload        the sustained workload at six contexts
-====================  ==========================================================
+==============  =====  ==========================================================
+Run             Seeds  Covers
+==============  =====  ==========================================================
++test=random    1, 11  mixed traffic, random parents and ``res_ready``
++test=radius    2      three-node case with ``res_ready`` held low, radius
+                       streams under backpressure, one context's visit interval
+                       (``FIGURE visit_interval_cycles``, at most 4), visit
+                       counts against the rounded-bound rule
++test=ready     3      ``res_ready`` patterns
++test=insert    4      every status and its order, the parent-field case, a
+                       33-point chain, a full tree, rejects under radius streams
++test=clear     5      clear under traffic, in each cycle of an insert, against
+                       held queries and against a full request buffer
++test=reset     6, 16  each reset alone in mid-traffic, both together, each in
+                       every cycle of a command crossing, the first access after
+                       release, both in ``test_mode``
++test=ring      7      every register and command, CONTROL, counters, other
+                       stations' flits
++test=workload  8      far-only child case, then the sustained workload
+==============  =====  ==========================================================
 
 The workload run builds a 768-node tree, then sends uniformly random nearest
-queries with one insert per four until the tree holds 1,024 nodes. It prints
-``FIGURE cycles_per_visit``, the cycles from the first request of this phase
-to its last result over the reference's visits in it (insert descents
+queries with one insert per four queries until the tree holds 1,024 nodes. It
+prints ``FIGURE cycles_per_visit``, the cycles from the first request of this
+phase to its last result over the reference's visits in it (insert descents
 included), against at most 0.8. It also prints the engine's visit count from
 the ring counters, and gives the activity for power.
 
-Sign-off is the installed ``signoff`` command, with
-``signoff/scone_kdt.toml`` for the closed design and
-``signoff/scone_kdt_recovery.toml`` for the recovery ECO, at the same locked
-limits. The project's own scripts add a scan-shift simulation through every
-chain, a four-state simulation in which no control output is unknown after
-reset, a check of the placed design against the floorplan and scan targets
-(utilization of the L, keep-outs, pin sides, macro orientation, chains,
-layers) and the Vt shares. ``make signoff`` runs all of them.
+Sign-off
+--------
+
+Sign-off is the installed ``signoff`` command with ``signoff/scone_kdt.toml``
+for the closed design, and the recovery ECO gets its own configuration at the
+same locked limits. The project's own checks (``make own-checks``) add a scan
+shift through every chain, a four-state simulation of the RTL and the final
+netlist in which no control output is unknown after reset, the utilization of
+the L and the Vt shares, and the clock insertion delay, skew and slew of the
+final layout. ``make layout-check`` holds the placed design to the floorplan
+and scan targets (utilization of the L, keep-outs, pin sides, macro
+orientation, chains, layers) and runs in CI.
