@@ -23,7 +23,7 @@ bench:
 
 # Sign-off groups that need only the sources
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/function --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/function --only lock,design,bench,coverage,mutants
 
 # Constraints and taps on the placed design
 signoff-early: $(LAYOUT_DIR)/5_place.def
@@ -32,6 +32,8 @@ signoff-early: $(LAYOUT_DIR)/5_place.def
 # Every landing
 ci: model-test signoff-function layout-ci equiv-layout signoff-early
 
-# Whole sign-off from a clean checkout
+# Whole sign-off from a clean checkout, then the checks that sign-off does not make
 signoff: layout-final
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=$$?; \
+	$(MAKE) own-checks || status=$$?; \
+	exit $${status:-0}

@@ -426,11 +426,13 @@ size, and H solves
    (1.6H - 2m)(H - 2m) - (0.56H - m)(0.40H - m)
      = \frac{A_{cells} + A_{macros}}{0.53}
 
-before it is rounded up to whole rows (0.27 um) and sites (0.054 um). At
-``NUM_CONTEXTS`` = 8 the netlist has 9,534 um\ :sup:`2` of cells, which needs
-an L of 31,238 um\ :sup:`2` and gives a die of 243.756 x 152.550 um with the
-notch from (158.441, 91.530). The floorplan stage measures the cell area on
-every run until it is fixed in ``flow/settings.tcl`` at RTL freeze. The rows
+before it is rounded up to whole rows (0.27 um) and sites (0.054 um).
+
+The outline is frozen with the RTL. The frozen netlist has 9,563.8 um\ :sup:`2`
+of cells with every flop at its scan twin's size, which needs an L of
+31,295 um\ :sup:`2` and gives a die of 243.972 x 152.550 um with the notch
+from (158.582, 91.530). This cell area is fixed in ``flow/settings.tcl``, so
+later changes to the netlist no longer move the outline. The rows
 stop 0.1 um short of the notch, so that the rails at their ends stay clear of
 the notch obstructions.
 

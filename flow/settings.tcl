@@ -28,8 +28,8 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICG*DC*}
 set filler_cells {FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}
 
 # Floorplan outline
-# Leave floorplan_cell_area empty to size the L from the netlist; fix it at RTL freeze.
-set floorplan_cell_area ""
+# Cell area of the netlist at RTL freeze, which sizes the L
+set floorplan_cell_area 9563.8
 if {[info exists ::env(FLOORPLAN_CELL_AREA)]} {
   set floorplan_cell_area $::env(FLOORPLAN_CELL_AREA)
 }

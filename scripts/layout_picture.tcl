@@ -16,9 +16,14 @@ puts "Picture: reading $def_file"
 read_def $def_file
 
 # Draw cells, macros and pins without the supply grid
+# PICTURE_SIGNALS=0 leaves the signal wires out as well, for a small picture.
+set signal_option {}
+if {[info exists ::env(PICTURE_SIGNALS)] && $::env(PICTURE_SIGNALS) == 0} {
+  set signal_option [list -display_option {Nets/Signal false} -display_option {Nets/Clock false}]
+}
 set die [[ord::get_db_block] getDieArea]
 set width [expr {[$die dx] / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
 save_image -resolution [expr {$width / 1600.0}] \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option {Instances/Physical/* false} -display_option {Misc/Scale\ bar true} $image_file
+  -display_option {Instances/Physical/* false} -display_option {Misc/Scale\ bar true} {*}$signal_option $image_file
 puts "Picture: wrote $image_file"

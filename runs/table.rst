@@ -1,0 +1,19 @@
+Run table
+=========
+
+Slack is at SS unless marked, from the flow's own report for layout rows and
+from ``signoff run`` for sign-off rows. Hold is the worst over SS and FF and
+both modes. Area is standard-cell area without fillers, taps and decaps. Each
+run that decided something has a record beside this table.
+
+.. csv-table::
+   :header: Run, Change, Stage reached, WNS (ps), TNS (ps), Hold (ps), Overflow, DRC, Area (um2), Record and result
+
+   S1, "first synthesis at 4, 6 and 8 contexts", synthesis, "+2, +1, -9 (estimate)", , , , , "5,350, 6,987, 8,401", "01_trial_synthesis.rst: eight contexts chosen"
+   L1, "first layout, six contexts", GDS, +17.8, 0, +10.0, 0, 0, , flow figures only
+   L2, eight contexts, GDS, +18.7, 0, +8.7, 0, 0, "10,392", 02_first_layout.rst
+   L2s, whole sign-off of L2, sign-off, +28.7, 0, -7.1, 0, stale GDS, "10,392", "FAIL: ir, drc, lvs, slack, sdc, crossings, structure"
+   L3, "grid at 10.8 um, scan port constraints", GDS, +19.9, 0, +8.4, 0, 0, "10,309", flow figures only
+   L3s, whole sign-off of L3, sign-off, +27.4, 0, -58.4, 0, pass, "10,309", "03_second_signoff.rst: FAIL: crossings, slack, electrical"
+   L4, "reset bypass cells, shift hold repair, scan port buffers, weak drivers sized", GDS, +16.8, 0, +9.5, 0, 0, "10,384", flow figures only
+   L4s, whole sign-off of L4, sign-off, +25.3, 0, +9.2, 0, pass, "10,384", "SIGNOFF PASS; IR 1.38%; 0.7311 cycles per visit; 04_first_pass.rst"
