@@ -17,3 +17,4 @@ run that decided something has a record beside this table.
    L3s, whole sign-off of L3, sign-off, +27.4, 0, -58.4, 0, pass, "10,309", "03_second_signoff.rst: FAIL: crossings, slack, electrical"
    L4, "reset bypass cells, shift hold repair, scan port buffers, weak drivers sized", GDS, +16.8, 0, +9.5, 0, 0, "10,384", flow figures only
    L4s, whole sign-off of L4, sign-off, +25.3, 0, +9.2, 0, pass, "10,384", "SIGNOFF PASS; IR 1.38%; 0.7311 cycles per visit; 04_first_pass.rst"
+   L5, "make signoff from a clean checkout of 61b1864", sign-off and own checks, +25.3, 0, +9.2, 0, pass, "10,384", "SIGNOFF PASS, 29 checks including record; own checks PASS"
