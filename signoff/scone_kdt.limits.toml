@@ -70,3 +70,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_cycles_per_visit"
 max = 0.8
+
+# Outline frozen with the RTL from the 53% start utilization of the L:
+# 243.972 x 152.550 um, counted as its bounding box
+[[goal]]
+figure = "die_area_um2"
+max = 37218
