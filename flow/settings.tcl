@@ -24,7 +24,9 @@ set cell_groups {AO INVBUF OA SIMPLE SEQ}
 set tap_master TAPCELL_ASAP7_75t_L
 set tie_masters {TIELOx1_ASAP7_75t_* TIEHIx1_ASAP7_75t_*}
 set buffer_master BUFx2_ASAP7_75t_L
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICG*DC*}
+# Closure keeps to LVT and SLVT, and RVT comes only from the leakage recovery.
+# Left free, sizing in placement took RVT for most cells of equal area.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICG*DC* *_ASAP7_75t_R}
 set filler_cells {FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}
 
 # Floorplan outline
@@ -99,7 +101,6 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_wire_layer M5
 set hold_margin 5
-set eco_weak_fanout 6
 
 # Routing
 set signal_layers M2-M7
