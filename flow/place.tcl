@@ -40,9 +40,9 @@ puts "Macros: [llength $macros] placed inside the L"
 set_max_fanout $max_fanout [current_design]
 
 # Buffer the scan ports like any other
-# The constraints hold scan_in and scan_en low, and port buffering and repair
+# The constraints hold the test ports constant, and port buffering and repair
 # leave a port under case analysis unbuffered.
-unset_case_analysis [get_ports {scan_in[*] scan_en}]
+unset_case_analysis [get_ports {scan_in[*] scan_en test_mode}]
 
 # Place for timing
 buffer_ports

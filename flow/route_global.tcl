@@ -12,7 +12,7 @@ file delete -force $layout_dir/reports/7_groute_congestion.rpt
 global_route -allow_congestion -congestion_report_file $layout_dir/reports/7_groute_congestion_first.rpt
 estimate_parasitics -global_routing
 update_port_budgets
-repair_design
+repair_design_rules
 repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup
 detailed_placement

@@ -62,6 +62,24 @@ proc repair_shift_hold {} {
   update_port_budgets
 }
 
+# Repair slew, load and fanout on every net, the test nets too
+# The functional constraints hold scan_in, scan_en and test_mode constant, and the
+# timer gives a held net no slew, so its buffer tree would go unrepaired although
+# it switches whenever the mode changes. Sign-off reads slew on those nets as well.
+proc repair_design_rules {args} {
+  unset_case_analysis [get_ports {scan_in[*] scan_en test_mode}]
+  repair_design {*}$args
+  restore_constraints
+}
+
+# Read the constraints again, with the tree's latency once it is built
+proc restore_constraints {} {
+  read_constraints
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+}
+
 # Read the port budgets again once the wires are known, since the mean clock
 # arrival that they count from moves with them
 proc update_port_budgets {} {
@@ -184,19 +202,30 @@ proc report_stage {stage} {
   report_checks -corner ss -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded >> $report
   report_checks -corner ff -path_delay min -group_path_count 20 -sort_by_slack -format end >> $report
   report_checks -corner ff -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded >> $report
+  unset_case_analysis [get_ports {scan_in[*] scan_en test_mode}]
   report_check_types -violators -max_slew -max_capacitance -max_fanout >> $report
+  restore_constraints
 
   set cell_area 0.0
+  set flavors [dict create SL 0 L 0 R 0]
   foreach inst [[ord::get_db_block] getInsts] {
     set name [[$inst getMaster] getName]
     if {![string match FILLER* $name] && ![string match DECAP* $name]} {
       set cell_area [expr {$cell_area + [master_area [$inst getMaster]]}]
     }
+    if {![regexp {^(FILLER|DECAP|TAPCELL)} $name] && [regexp {_ASAP7_75t_(SL|L|R)$} $name -> flavor]} {
+      dict incr flavors $flavor
+    }
   }
+  set cells [expr {max(1, [dict get $flavors SL] + [dict get $flavors L] + [dict get $flavors R])}]
   set lines [list \
     [format "%s: worst setup slack %.1f ps, TNS %.1f ps at ss" $stage [worst_slack -max -corner ss] [total_negative_slack -max -corner ss]] \
     [format "%s: worst hold slack %.1f ps at ss, %.1f ps at ff" $stage [worst_slack -min -corner ss] [worst_slack -min -corner ff]] \
-    [format "%s: utilization of the L %.1f %% (%.0f um2 of cells and macros)" $stage [expr {100.0 * $cell_area / [l_area]}] $cell_area]]
+    [format "%s: utilization of the L %.1f %% (%.0f um2 of cells and macros)" $stage [expr {100.0 * $cell_area / [l_area]}] $cell_area] \
+    [format "%s: Vt of %d cells: SLVT %d (%.1f %%), LVT %d (%.1f %%), RVT %d (%.1f %%)" $stage $cells \
+      [dict get $flavors SL] [expr {100.0 * [dict get $flavors SL] / $cells}] \
+      [dict get $flavors L] [expr {100.0 * [dict get $flavors L] / $cells}] \
+      [dict get $flavors R] [expr {100.0 * [dict get $flavors R] / $cells}]]]
   foreach line $lines {
     puts $line
   }
