@@ -4,7 +4,7 @@ THREADS ?= 8
 SIGNOFF_CONFIG := signoff/scone_kdt.toml
 PYTHON ?= python3
 
-.PHONY: all ci bench model-test signoff-function signoff-early signoff clean-signoff help
+.PHONY: all ci bench model-test signoff-function signoff-early signoff clean-signoff help handoff
 
 all: layout
 
@@ -12,6 +12,7 @@ include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
 include tools/own_checks.mk
+include flow/handoff.mk
 
 # Reference model
 model-test:

@@ -1,0 +1,80 @@
+# Hand-off views of scone_kdt
+
+HANDOFF_SOURCE_DIR ?= build/layout_recovery
+HANDOFF_CLOSED_DEF ?= build/layout/scone_kdt.def
+HANDOFF_DIR ?= build/handoff
+HANDOFF_WORK := $(HANDOFF_DIR)/work
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := SS FF
+HANDOFF_SDC_func := $(LAYOUT_SDC)
+HANDOFF_SDC_shift := $(LAYOUT_SHIFT_SDC)
+HANDOFF_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+HANDOFF_DB := $(HANDOFF_SOURCE_DIR)/10_final.odb
+HANDOFF_SOURCE_DEF := $(HANDOFF_SOURCE_DIR)/scone_kdt.def
+HANDOFF_SOURCE_SPEF := $(HANDOFF_SOURCE_DIR)/scone_kdt.spef
+
+HANDOFF_ENV = FLOW_HOME=$(FLOW_HOME) LAYOUT_DIR=$(abspath $(HANDOFF_SOURCE_DIR)) \
+	NETLIST=$(abspath $(HANDOFF_SOURCE_DIR)/scone_kdt.v) SDC=$(abspath $(LAYOUT_SDC)) \
+	SHIFT_SDC=$(abspath $(LAYOUT_SHIFT_SDC)) LAYOUT_THREADS=$(LAYOUT_THREADS) \
+	HANDOFF_DIR=$(abspath $(HANDOFF_DIR))
+
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/scone_kdt,.gds .lef .v .spef) \
+	$(HANDOFF_MODES:%=$(HANDOFF_DIR)/scone_kdt_%.sdc) $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/scone_kdt_%.lib) \
+	$(HANDOFF_DIR)/vt_counts.rst $(HANDOFF_DIR)/views.txt
+
+# Run one hand-off session, with its log and run time kept in the hand-off folder
+define handoff_session
+	@mkdir -p $(HANDOFF_WORK) $(HANDOFF_DIR)/logs
+	@echo "handoff: $(1) (log in $(HANDOFF_DIR)/logs/$(1).log)"
+	@start=$$(date +%s); \
+	$(HANDOFF_ENV) $(2) $(LAYOUT_TOOL) flow/$(3).tcl > $(HANDOFF_DIR)/logs/$(1).log 2>&1 \
+		|| { tail -20 $(HANDOFF_DIR)/logs/$(1).log; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(HANDOFF_DIR)/logs/times.txt; \
+	grep -h -E '^(Hand-off|SDC check):' $(HANDOFF_DIR)/logs/$(1).log || true
+endef
+
+.PHONY: handoff $(HANDOFF_DIR)/vt_counts.rst
+.SECONDARY: $(HANDOFF_MODES:%=$(HANDOFF_WORK)/slack_%.txt)
+
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_MODES:%=$(HANDOFF_WORK)/sdc_check_%.txt)
+	@echo "handoff: views of $(HANDOFF_SOURCE_DIR) in $(HANDOFF_DIR)"
+
+# Copy the layout and the extracted wires
+$(HANDOFF_DIR)/scone_kdt.gds $(HANDOFF_DIR)/scone_kdt.spef: $(HANDOFF_DIR)/%: $(HANDOFF_SOURCE_DIR)/%
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/scone_kdt.lef $(HANDOFF_DIR)/scone_kdt.v &: flow/handoff.tcl $(HANDOFF_DB) $(LAYOUT_COMMON)
+	$(call handoff_session,abstract,,handoff)
+
+# Constraints of each mode, resolved on the routed design
+$(HANDOFF_DIR)/scone_kdt_%.sdc $(HANDOFF_WORK)/slack_%.txt: flow/handoff_sdc.tcl $(HANDOFF_DB) $(HANDOFF_SOURCE_SPEF) \
+		$(LAYOUT_COMMON) $(LAYOUT_SDC_FILES)
+	$(call handoff_session,sdc_$*,SDC=$(abspath $(HANDOFF_SDC_$*)) HANDOFF_MODE=$*,handoff_sdc)
+
+$(HANDOFF_WORK)/sdc_check_%.txt: $(HANDOFF_DIR)/scone_kdt_%.sdc $(HANDOFF_WORK)/slack_%.txt flow/handoff_sdc_check.tcl
+	$(call handoff_session,sdc_check_$*,HANDOFF_MODE=$* HANDOFF_SDC=$(abspath $<),handoff_sdc_check)
+
+# Timing views, one corner a session, from the functional constraints without driving cells
+$(HANDOFF_WORK)/scone_kdt_func_views.sdc: $(HANDOFF_DIR)/scone_kdt_func.sdc
+	@mkdir -p $(HANDOFF_WORK)
+	grep -v '^set_driving_cell' $< > $@
+	@! grep -n set_driving_cell $@
+
+$(HANDOFF_DIR)/scone_kdt_%.lib $(HANDOFF_WORK)/insertion_%.txt: flow/handoff_view.tcl $(HANDOFF_DB) $(HANDOFF_SOURCE_SPEF) \
+		$(HANDOFF_WORK)/scone_kdt_func_views.sdc flow/settings.tcl
+	$(call handoff_session,view_$*,HANDOFF_CORNER=$* HANDOFF_VIEW_SDC=$(abspath $(HANDOFF_WORK)/scone_kdt_func_views.sdc),handoff_view)
+
+# Vt counts of the closed and the hand-off layout
+# They are counted afresh on every run. Naming the closed DEF as a prerequisite
+# would have make rebuild the closed layout from its stage files.
+$(HANDOFF_DIR)/vt_counts.rst: scripts/vt_counts.py $(HANDOFF_SOURCE_DEF)
+	@mkdir -p $(HANDOFF_DIR)
+	$(PYTHON) scripts/vt_counts.py closed=$(HANDOFF_CLOSED_DEF) recovered=$(HANDOFF_SOURCE_DEF) --output $@
+
+# Read the views back
+$(HANDOFF_DIR)/views.txt: scripts/read_views.py $(HANDOFF_DIR)/scone_kdt.lef $(HANDOFF_SOURCE_DEF) \
+		$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/scone_kdt_%.lib) $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/insertion_%.txt)
+	$(PYTHON) scripts/read_views.py --lef $(HANDOFF_DIR)/scone_kdt.lef --tech-lef $(HANDOFF_TECH_LEF) --supply-layer M9 \
+		--def $(HANDOFF_SOURCE_DEF) --slow $(HANDOFF_DIR)/scone_kdt_SS.lib --fast $(HANDOFF_DIR)/scone_kdt_FF.lib \
+		--insertion $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/insertion_%.txt) --output $@
