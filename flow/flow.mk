@@ -28,7 +28,7 @@ define layout_stage
 	cat $(LAYOUT_DIR)/reports/$(1).summary 2>/dev/null || true
 endef
 
-.PHONY: layout layout-floorplan layout-place layout-cts layout-groute layout-route layout-final layout-ci layout-check layout-picture
+.PHONY: timing-correlation layout layout-floorplan layout-place layout-cts layout-groute layout-route layout-final layout-ci layout-check layout-picture
 
 layout: layout-final
 layout-floorplan: $(LAYOUT_DIR)/2_pdn.odb
@@ -112,3 +112,12 @@ readme-picture: $(LAYOUT_DIR)/scone_kdt.def scripts/layout_picture.tcl
 		PICTURE_IMAGE=$(abspath $(LAYOUT_DIR))/readme_full.png PICTURE_SIGNALS=0 \
 		$(OPENROAD) -no_init -exit scripts/layout_picture.tcl > $(LAYOUT_DIR)/logs/picture_readme.log 2>&1
 	convert $(LAYOUT_DIR)/readme_full.png -resize 800x -colors 64 doc/images/scone_kdt_layout.png
+
+# Flow timing against a sign-off run of the same layout
+CORRELATION_SIGNOFF ?= build/signoff/scone_kdt
+CORRELATION_DIR ?= build/correlation
+
+timing-correlation: scripts/timing_correlation.py scripts/timing_correlation.tcl
+	$(PYTHON) scripts/timing_correlation.py --signoff $(CORRELATION_SIGNOFF) --work $(CORRELATION_DIR) \
+		--output $(CORRELATION_DIR)/correlation.rst \
+		-- env $(LAYOUT_ENV) $(LAYOUT_TOOL) scripts/timing_correlation.tcl
