@@ -18,3 +18,6 @@ run that decided something has a record beside this table.
    L4, "reset bypass cells, shift hold repair, scan port buffers, weak drivers sized", GDS, +16.8, 0, +9.5, 0, 0, "10,384", flow figures only
    L4s, whole sign-off of L4, sign-off, +25.3, 0, +9.2, 0, pass, "10,384", "SIGNOFF PASS; IR 1.38%; 0.7311 cycles per visit; 04_first_pass.rst"
    L5, "make signoff from a clean checkout of 61b1864", sign-off and own checks, +25.3, 0, +9.2, 0, pass, "10,384", "SIGNOFF PASS, 29 checks including record; own checks PASS"
+   L6, "RVT barred in closure", GDS, +18.6, 0, +9.2, 0, 0, , "flow figures; sign-off slack and electrical pass (+30.9 ps, +8.8 ps)"
+   L7, "design-rule repair with the test ports free, fanout rule dropped", GDS, +12.7, 0, +8.3, 0, 0, "10,809", "05_vt_plan_closure.rst: SLVT 4.5%, RVT 0%"
+   L7s, "sign-off of L7, groups logic, timing, layout, decks", sign-off, +21.5, 0, +8.2, 0, pass, "10,809", "21 checks pass; 60.8 mW; IR 1.38%"

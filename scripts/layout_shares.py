@@ -38,7 +38,9 @@ def main():
     parser.add_argument("--target", type=float, required=True, help="start utilization of the L, percent")
     parser.add_argument("--tolerance", type=float, required=True, help="allowed distance from the target, points")
     parser.add_argument("--max-slvt", type=float, required=True, help="largest SLVT share, percent")
-    parser.add_argument("--rvt-goal", type=float, required=True, help="RVT share the recovery must reach, percent")
+    rvt = parser.add_mutually_exclusive_group(required=True)
+    rvt.add_argument("--min-rvt", type=float, help="least RVT share, percent, after the leakage recovery")
+    rvt.add_argument("--max-rvt", type=float, help="largest RVT share, percent, before the leakage recovery")
     options = parser.parse_args()
 
     try:
@@ -143,8 +145,15 @@ def main():
           f"{'PASS' if verdict else 'FAIL'}")
     if not verdict:
         failures.append("SLVT share")
-    print(f"layout shares: RVT {shares['R']:.1f} % of cells, recovery goal {options.rvt_goal:g} % "
-          f"{'reached' if shares['R'] >= options.rvt_goal else 'not reached'} (reported only)")
+    if options.min_rvt is not None:
+        verdict = shares["R"] >= options.min_rvt
+        bound = f"at least {options.min_rvt:g} %"
+    else:
+        verdict = shares["R"] <= options.max_rvt
+        bound = f"at most {options.max_rvt:g} %"
+    print(f"layout shares: RVT {shares['R']:.1f} % of cells ({bound}): {'PASS' if verdict else 'FAIL'}")
+    if not verdict:
+        failures.append("RVT share")
 
     print(f"layout shares: {'FAIL (' + ', '.join(failures) + ')' if failures else 'PASS'}")
     return 1 if failures else 0

@@ -54,14 +54,17 @@ def worst_by_class(rows):
     return worst
 
 
-def first_path(report):
-    """The first full path of a timing report, from Startpoint to slack."""
+def worst_path(report):
+    """The full path of a timing report with the least slack, from Startpoint to slack."""
     lines = report.read_text().splitlines()
-    start = next((index for index, line in enumerate(lines) if line.startswith("Startpoint:")), None)
-    if start is None:
+    starts = [index for index, line in enumerate(lines) if line.startswith("Startpoint:")]
+    paths = []
+    for start in starts:
+        end = next(index for index in range(start, len(lines)) if "slack (" in lines[index])
+        paths.append((float(lines[end].split()[0]), lines[start:end + 1]))
+    if not paths:
         raise ValueError(f"{report}: no path")
-    end = next(index for index in range(start, len(lines)) if "slack (" in lines[index])
-    return lines[start:end + 1]
+    return min(paths, key=lambda path: path[0])[1]
 
 
 def main():
@@ -74,8 +77,8 @@ def main():
         print(f"worst paths: reading {options.signoff}")
         setup = worst_by_class(read_slacks(options.signoff / "timing/func/SS/sta.tsv", "max"))
         hold = worst_by_class(read_slacks(options.signoff / "timing/func/FF/sta.tsv", "min"))
-        setup_path = first_path(options.signoff / "timing/func/SS/setup.rpt")
-        hold_path = first_path(options.signoff / "timing/func/FF/hold.rpt")
+        setup_path = worst_path(options.signoff / "timing/func/SS/setup.rpt")
+        hold_path = worst_path(options.signoff / "timing/func/FF/hold.rpt")
     except (OSError, ValueError, StopIteration) as error:
         print(f"worst paths: cannot read sign-off timing: {error}")
         print("worst paths: FAIL")
