@@ -20,7 +20,9 @@ OWN_SIM = $(SIM_RUN) --seed $(OWN_SEED) --threads $(OWN_THREADS) -nospecify --ti
 OWN_UTILIZATION := 53
 OWN_UTILIZATION_TOLERANCE := 5
 OWN_MAX_SLVT := 32
-OWN_RVT_GOAL := 30
+# RVT comes only from the leakage recovery, which must reach 30% of cells
+OWN_RVT := --max-rvt 0
+OWN_RVT_RECOVERED := --min-rvt 30
 
 OWN_CORNERS := ss ff
 OWN_MODES := func shift
@@ -81,7 +83,7 @@ own-layout-shares:
 	$(call own_require,$(OWN_DEF) $(OWN_LEF))
 	$(PYTHON) scripts/layout_shares.py --def $(OWN_DEF) --lef $(OWN_LEF) \
 		--target $(OWN_UTILIZATION) --tolerance $(OWN_UTILIZATION_TOLERANCE) \
-		--max-slvt $(OWN_MAX_SLVT) --rvt-goal $(OWN_RVT_GOAL)
+		--max-slvt $(OWN_MAX_SLVT) $(OWN_RVT)
 
 # Clock insertion delay and skew at each corner in mode func, and clock slew in every mode
 own-clock-tree:
