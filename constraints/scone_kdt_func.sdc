@@ -42,8 +42,8 @@ set_output_delay {*}$ring_outside -max 4500 [get_ports {ring_out_valid ring_out_
 set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
 
 # Station strap
-# ring_station is strapped per engine and changes only while ring_rst_n is asserted. It keeps its
-# ring budget but is bounded to one ring cycle instead of being timed to the next edge.
+# ring_station changes only while ring_rst_n is asserted, from 40 ns after it falls to 10 ns before
+# its release. It keeps its ring budget but is bounded to one ring cycle instead of the next edge.
 set_max_delay -ignore_clock_latency -from [get_ports {ring_station[*]}] 10000
 # A static strap has no hold requirement.
 set_false_path -hold -from [get_ports {ring_station[*]}]

@@ -21,7 +21,9 @@ then not performed, so the master must time out and retry across a ring
 reset. A copy answers a COMMAND write that it ignores (busy, or its core in
 reset), so the master must read STATUS before it writes a command and after
 it to see that the command was taken. Change a strap only while that copy's
-ring is in reset.
+``ring_rst_n`` is asserted, no sooner than 40 ns after it falls, and hold the
+new value for at least 10 ns before you release the reset. A ring reset of the
+minimum 80 ns leaves 30 ns for the change.
 
 ``clk`` runs at 1.125 GHz (888.8 ps) and ``ring_clk`` at 100 MHz. They are
 asynchronous, and every crossing between them is inside the block. ``rst_n``

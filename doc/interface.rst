@@ -27,7 +27,7 @@ res_data          out  64     clk         south         result, see Result
 res_ready         in   1      clk         south         result can be taken
 ring_clk          in   1                  north         ring clock, 100 MHz
 ring_rst_n        in   1      ring_clk    north         ring reset, active low, synchronized inside
-ring_station      in   4      ring_clk    north         station number, a static strap
+ring_station      in   4      ring_clk    north         station number, a strap, see Resets
 ring_in_valid     in   1      ring_clk    north         flit arriving
 ring_in_data      in   48     ring_clk    north         arriving flit, see Flits
 ring_out_valid    out  1      ring_clk    north         flit leaving
@@ -102,6 +102,14 @@ q[dim] < p[dim] in the node's split dimension, else the right child.
 
 Results of different requests may come out in any order and interleave, also
 with a radius stream. The hits of one radius stream keep their order.
+
+The contexts and the insert unit take turns at the result port, one result
+per cycle, in round-robin order over contexts 0 to ``NUM_CONTEXTS`` - 1 and
+then the insert unit. While ``res_ready`` is held high, a result that a
+context or the insert unit has ready waits at most ``NUM_CONTEXTS`` cycles
+(8 as built) for its turn, or 2 ``NUM_CONTEXTS`` + 1 cycles (17) when the same
+requester's previous result is still waiting. The Scone-KDT specification,
+section Result merger, derives both figures.
 
 Status codes
 ------------
@@ -214,7 +222,8 @@ The core counts in 32 bits and wraps. VISITS counts every node read for a
 query visit or an insert descent, but not the ring's node reads. A node whose
 subtree is dropped when it is read still counts, and an insert rejected with
 status 3 counts the 32 reads of its descent. A nearest query's count depends
-on how closely the engine prunes, and it can exceed the reference model's.
+on how closely the engine prunes, and it can exceed the count of an exact
+search. The Scone-KDT specification, section Pruning timing, gives the rule.
 The counters are cleared by a core reset, never by a clear, and a snapshot
 takes all five in the same core cycle.
 
@@ -287,6 +296,16 @@ Resets
 Hold each reset low for at least 8 ``ring_clk`` cycles (80 ns) with both
 clocks running. No port accepts a transfer while the logic behind it is in
 reset.
+
+Station strap (``ring_station``)
+  ``ring_station`` may change only while ``ring_rst_n`` is asserted, no
+  sooner than 40 ns (four ``ring_clk`` cycles) after ``ring_rst_n`` falls, and
+  it must then be stable for at least 10 ns (one ``ring_clk`` cycle) before
+  ``ring_rst_n`` is released. A ring reset of the minimum 80 ns leaves 30 ns
+  for the change. The station can still answer a flit at up to four ring edges
+  after the fall, and from the release on the strap decides which flits it
+  answers. At power-up, hold ``ring_rst_n`` low until the strap has been
+  stable for 10 ns.
 
 Core reset alone (``rst_n``)
   ``req_ready`` and ``res_valid`` go low one cycle before the core logic is

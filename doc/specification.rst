@@ -46,11 +46,12 @@ empty.
 
 A nearest query prunes against the best distance so far and returns the
 smallest distance, the lower node id winning a tie. A bound equal to the best
-is still visited, because it may hold a tie with a lower id. The visit
-sequence of a nearest query is free. A radius query prunes against its squared
-radius and returns every visible node within it, in visit order. A subtree
-whose bound exceeds the radius holds no hit, so the radius order does not
-depend on how closely the engine prunes.
+is still visited, because it may hold a tie with a lower id. The result of a
+nearest query does not depend on the visit sequence, and its visit count
+follows the rule in Pruning timing below. A radius query prunes against its
+squared radius and returns every visible node within it, in visit order. A
+subtree whose bound exceeds the radius holds no hit, so the radius order does
+not depend on how closely the engine prunes.
 
 Insert
 ------
@@ -226,6 +227,40 @@ a nearest query's limit only falls and a radius query's limit is fixed. Every
 compare drops only a bound strictly above the limit, so ties are visited.
 Results stay exact, and only the visit count moves.
 
+Pruning timing
+--------------
+
+A nearest query's limit falls only in the compare cycle of a visit with a
+better distance. Counted from that visit's grant as cycle 1, the new best
+distance and its limit code are registered at the end of cycle 8 and the
+threshold at the end of cycle 9. The live bits are compared with the new
+limit code in cycles 9 and 10. The compare in cycle 9 covers the entry held in
+the pending register, and the one in cycle 10 covers a far child pushed in
+cycle 9 against the old threshold, by a visit that was granted one cycle
+later than the earliest.
+
+A context is granted at most once every four cycles, so the select cycle of
+its visit i comes at least 11 cycles after the grant of visit i - 2. Every
+decision in that select cycle therefore uses at least the best distance of
+visits 1 to i - 2 (the starting limit, all ones, for i of 1 and 2):
+
+* A far child is pushed, or followed when there is no near child, only when
+  its bound code does not exceed the limit code.
+* A pop takes the top entry whose bound code does not exceed the limit code.
+* A node reached by a pop or as a far child has both children dropped when its
+  expanded bound exceeds the exact limit.
+
+When each grant of a query comes four or five cycles after the one before,
+no decision sees visit i - 1, and the rule above together with the search
+order fixes the visit count of a nearest query. This holds for a query that
+runs alone, which is granted every four cycles, and for one whose grant a bank
+conflict delays by one cycle, for example an insert's read or write. The
+testbench's reference computes this count. The testbench compares it with
+VISITS for queries alone, and for a query whose grants meet the descent of an
+insert at each offset in turn, in every context. With longer gaps a decision
+can also see visit i - 1, and the count can then differ from the reference's
+in either direction.
+
 An entry is a 10-bit node id, its 3-bit split dimension, the 9-bit bound code
 and the live bit, 23 flops, so a stack takes 32 x 23 = 736 flops. A push is
 held for one cycle in a pending register before it reaches its entry, which
@@ -257,6 +292,44 @@ merger no earlier than the grant cycle, so it needs an entry of its own
 With three entries a radius stream that hits at every node would slip one
 cycle per visit. If the pipeline depth changes, recompute the count with the
 formula (``RESULT_ENTRIES`` in ``scone_core``).
+
+Result merger
+-------------
+
+The merger holds one result slot for each context and one for the insert
+unit, S = ``NUM_CONTEXTS`` + 1 = 9 slots, numbered by context with the insert
+unit last. A requester's result moves into its slot in the cycle in which it is
+offered, if the slot is empty or its result leaves in that cycle. In every
+cycle in which the FIFO is not full, the merger writes one full slot to the
+FIFO, the first full slot at or above a pointer or, if there is none, the
+first full slot from slot 0. The pointer then moves to the slot after the
+winner, and from the insert unit's slot back to slot 0.
+
+Between two writes of one slot every other slot is written at most once. A
+full slot therefore waits at most S - 1 cycles in which the FIFO is not full
+before it is written, and a result that is offered while its slot still holds
+the requester's previous result waits as long again to move in:
+
+.. math::
+
+   W_{slot} = S - 1 = 8 \qquad
+   W_{offered} = 2 W_{slot} + 1 = 17
+
+W\ :sub:`slot` counts the cycles from the one in which the slot fills to the one
+before it is written, and W\ :sub:`offered` the cycles from the one in which
+a result is first offered to the one before its write. With the merger idle a
+result is written in the cycle after it is offered.
+
+The FIFO is not full in any cycle in which ``res_ready`` was high in the cycle
+before, because the output register then takes a result in every cycle in
+which the FIFO holds one, and the merger writes at most one. Both figures are
+therefore the worst case while ``res_ready`` is held high, from the cycle
+before the result is offered. Started from an empty FIFO with ``res_ready``
+held high, the FIFO holds at most one result and passes each one to
+``res_data`` in a fixed number of cycles, so a result offered to an empty slot
+leaves at most W\ :sub:`slot` cycles later than it would with no other result
+waiting. The testbench checks this figure on rejected inserts while every
+context streams hits.
 
 
 Register ring and crossings
@@ -616,7 +689,10 @@ Scone-KDT interface by someone other than the RTL's author, with its own
 reference, and all its runs take under 40 seconds together. Every run starts
 with both resets at the minimum length under random stimulus and runs at six
 active contexts unless it sets others. ``make bench`` runs them outside
-sign-off.
+sign-off. Every run also checks the station strap rule of the Scone-KDT
+interface at the ports. Two more runs outside sign-off break that rule on
+purpose, one outside a ring reset and one too soon after it starts, and pass
+only when the check stops them.
 
 ==============  =====  ==========================================================
 Run             Seeds  Covers
@@ -624,16 +700,19 @@ Run             Seeds  Covers
 +test=random    1, 11  mixed traffic, random parents and ``res_ready``
 +test=radius    2      three-node case with ``res_ready`` held low, radius
                        streams under backpressure, one context's visit interval
-                       (``FIGURE visit_interval_cycles``, at most 4), visit
-                       counts against the rounded-bound rule
+                       (``FIGURE visit_interval_cycles``, at most 4), radius
+                       and nearest visit counts against the pruning rules,
+                       the stale-push case
 +test=ready     3      ``res_ready`` patterns
 +test=insert    4      every status and its order, the parent-field case, a
                        33-point chain, a full tree, rejects under radius streams
+                       against the merger's wait W\ :sub:`slot`
 +test=clear     5      clear under traffic, in each cycle of an insert, against
                        held queries and against a full request buffer
 +test=reset     6, 16  each reset alone in mid-traffic, both together, each in
-                       every cycle of a command crossing, the first access after
-                       release, both in ``test_mode``
+                       every cycle of a command crossing (the two seeds take
+                       alternate cycles), the first access after release, both
+                       in ``test_mode``
 +test=ring      7      every register and command, CONTROL, counters, other
                        stations' flits
 +test=workload  8      far-only child case, then the sustained workload

@@ -40,7 +40,7 @@ reason = "outside reset pins, synchronized in their own domain and in the other 
 [[crossing]]
 scheme = "static"
 from = ["ring_station"]
-reason = "strap that is tied per engine and changes only with the chip's power"
+reason = "strap that changes only while ring_rst_n is asserted, from 40 ns after it falls to 10 ns before its release"
 
 [[crossing]]
 scheme = "reset"
