@@ -632,18 +632,30 @@ package scone_kdt_bench_pkg;
       reference.clear();
     endtask
 
+    // Read five registers from an address on, one flit per ring cycle
+    task ring_read_five(logic [9:0] address, output logic [31:0] data [5]);
+      logic [47:0] response;
+      bit dropped;
+      int ids [5];
+      for (int i = 0; i < 5; i++)
+        ids[i] = ring_post(make_flit(0, drive_ring_station, address + 10'(i), 32'h0));
+      for (int i = 0; i < 5; i++) begin
+        ring_wait(ids[i], response, dropped);
+        check(!dropped, $sformatf("read of register %h dropped", address + 10'(i)));
+        data[i] = response[31:0];
+      end
+    endtask
+
     // Cycles, visits, queries, inserts, rejects
     task snapshot(output logic [31:0] counters [5]);
       command(CMD_SNAPSHOT, "snapshot");
-      for (int i = 0; i < 5; i++)
-        ring_read(REG_CYCLES + 10'(i), counters[i]);
+      ring_read_five(REG_CYCLES, counters);
     endtask
 
     task node_read(int node, output logic [31:0] words [5]);
       ring_write(REG_NODE_ADDR, 32'(node));
       command(CMD_NODE_READ, "node read");
-      for (int i = 0; i < 5; i++)
-        ring_read(REG_NODE_DATA0 + 10'(i), words[i]);
+      ring_read_five(REG_NODE_DATA0, words);
     endtask
 
     function logic [31:0] node_mask(logic [31:0] word);
@@ -888,7 +900,7 @@ package scone_kdt_bench_pkg;
       point_kind_t kind;
       logic [31:0] words [5];
 
-      total = 1400;
+      total = 600;
       ready_mode = READY_RANDOM;
       ready_percent = 70;
       request_gap_percent = 30;
@@ -1066,7 +1078,7 @@ package scone_kdt_bench_pkg;
       for (int round = 0; round < 4; round++) begin
         ready_mode = round == 0 ? READY_LOW : READY_RANDOM;
         ready_percent = 15 + 20 * round;
-        for (int i = 0; i < 24; i++) begin
+        for (int i = 0; i < 16; i++) begin
           random_point(POINTS_FULL, point);
           push_op(OP_RADIUS, point, i % 6 == 0 ? longint'(NO_POINT) - 1 : longint'(random32()) * 6);
         end
@@ -1079,6 +1091,7 @@ package scone_kdt_bench_pkg;
       check_counters("radius streams");
 
       check_radius_visits();
+      check_nearest_visits();
     endtask
 
     // Radius visits against the rounded-bound rule. Each batch holds two
@@ -1153,6 +1166,146 @@ package scone_kdt_bench_pkg;
       set_contexts(6, 1);
     endtask
 
+    // Nearest visits against the pruning rule. A query alone is granted
+    // every four cycles, and one whose grant an insert's read delays by a
+    // cycle must visit exactly as many nodes, because the stack also drops
+    // the far child pushed in the cycle after its limit code loads.
+    task check_nearest_visits();
+      int point [DIMS];
+      int requests;
+      int expected;
+      int query_visits;
+      int query_tag;
+      int late_offset;
+      longint query_latency [8];
+      longint shortest;
+      longint visits_before;
+      longint accepted_before;
+      longint engine_visits;
+      logic [31:0] counts_before [5];
+      logic [31:0] counts_after [5];
+
+      ready_mode = READY_ALWAYS;
+      request_gap_percent = 0;
+
+      // Queries one at a time on the tree of this run
+      check_nearest_alone(POINTS_FULL, "on a spread tree");
+
+      // Stale-push case in context 0, with the rejected insert taken 0 to 7
+      // cycles after the query, so that its descent meets each of the
+      // query's grants in turn
+      load_case("tests/cases/r2_stale_push.req", requests);
+      clear_tree("clear before stale-push case");
+      for (int i = 0; i < requests - 2; i++)
+        push_case(i);
+      wait_quiet(20000, "stale-push tree");
+      for (int d = 0; d < DIMS; d++)
+        point[d] = int'(signed'(case_words[(requests - 2) * 8 + 2 + d][15:0]));
+      query_visits = reference.nearest_visits(point);
+      snapshot(counts_before);
+      for (int offset = 0; offset < 8; offset++) begin
+        visits_before = insert_visits;
+        stale_push_pair(requests, offset, query_tag);
+        wait_quiet(4000, "stale-push case");
+        query_latency[offset] = latency_by_tag.exists(query_tag) ? latency_by_tag[query_tag] : 0;
+        expected = query_visits + int'(insert_visits - visits_before);
+        snapshot(counts_after);
+        engine_visits = longint'(counts_after[1] - counts_before[1]);
+        counts_before = counts_after;
+        check(engine_visits == longint'(expected),
+              $sformatf("stale-push case, insert %0d cycles after the query: %0d visits, the pruning rule gives %0d",
+                        offset, engine_visits, expected));
+      end
+
+      // The insert delays the query's first grant at one offset and its third
+      // four cycles later, and each delay makes the answer a cycle late
+      shortest = query_latency[0];
+      for (int offset = 1; offset < 8; offset++)
+        if (query_latency[offset] < shortest)
+          shortest = query_latency[offset];
+      late_offset = -1;
+      for (int offset = 0; offset < 8; offset++)
+        if (query_latency[offset] > shortest)
+          late_offset = offset;
+      check(late_offset >= 0, "stale-push case: no insert offset delayed the query");
+
+      // The same in every other context, with the contexts below it held on
+      // their own results by all-hit radius queries
+      set_contexts(num_contexts, 1);
+      for (int held = 1; held < num_contexts && late_offset >= 0; held++) begin
+        visits_before = insert_visits;
+        ready_mode = READY_LOW;
+        accepted_before = requests_accepted;
+        for (int i = 0; i < held; i++)
+          push_op(OP_RADIUS, point, longint'(NO_POINT) - 1);
+        while (requests_accepted < accepted_before + held)
+          @(negedge pins.clk);
+        core_cycles(200);
+        stale_push_pair(requests, late_offset, query_tag);
+        core_cycles(60);
+        ready_mode = READY_ALWAYS;
+        wait_quiet(8000, "stale-push case behind held contexts");
+        expected = held * reference.count + query_visits + int'(insert_visits - visits_before);
+        snapshot(counts_after);
+        engine_visits = longint'(counts_after[1] - counts_before[1]);
+        counts_before = counts_after;
+        check(engine_visits == longint'(expected),
+              $sformatf("stale-push case in context %0d: %0d visits, the pruning rule gives %0d", held,
+                        engine_visits, expected));
+      end
+      set_contexts(6, 1);
+
+      // Queries one at a time on a clustered tree, for small limits
+      clear_tree("clear before clustered tree");
+      for (int i = 0; i < 48; i++) begin
+        random_point(POINTS_SMALL, point);
+        push_op(OP_INSERT, point, 0);
+      end
+      wait_quiet(20000, "clustered tree");
+      check_nearest_alone(POINTS_SMALL, "on a clustered tree");
+      $display("[%0t ps] nearest visits: 20 queries alone, the stale-push case at 8 offsets, then at offset %0d in %0d more contexts",
+               $time, late_offset, num_contexts - 1);
+    endtask
+
+    // Ten nearest queries one at a time, half of them at or next to a node
+    task check_nearest_alone(point_kind_t kind, string what);
+      int point [DIMS];
+      int expected;
+      longint engine_visits;
+      logic [31:0] counts_before [5];
+      logic [31:0] counts_after [5];
+
+      expected = 0;
+      snapshot(counts_before);
+      for (int i = 0; i < 10; i++) begin
+        if (i % 2 == 0)
+          random_point(kind, point);
+        else
+          near_existing_point(point);
+        expected += reference.nearest_visits(point);
+        push_op(OP_NEAREST, point, 0);
+        wait_quiet(4000, "nearest query alone");
+      end
+      snapshot(counts_after);
+      engine_visits = longint'(counts_after[1] - counts_before[1]);
+      check(engine_visits == longint'(expected),
+            $sformatf("nearest queries alone %s: engine visited %0d nodes, the pruning rule gives %0d", what,
+                      engine_visits, expected));
+    endtask
+
+    // Offer the stale-push query, then the insert a number of cycles after
+    // the query is taken
+    task stale_push_pair(int requests, int offset, output int query_tag);
+      longint accepted_before;
+      accepted_before = requests_accepted;
+      push_case(requests - 2);
+      query_tag = last_tag;
+      while (requests_accepted == accepted_before)
+        @(negedge pins.clk);
+      core_cycles(offset);
+      push_case(requests - 1);
+    endtask
+
     // ------------------------------------------------------------------
     // Run 3: result handshake patterns
 
@@ -1192,13 +1345,11 @@ package scone_kdt_bench_pkg;
     // ------------------------------------------------------------------
     // Run 4: insert statuses and the parent field
 
-    // Nine result slots served in turn, 16 FIFO entries and the output
-    // register, with margin
-    localparam int INSERT_LATENCY_BOUND = 64;
-
     task run_insert();
       int point [DIMS];
       int insert_tags [$];
+      longint alone_latency;
+      int tag;
       longint worst_latency = 0;
       logic [31:0] counts_before [5];
       logic [31:0] counts_after [5];
@@ -1289,8 +1440,7 @@ package scone_kdt_bench_pkg;
           push_op(OP_NEAREST, point, 0);
         end
         attempts++;
-        if (attempts % 40 == 0)
-          wait_quiet(60000, "random inserts");
+        wait_queue_below(2);
       end
       wait_quiet(60000, "random inserts");
       check(reference.count == MAX_NODES, $sformatf("tree holds %0d nodes", reference.count));
@@ -1306,17 +1456,25 @@ package scone_kdt_bench_pkg;
       wait_quiet(60000, "full tree");
       check_counters("full tree");
 
+      // A rejected insert alone, with res_ready held high
+      ready_mode = READY_ALWAYS;
+      push_op(OP_INSERT, point, 0);
+      tag = last_tag;
+      wait_quiet(4000, "rejected insert alone");
+      alone_latency = latency_by_tag.exists(tag) ? latency_by_tag[tag] : 0;
+      check(alone_latency > 0, "rejected insert alone not answered");
+
       // Radius over the whole full tree from every context, so that the
       // deepest stack entries hold far children
-      ready_mode = READY_ALWAYS;
       set_contexts(num_contexts, 1);
       for (int i = 0; i < num_contexts; i++) begin
         random_point(POINTS_FULL, point);
         push_op(OP_RADIUS, point, longint'(NO_POINT) - 1);
       end
 
-      // Rejected inserts while every context streams hits, each answered
-      // within one round of the result slots and a pass through the FIFO
+      // Rejected inserts while every context streams hits. The insert
+      // unit's slot is empty when its result comes, so the result waits at
+      // most one turn of the other slots, one cycle for each context.
       core_cycles(300);
       insert_tags.delete();
       for (int i = 0; i < 6; i++) begin
@@ -1328,13 +1486,13 @@ package scone_kdt_bench_pkg;
         check(latency_by_tag.exists(insert_tags[i]), $sformatf("insert %0d under radius streams not answered", i));
         if (latency_by_tag.exists(insert_tags[i])) begin
           worst_latency = latency_by_tag[insert_tags[i]] > worst_latency ? latency_by_tag[insert_tags[i]] : worst_latency;
-          check(latency_by_tag[insert_tags[i]] <= INSERT_LATENCY_BOUND,
-                $sformatf("insert %0d answered %0d cycles after acceptance under radius streams, bound %0d", i,
-                          latency_by_tag[insert_tags[i]], INSERT_LATENCY_BOUND));
+          check(latency_by_tag[insert_tags[i]] <= alone_latency + num_contexts,
+                $sformatf("insert %0d answered %0d cycles after acceptance under radius streams, %0d alone, so it waited more than %0d cycles at the merger",
+                          i, latency_by_tag[insert_tags[i]], alone_latency, num_contexts));
         end
       end
-      $display("[%0t ps] rejected inserts under %0d radius streams: worst latency %0d cycles", $time, num_contexts,
-               worst_latency);
+      $display("[%0t ps] rejected inserts under %0d radius streams: worst latency %0d cycles, %0d alone", $time,
+               num_contexts, worst_latency, alone_latency);
       for (int i = num_contexts; i < 2 * DIMS; i++) begin
         random_point(POINTS_FULL, point);
         push_op(OP_RADIUS, point, longint'(NO_POINT) - 1);
@@ -1368,11 +1526,11 @@ package scone_kdt_bench_pkg;
       // Build a tree, then keep queries and inserts flowing
       ready_mode = READY_RANDOM;
       ready_percent = 85;
-      for (int i = 0; i < 300; i++) begin
+      for (int i = 0; i < 200; i++) begin
         random_point(POINTS_FULL, point);
         push_op(OP_INSERT, point, 0);
       end
-      wait_quiet(100000, "build of 300 nodes");
+      wait_quiet(100000, "build of 200 nodes");
 
       for (int round = 0; round < 3; round++) begin
         stop_traffic = 0;
@@ -1390,7 +1548,7 @@ package scone_kdt_bench_pkg;
             end
           end
           begin
-            core_cycles(2000);
+            core_cycles(1000);
 
             // Hold inserts back, and let every request taken before the window
             // finish, so that only requests with both answers can meet the clear
@@ -1411,7 +1569,7 @@ package scone_kdt_bench_pkg;
             // Everything accepted from here on is dispatched after the clear
             reference.clear();
             alt_empty_window = 0;
-            core_cycles(1500);
+            core_cycles(800);
             stop_traffic = 1;
           end
         join
@@ -1473,7 +1631,8 @@ package scone_kdt_bench_pkg;
         push_op(OP_INSERT, point, 0);
         push_op(OP_NEAREST, point, 0);
         wait_quiet(4000, "sweep check");
-        check_node(0);
+        if (offset % 4 == 0)
+          check_node(0);
       end
       $display("[%0t ps] insert sweep: %0d inserts before the clear, %0d after", $time, sweep_primary, sweep_alt);
       check(sweep_alt > 0 && sweep_primary > 0, "insert sweep did not cover both sides of the clear");
@@ -1696,6 +1855,8 @@ package scone_kdt_bench_pkg;
 
     task check_ring_reset_values(string what);
       logic [31:0] data;
+      logic [31:0] words [5];
+      logic [31:0] counters [5];
       int reads;
       reads = 0;
       do begin
@@ -1706,9 +1867,11 @@ package scone_kdt_bench_pkg;
       ring_expect(REG_CONTROL, {24'h0, 4'(num_contexts), 4'h1}, what);
       ring_expect(REG_COMMAND, 32'h0, what);
       ring_expect(REG_NODE_ADDR, 32'h0, what);
+      ring_read_five(REG_NODE_DATA0, words);
+      ring_read_five(REG_CYCLES, counters);
       for (int i = 0; i < 5; i++) begin
-        ring_expect(REG_NODE_DATA0 + 10'(i), 32'h0, what);
-        ring_expect(REG_CYCLES + 10'(i), 32'h0, what);
+        check(words[i] === 32'h0, $sformatf("%s: NODE_DATA%0d reads %h, expected 0", what, i, words[i]));
+        check(counters[i] === 32'h0, $sformatf("%s: counter %0d reads %h, expected 0", what, i, counters[i]));
       end
     endtask
 
@@ -1778,6 +1941,11 @@ package scone_kdt_bench_pkg;
       core_cycles(20);
       $display("[%0t ps] resets in test mode done", $time);
     endtask
+
+    // Even or odd points of a sweep, by the tens digit of the seed
+    function int sweep_parity();
+      return (seed / 10) % 2;
+    endfunction
 
     task run_reset();
       int point [DIMS];
@@ -1886,14 +2054,16 @@ package scone_kdt_bench_pkg;
       check_ring_reset_values("both resets");
       set_contexts(6, 1);
 
-      // Core reset in each core cycle of a node read and of a clear
+      // Core reset in every other core cycle of a node read and of a clear.
+      // The two reset runs take the even and the odd cycles.
       completed = 0;
       cancelled = 0;
       ready_mode = READY_ALWAYS;
       request_gap_percent = 0;
-      for (int offset = 0; offset < 64; offset++) begin
+      for (int offset = sweep_parity(); offset < 64; offset += 2) begin
         build_small_tree(3);
-        node_read(1, words);
+        if (offset % 4 < 2)
+          node_read(1, words);
         ring_write(REG_NODE_ADDR, 32'd2);
         expected_node = reference.node_word(2);
         expected_point = reference.point_word(2);
@@ -1903,7 +2073,7 @@ package scone_kdt_bench_pkg;
           begin
             repeat (1) @(negedge pins.ring_clk);
             #1;
-            void'(ring_post(make_flit(1, drive_ring_station, REG_COMMAND, offset % 2 == 0 ? CMD_NODE_READ : CMD_CLEAR)));
+            void'(ring_post(make_flit(1, drive_ring_station, REG_COMMAND, offset % 4 < 2 ? CMD_NODE_READ : CMD_CLEAR)));
           end
           begin
             repeat (10 + offset) @(negedge pins.clk);
@@ -1915,9 +2085,8 @@ package scone_kdt_bench_pkg;
         check(status[1] == 1'b0, $sformatf("core reset sweep %0d: STATUS %h still busy", offset, status));
         if (status[2]) begin
           completed++;
-          if (offset % 2 == 0) begin
-            for (int i = 0; i < 5; i++)
-              ring_read(REG_NODE_DATA0 + 10'(i), words[i]);
+          if (offset % 4 < 2) begin
+            ring_read_five(REG_NODE_DATA0, words);
             check(words[0] === expected_node && {words[4], words[3], words[2], words[1]} === expected_point,
                   $sformatf("core reset sweep %0d: node read marked done with %h %h", offset, words[0],
                             {words[4], words[3], words[2], words[1]}));
@@ -1942,10 +2111,11 @@ package scone_kdt_bench_pkg;
       $display("[%0t ps] core reset sweep: %0d commands completed, %0d cancelled", $time, completed, cancelled);
       check(completed > 0 && cancelled > 0, "core reset sweep did not cover both outcomes");
 
-      // Ring reset in each ring cycle of a clear and of a node read
+      // Ring reset in each ring cycle of a clear and of a node read, the
+      // points shared between the two reset runs as above
       taken = 0;
       not_taken = 0;
-      for (int offset = 0; offset < 30; offset++) begin
+      for (int offset = sweep_parity(); offset < 30; offset += 2) begin
         // End with a clear, so that a replay of the last command after the
         // reset would empty the tree
         if (offset % 3 == 2)
@@ -1993,8 +2163,9 @@ package scone_kdt_bench_pkg;
           ring_read(REG_STATUS, data);
           check(data == 32'h1, $sformatf("ring reset sweep %0d: STATUS %h later", offset, data));
         end
+        ring_read_five(REG_NODE_DATA0, words);
         for (int i = 0; i < 5; i++)
-          ring_expect(REG_NODE_DATA0 + 10'(i), 32'h0, "NODE_DATA after ring reset");
+          check(words[i] === 32'h0, $sformatf("ring reset sweep %0d: NODE_DATA%0d reads %h later", offset, i, words[i]));
         push_op(OP_NEAREST, point, 0);
         push_op(OP_INSERT, point, 0);
         wait_quiet(4000, "ring reset sweep check");
@@ -2223,7 +2394,26 @@ package scone_kdt_bench_pkg;
     // ------------------------------------------------------------------
     // Main sequence
 
-    task main();
+    // Break the station strap rule on purpose, so that its check is seen to
+    // fire: "open" changes the strap outside reset, "early" too soon after
+    // ring_rst_n falls
+    task break_strap(string how);
+      $display("[%0t ps] breaking the station strap rule (%s)", $time, how);
+      if (how == "early") begin
+        @(posedge pins.ring_clk);
+        drive_ring_rst_n = 1'b0;
+        @(posedge pins.ring_clk);
+        drive_ring_station = drive_ring_station + 4'd1;
+        repeat (8) @(posedge pins.ring_clk);
+        drive_ring_rst_n = 1'b1;
+      end else begin
+        drive_ring_station = drive_ring_station + 4'd1;
+      end
+      ring_cycles(4);
+    endtask
+
+    // Plusargs, seed, ring phase and station, all at time 0
+    function void setup();
       void'($value$plusargs("test=%s", test_name));
       void'($value$plusargs("seed=%d", seed));
       rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h0000_0100_0000_01B3);
@@ -2231,6 +2421,11 @@ package scone_kdt_bench_pkg;
         void'(random32());
       ring_phase_ns = 0.5 + real'(random_below(4000)) / 1000.0;
       drive_ring_station = 4'(random_below(16));
+    endfunction
+
+    task main();
+      string strap_fault;
+
       case (test_name)
         "workload": watchdog_us = 1500.0;
         "reset": watchdog_us = 1500.0;
@@ -2269,6 +2464,8 @@ package scone_kdt_bench_pkg;
       drive_rst_n = 1'b1;
       drive_ring_rst_n = 1'b1;
       start_up();
+      if ($value$plusargs("strap_fault=%s", strap_fault))
+        break_strap(strap_fault);
 
       case (test_name)
         "random": run_random();

@@ -227,6 +227,119 @@ package scone_kdt_ref_pkg;
       end
     endfunction
 
+    // Limit code: the leading one's position plus one, then the three bits
+    // below it
+    static function int limit_code(longint value);
+      int lead;
+      if (value <= 0)
+        return 0;
+      lead = 0;
+      while ((value >> (lead + 1)) != 0)
+        lead++;
+      return ((lead + 1) << 3) | int'(((value << 3) >> lead) & 7);
+    endfunction
+
+    // Bound code of |diff|: (32 + f)^2 x 2^(2k - 10) rounded down onto the
+    // grid, with the leading one of |diff| at bit k and the five bits below it f
+    static function int bound_code(longint magnitude);
+      int lead;
+      longint top;
+      if (magnitude <= 0)
+        return 0;
+      lead = 0;
+      while ((magnitude >> (lead + 1)) != 0)
+        lead++;
+      top = 32 + (((magnitude << 5) >> lead) & 31);
+      return limit_code(top * top) - 8 * (10 - 2 * lead);
+    endfunction
+
+    static function longint code_value(int code);
+      if (code < 8)
+        return 0;
+      return (longint'(8 + (code & 7)) << ((code >> 3) - 1)) >> 3;
+    endfunction
+
+    // Visits of a nearest query by the engine's pruning rule, for a context
+    // whose grants follow each other by four or five cycles. Each decision in
+    // the select cycle of visit i takes the best distance of visits 1 to
+    // i - 2: a far child is kept when its bound code does not exceed that
+    // limit's code, a pop skips entries above it, and a popped or far node
+    // whose expanded bound exceeds that exact limit has both children dropped.
+    function int nearest_visits(int query [DIMS]);
+      int visits;
+      int node;
+      int dim;
+      int near_child;
+      int far_child;
+      bit near_valid;
+      bit far_valid;
+      int far_code;
+      int node_code;
+      int entry_node [$];
+      int entry_code [$];
+      longint best_after [$];
+      longint limit;
+      longint diff;
+      bit found;
+
+      if (count == 0)
+        return 0;
+      best_after.push_back(longint'(NO_POINT));
+      visits = 0;
+      node = 0;
+      node_code = 0;
+      forever begin
+        visits++;
+        limit = visits >= 2 ? best_after[visits - 2] : longint'(NO_POINT);
+        best_after.push_back(distance(node, query) < best_after[visits - 1] ?
+                             distance(node, query) : best_after[visits - 1]);
+
+        // Near and far child, both dropped when the node's own bound is past the limit
+        dim = depth[node] % DIMS;
+        diff = longint'(query[dim]) - longint'(coord[node][dim]);
+        if (diff < 0) begin
+          near_valid = left_valid[node];
+          near_child = left[node];
+          far_valid = right_valid[node];
+          far_child = right[node];
+        end else begin
+          near_valid = right_valid[node];
+          near_child = right[node];
+          far_valid = left_valid[node];
+          far_child = left[node];
+        end
+        if (code_value(node_code) > limit) begin
+          near_valid = 0;
+          far_valid = 0;
+        end
+        far_code = bound_code(diff < 0 ? -diff : diff);
+        if (far_code > limit_code(limit))
+          far_valid = 0;
+
+        // Next node: near child, else far child, else the top live entry
+        if (near_valid) begin
+          if (far_valid) begin
+            entry_node.push_back(far_child);
+            entry_code.push_back(far_code);
+          end
+          node = near_child;
+          node_code = 0;
+        end else if (far_valid) begin
+          node = far_child;
+          node_code = far_code;
+        end else begin
+          found = 0;
+          while (!found && entry_node.size() > 0) begin
+            node = entry_node.pop_back();
+            node_code = entry_code.pop_back();
+            found = node_code <= limit_code(limit);
+          end
+          if (!found)
+            return visits;
+        end
+      end
+    endfunction
+
     // Insert by descent from the root; returns the status code
     function int insert(int point [DIMS], int parent, output int node, output int visits);
       int current;

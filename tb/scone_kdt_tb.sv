@@ -120,7 +120,31 @@ module scone_kdt_tb;
     period_ns = 0.8888;
     void'($value$plusargs("period_ns=%f", period_ns));
     bench = new(pins, period_ns);
+    bench.setup();
+    ring_station = bench.drive_ring_station;
     bench.main();
   end
+
+  // Station strap rule: ring_station changes only while ring_rst_n is low,
+  // from 40 ns after it falls, and holds for 10 ns before it rises. The
+  // value applied at time 0 comes with power.
+  realtime ring_reset_fall_ns = 0.0;
+  realtime station_change_ns = 0.0;
+
+  always @(negedge ring_rst_n)
+    ring_reset_fall_ns = $realtime;
+
+  always @(ring_station) begin
+    if ($realtime > 0.0) begin
+      station_change_ns = $realtime;
+      assert (ring_rst_n === 1'b0 && $realtime - ring_reset_fall_ns >= 40.0)
+        else $error("ring_station changed to %0d with ring_rst_n %b, %0.1f ns after it fell", ring_station,
+                    ring_rst_n, $realtime - ring_reset_fall_ns);
+    end
+  end
+
+  always @(posedge ring_rst_n)
+    assert ($realtime - station_change_ns >= 10.0)
+      else $error("ring_rst_n released %0.1f ns after ring_station changed", $realtime - station_change_ns);
 
 endmodule

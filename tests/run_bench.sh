@@ -9,6 +9,10 @@ cd "$root"
 build=${BENCH_BUILD:-build/tb/obj}
 threads=${BENCH_THREADS:-4}
 
+# BENCH_RTL=DIR builds the bench around another copy of the RTL, such as a
+# hand-made mutant
+rtl=${BENCH_RTL:-rtl}
+
 # RANDOM_START=N starts every flop, memory and variable from random values
 # (seed N) instead of zeros
 build_options=()
@@ -34,10 +38,19 @@ runs=(
   "+test=workload +seed=8"
 )
 
-# Pick runs by test name
+# Runs that break the station strap rule at the ports. Each must stop on
+# the testbench's strap check and on nothing else.
+strap_runs=(
+  "+test=ring +seed=7 +strap_fault=open"
+  "+test=ring +seed=7 +strap_fault=early"
+)
+
+# Pick runs by test name, or "strap" for the strap runs
 if [ $# -gt 0 ]; then
   picked=()
+  picked_strap=()
   for name in "$@"; do
+    [ "$name" = strap ] && picked_strap=("${strap_runs[@]}")
     for run in "${runs[@]}"; do
       case "$run" in
         "+test=$name "*) picked+=("$run") ;;
@@ -45,16 +58,17 @@ if [ $# -gt 0 ]; then
     done
   done
   runs=("${picked[@]}")
+  strap_runs=("${picked_strap[@]}")
 fi
-if [ ${#runs[@]} -eq 0 ]; then
+if [ $((${#runs[@]} + ${#strap_runs[@]})) -eq 0 ]; then
   echo "no run matches: $*"
   exit 1
 fi
 
 # Build
-sources=(rtl/scone_pkg.sv)
-for file in rtl/*.sv; do
-  [ "$file" = rtl/scone_pkg.sv ] || sources+=("$file")
+sources=("$rtl/scone_pkg.sv")
+for file in "$rtl"/*.sv; do
+  [ "$file" = "$rtl/scone_pkg.sv" ] || sources+=("$file")
 done
 sources+=(tb/models/*.v tb/scone_kdt_ref.sv tb/scone_kdt_pins.sv tb/scone_kdt_bench.sv tb/scone_kdt_tb.sv)
 
@@ -67,7 +81,7 @@ if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
     "${sources[@]}" > "$build/build.log" 2>&1; then
   tail -n 40 "$build/build.log"
   echo "build failed"
-  echo "0 passed, ${#runs[@]} failed"
+  echo "0 passed, $((${#runs[@]} + ${#strap_runs[@]})) failed"
   exit 1
 fi
 echo "built in $(printf '%.1f' "$(echo "$(date +%s.%N) - $start" | bc)") s"
@@ -95,6 +109,25 @@ for run in "${runs[@]}"; do
     grep -m 3 -e "MISMATCH" -e "%Error" "$log" | sed 's/^/    /'
   fi
   grep "^FIGURE" "$log" | sed 's/^/    /'
+done
+
+# Strap runs pass when the strap check stops them
+for run in "${strap_runs[@]}"; do
+  name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
+  log="$build/${name//[=,]/_}.log"
+  # shellcheck disable=SC2086
+  timeout 120 "$build/scone_kdt_tb" "${run_options[@]}" $run "+period_ns=$period_ns" > "$log" 2>&1
+  status=$?
+  errors=$(grep -c "%Error: .*: Assertion failed" "$log")
+  if [ $status -ne 0 ] && [ "$errors" -eq 1 ] && grep -q "Assertion failed.*ring_station changed" "$log" &&
+     ! grep -q -e "BENCH PASS" -e "MISMATCH" "$log"; then
+    passed=$((passed + 1))
+    echo "PASS $name (strap check fired)"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name (exit $status, the strap check did not stop the run)"
+  fi
+  grep -m 1 "Assertion failed" "$log" | sed 's/^/    /'
 done
 
 echo "all runs took $(printf '%.1f' "$(echo "$(date +%s.%N) - $total_start" | bc)") s"
