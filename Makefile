@@ -4,12 +4,13 @@ THREADS ?= 8
 SIGNOFF_CONFIG := signoff/scone_kdt.toml
 PYTHON ?= python3
 
-.PHONY: all ci bench model-test signoff-function signoff-early signoff clean-signoff help handoff
+.PHONY: all ci bench model-test signoff-function signoff-early signoff signoff-release clean-signoff help handoff
 
 all: layout
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/recovery.mk
 include model/model.mk
 include tools/own_checks.mk
 include flow/handoff.mk
@@ -33,8 +34,23 @@ signoff-early: $(LAYOUT_DIR)/5_place.def
 # Every landing
 ci: model-test signoff-function layout-ci equiv-layout signoff-early
 
-# Whole sign-off from a clean checkout, then the checks that sign-off does not make
-signoff: layout-final
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=$$?; \
+# Whole sign-off of the closed design and of its leakage recovery from a clean checkout,
+# each followed by the checks that sign-off does not make. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+RECOVERY_CONFIG := signoff/scone_kdt_recovery.toml
+RECOVERY_OWN := OWN_DIR=build/ownchecks_recovery OWN_NETLIST=$(RECOVERY_DIR)/scone_kdt.v \
+	OWN_DEF=$(RECOVERY_DIR)/scone_kdt.def OWN_SPEF=$(RECOVERY_DIR)/scone_kdt.spef OWN_RVT="$(OWN_RVT_RECOVERED)"
+
+signoff: layout-final layout-recovery
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/scone_kdt $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) own-checks || status=$$?; \
+	signoff run $(RECOVERY_CONFIG) -j $(THREADS) --out build/signoff/scone_kdt_recovery $(SIGNOFF_FLAGS) || status=$$?; \
+	$(MAKE) own-checks $(RECOVERY_OWN) || status=$$?; \
+	exit $${status:-0}
+
+# Release bars on both configurations
+signoff-release: layout-final layout-recovery
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/release --release || status=$$?; \
+	signoff run $(RECOVERY_CONFIG) -j $(THREADS) --out build/signoff/release_recovery --release || status=$$?; \
 	exit $${status:-0}

@@ -106,12 +106,6 @@ $(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.def scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$< PICTURE_IMAGE=$@ \
 		$(OPENROAD) -no_init -exit scripts/layout_picture.tcl > $(LAYOUT_DIR)/logs/picture_$*.log 2>&1
 
-# Small picture of the final layout for the README (committed, made by this rule)
-readme-picture: $(LAYOUT_DIR)/scone_kdt.def scripts/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(LAYOUT_DIR)/scone_kdt.def \
-		PICTURE_IMAGE=$(abspath $(LAYOUT_DIR))/readme_full.png PICTURE_SIGNALS=0 \
-		$(OPENROAD) -no_init -exit scripts/layout_picture.tcl > $(LAYOUT_DIR)/logs/picture_readme.log 2>&1
-	convert $(LAYOUT_DIR)/readme_full.png -resize 800x -colors 64 doc/images/scone_kdt_layout.png
 
 # Flow timing against a sign-off run of the same layout
 CORRELATION_SIGNOFF ?= build/signoff/scone_kdt
