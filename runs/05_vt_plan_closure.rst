@@ -107,13 +107,15 @@ to 1.7 ps better. First rows of each table (ps)::
   u_core.g_context[7].u_context.g_entry[0].entry_q[51]/SI       9.8    8.8
 
 The setup difference is largest on the descent loop's bound registers
-(``next_bound_q`` and ``limit_code_q``, up to 14 ps). That fits the flow's extraction carrying more wire
-capacitance, as on the scan-enable net above, but was not traced path by path. The leakage recovery therefore keeps a hold margin of at
-least 2 ps over the flow's figure and needs no setup margin beyond the flow's
-own. Only the worst slew pin is listed by either timer once nothing is over
-the limit: ``distance_q[2]/D`` at 249.9 ps in the flow and 252.5 ps in
-sign-off. One ring endpoint (``cmd_op[1]``) reads 459 ps better in the flow,
-where sign-off times it against a maximum delay of the crossing.
+(``next_bound_q`` and ``limit_code_q``, up to 14 ps). That fits the flow's
+extraction carrying more wire capacitance, as on the scan-enable net above,
+but was not traced path by path. The leakage recovery keeps 15 ps of setup and
+5 ps of hold in the flow's timing. Since the flow reads setup worse and hold
+at most 1.7 ps better than sign-off, both margins hold at sign-off. Only the
+worst slew pin is listed by either timer once nothing is over the limit:
+``distance_q[2]/D`` at 249.9 ps in the flow and 252.5 ps in sign-off. One ring
+endpoint (``cmd_op[1]``) reads 459 ps better in the flow, where sign-off times
+it against a maximum delay of the crossing.
 
 Worst paths
 -----------
