@@ -73,18 +73,36 @@ pointer, so drive it from a flop near the south edge. ``ring_station``,
 Floorplan and power
 ===================
 
-The outline is W x H with W = 1.6 H and the north-east corner notched out,
-0.35 W wide and 0.40 H tall. It is sized from the measured cell area, about
-243.8 x 152.6 um with the notch from (158.4, 91.5) at ``NUM_CONTEXTS`` = 8,
-and is fixed at RTL freeze. The LEF abstract is the reference. The notch belongs to the
-collision-check engine. The block puts no cells, macros, routing or supply
-there, on any layer. Check the notch in the LEF abstract before you place the
-engine.
+The outline and the notch are those of the Scone-KDT specification, section
+Floorplan, and the LEF abstract carries them. The abstract of run H1 shows a
+macro of 243.972 x 152.550 um with 368 signal pins: 162 on the west edge
+(``req_*``), 102 on the south edge (``res_*``, ``clk``, ``rst_n`` and the scan
+and test pins) and 104 on the north edge (``ring_*``), none on the east edge
+and none on the notch edges. The notch belongs to the collision-check engine.
+The abstract obstructs the notch with one rectangle on every layer from M1 to
+M9, from (158.436, 91.260) um to the die's corner. That is the notch with the
+clearance that keeps the block's rows and rails off its edges. Check the notch
+in the abstract before you place the engine.
 
-VDD and VSS leave the block as the M9 straps of its M8 and M9 mesh. Connect
-the chip's grid to every strap. The block spends its 2% static drop per rail
-from those pins inward, and the chip's own drop comes on top, from the chip's
-share. The block uses M1 to M7 for signals, and M8 and M9 for supply only.
+VDD and VSS leave the block as the M9 straps of its M8 and M9 mesh, 22 shapes
+for VDD and 23 for VSS. Connect the chip's grid to every strap. Fed at those
+pins, the recovered block drops 1.38% (9.63 mV) on VDD and 1.37% (9.62 mV) on
+VSS at the workload's power (run R1s, an estimate because the macros' power is
+the specification's figure), which is its share of the 2% per rail. The chip's
+own drop to the pins comes on top. The block uses M1 to M7 for signals, and M8
+and M9 for supply only.
+
+
+Clock insertion delay
+=====================
+
+The port budgets count from the mean arrival of ``clk`` at the block's
+registers, so balance the chip's tree to that insertion delay and not to the
+clock pin. Sign-off of the recovered block (run R1s) measures it at 199.5 ps
+at SS and 129.0 ps at FF, with 35.8 ps of skew between the registers. The
+Liberty views of run H1 hold the clock tree as a path of 168.4 to 242.9 ps at
+SS and 108.6 to 156.5 ps at FF. ``ring_clk`` reaches its registers after 115.2
+ps at SS and 74.8 ps at FF on average.
 
 
 Depth limit
@@ -99,15 +117,47 @@ rebuilding the tree in another order after a clear.
 Hand-off
 ========
 
-The hand-off holds these views, built from the routed database after the
-leakage-recovery ECO:
+``make handoff`` builds the views into ``build/handoff`` from the recovered
+database. Run H1 built them from the layout of run R1:
 
-* GDS and a LEF abstract with pins, supply straps and the L outline
-* the netlist of the final layout, with its scan chains, and its SPEF
-* constraints for modes ``func`` and ``shift``
-* Liberty views at the slow corner (SS, 0.63 V, 100 C) and the fast corner
-  (FF, 0.77 V, 0 C)
-* the Vt counts (SLVT, LVT and RVT cells) before and after recovery
+=========================  ===================================================
+View                       Contents
+=========================  ===================================================
+``scone_kdt.gds``          the recovered layout
+``scone_kdt.lef``          abstract with the signal pins, the M9 supply pins
+                           and the notch obstructed on every layer
+``scone_kdt.v``            netlist of the recovered layout with its 16 scan
+                           chains (15,548 scan flops)
+``scone_kdt.spef``         its extracted wires
+``scone_kdt_func.sdc``     constraints of mode ``func``, values resolved
+``scone_kdt_shift.sdc``    constraints of mode ``shift``, values resolved
+``scone_kdt_SS.lib``       timing at SS (0.63 V, 100 C), mode ``func``
+``scone_kdt_FF.lib``       timing at FF (0.77 V, 0 C), mode ``func``
+``vt_counts.rst``          cells by Vt, before and after the recovery
+=========================  ===================================================
 
-Figures in these views that rest on the macro models, which are typical-only,
-are estimates.
+Each Liberty view is written in a session with only its corner loaded, from
+the functional constraints without their driving cells, so the chip sees the
+block's own arcs. Read back, at the smallest index of their tables:
+
+===============================  ==================  ==================
+Arc                              SS                  FF
+===============================  ==================  ==================
+``res_valid`` clock-to-output    347.6 to 371.6 ps   200.4 to 210.0 ps
+``req_data`` setup, worst bit    89.3 ps             6.1 ps
+===============================  ==================  ==================
+
+The views model mode ``func`` only, and leave out the false paths to
+``scan_out``, so their scan output arcs are tighter than the block needs. The
+stand-alone SDC files were read back in a fresh session and gave the same
+slack as the session that wrote them. Figures that rest on the macro models,
+which are typical-only, are estimates.
+
+Vt counts
+---------
+
+The closed design (run L8) holds 65,446 cells: 2,959 SLVT (4.5%), 62,487 LVT
+(95.5%) and no RVT. The recovery (run R1) swaps 55,363 of them to RVT in
+place and leaves 2,459 SLVT (3.8%), 7,624 LVT (11.6%) and 55,363 RVT (84.6%).
+The counts by unit are in the generated table "Vt counts", which is committed
+beside the run table.

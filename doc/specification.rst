@@ -616,17 +616,30 @@ Vt plan
 =======
 
 Synthesis maps to LVT and uses SLVT where paths need it. At timing closure at
-most 32% of the cells are SLVT. The leakage-recovery ECO then swaps cells to
-RVT in place until at least 30% are RVT, with setup and hold met at every
-corner. Cells are every standard-cell instance except taps, fillers and
-decaps.
+most 32% of the cells are SLVT, and no cell is RVT: every closure stage bars
+the RVT cells, because sizing would otherwise take them for cells of equal
+area. The leakage-recovery ECO then swaps cells to RVT in place until at least
+30% are RVT, with setup and hold met at every corner. Cells are every
+standard-cell instance except taps, fillers and decaps.
 
 The descent loop stays at low Vt. The hold buffers, the stacks (eight of 736
 entry flops with their compares), the merger and FIFO, the front end and the
 ring are designed with slack, and the recovery takes its RVT share there
 first. The insert unit and the context registers outside the loop are next in
-line. The project's Vt-share script counts the shares on the routed databases
-before and after recovery.
+line, then the rest of the logic. Clock-tree cells, synchronizer flops (a
+higher Vt lengthens their resolution time), tie cells and the macros are not
+swapped. The XOR2, XNOR2 and HAxp5 cells stay at their flavor too, because the
+kit's FF view of their RVT flavor describes its arcs differently from the SS
+view, and the timer would leave their hold at FF untimed.
+
+The recovery swaps LVT to RVT, then SLVT to RVT and SLVT to LVT, in batches,
+times both modes at SS, TT and FF after each batch, and takes back every swap
+on a path that then keeps less than 15 ps of setup or 5 ps of hold. The flow's
+timing reads setup worse and hold at most 2 ps better than sign-off's (run
+record "Closure at the Vt plan, and flow timing against sign-off"), so both
+margins hold at sign-off. The Vt flavors of a cell share their pins and
+obstructions, so no cell moves and no wire changes. The project's Vt-share
+script counts the shares on the routed databases before and after recovery.
 
 
 Verification plan
@@ -729,8 +742,9 @@ Sign-off
 --------
 
 Sign-off is the installed ``signoff`` command with ``signoff/scone_kdt.toml``
-for the closed design, and the recovery ECO gets its own configuration at the
-same locked limits. The project's own checks (``make own-checks``) add a scan
+for the closed design and ``signoff/scone_kdt_recovery.toml`` for the
+recovery ECO, at the same locked limits. The second freezes ports, logic,
+clock tree, placement, pins and every wiring layer against the closed layout. The project's own checks (``make own-checks``) add a scan
 shift through every chain, a four-state simulation of the RTL and the final
 netlist in which no control output is unknown after reset, the utilization of
 the L and the Vt shares, and the clock insertion delay, skew and slew of the

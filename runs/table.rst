@@ -21,3 +21,7 @@ run that decided something has a record beside this table.
    L6, "RVT barred in closure", GDS, +18.6, 0, +9.2, 0, 0, , "flow figures; sign-off slack and electrical pass (+30.9 ps, +8.8 ps)"
    L7, "design-rule repair with the test ports free, fanout rule dropped", GDS, +12.7, 0, +8.3, 0, 0, "10,809", "05_vt_plan_closure.rst: SLVT 4.5%, RVT 0%"
    L7s, "sign-off of L7, groups logic, timing, layout, decks", sign-off, +21.5, 0, +8.2, 0, pass, "10,809", "21 checks pass; 60.8 mW; IR 1.38%"
+   L8, "L7 rebuilt from the committed scripts", GDS, +12.7, 0, +8.3, 0, 0, "10,809", "same layout as L7; own checks PASS"
+   R1, "leakage recovery on L8", GDS, +13.7, 0, +10.0, 0, 0, "10,809", "07_leakage_recovery.rst: RVT 84.6%, SLVT 3.8%"
+   R1s, "whole sign-off of R1 (scone_kdt_recovery)", sign-off, +18.9, 0, +9.9, 0, pass, "10,809", "29 checks pass, record had no row yet; 60.27 mW; IR 1.38%"
+   H1, "hand-off views of R1", views, , , , , , , "LEF, Liberty SS and FF, SDC, netlist, SPEF, Vt counts; read back"
