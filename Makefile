@@ -36,7 +36,8 @@ ci: model-test signoff-function layout-ci equiv-layout signoff-early
 
 # Whole sign-off of the closed design and of its leakage recovery from a clean checkout,
 # each followed by the checks that sign-off does not make. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv.
+# runs/signoff.csv, and SIGNOFF_FLAGS=--release applies the release bars, which compare the
+# figures with that record, so the two go in separate runs.
 SIGNOFF_FLAGS ?=
 RECOVERY_CONFIG := signoff/scone_kdt_recovery.toml
 RECOVERY_OWN := OWN_DIR=build/ownchecks_recovery OWN_NETLIST=$(RECOVERY_DIR)/scone_kdt.v \

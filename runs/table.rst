@@ -25,3 +25,4 @@ run that decided something has a record beside this table.
    R1, "leakage recovery on L8", GDS, +13.7, 0, +10.0, 0, 0, "10,809", "07_leakage_recovery.rst: RVT 84.6%, SLVT 3.8%"
    R1s, "whole sign-off of R1 (scone_kdt_recovery)", sign-off, +18.9, 0, +9.9, 0, pass, "10,809", "29 checks pass, record had no row yet; 60.27 mW; IR 1.38%"
    H1, "hand-off views of R1", views, , , , , , , "LEF, Liberty SS and FF, SDC, netlist, SPEF, Vt counts; read back"
+   F1, "make signoff --record from a clean checkout of bfa37b3", sign-off and own checks, "+21.5, +18.9", 0, "+8.2, +9.9", 0, pass, "10,809", "SIGNOFF PASS for scone_kdt (27 checks) and scone_kdt_recovery (28 checks); own checks PASS on both; 31.5 min after the layouts"
