@@ -26,3 +26,4 @@ run that decided something has a record beside this table.
    R1s, "whole sign-off of R1 (scone_kdt_recovery)", sign-off, +18.9, 0, +9.9, 0, pass, "10,809", "29 checks pass, record had no row yet; 60.27 mW; IR 1.38%"
    H1, "hand-off views of R1", views, , , , , , , "LEF, Liberty SS and FF, SDC, netlist, SPEF, Vt counts; read back"
    F1, "make signoff --record from a clean checkout of bfa37b3", sign-off and own checks, "+21.5, +18.9", 0, "+8.2, +9.9", 0, pass, "10,809", "SIGNOFF PASS for scone_kdt (27 checks) and scone_kdt_recovery (28 checks); own checks PASS on both; 31.5 min after the layouts"
+   F2, "make signoff --release from a clean checkout of e452ccd", sign-off and own checks, "+21.5, +18.9", 0, "+8.2, +9.9", 0, pass, "10,809", "08_release.rst: SIGNOFF PASS for scone_kdt (28 checks) and scone_kdt_recovery (29 checks) with the release bars; own checks PASS on both; release 1.0"
