@@ -18,8 +18,9 @@ HANDOFF_ENV = FLOW_HOME=$(FLOW_HOME) LAYOUT_DIR=$(abspath $(HANDOFF_SOURCE_DIR))
 	SHIFT_SDC=$(abspath $(LAYOUT_SHIFT_SDC)) LAYOUT_THREADS=$(LAYOUT_THREADS) \
 	HANDOFF_DIR=$(abspath $(HANDOFF_DIR))
 
+HANDOFF_LIBS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/scone_kdt_$(mode)_%.lib))
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/scone_kdt,.gds .lef .v .spef) \
-	$(HANDOFF_MODES:%=$(HANDOFF_DIR)/scone_kdt_%.sdc) $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/scone_kdt_%.lib) \
+	$(HANDOFF_MODES:%=$(HANDOFF_DIR)/scone_kdt_%.sdc) $(HANDOFF_LIBS) \
 	$(HANDOFF_DIR)/vt_counts.rst $(HANDOFF_DIR)/views.txt
 
 # Run one hand-off session, with its log and run time kept in the hand-off folder
@@ -36,7 +37,7 @@ endef
 .PHONY: handoff $(HANDOFF_DIR)/vt_counts.rst
 .SECONDARY: $(HANDOFF_MODES:%=$(HANDOFF_WORK)/slack_%.txt)
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_MODES:%=$(HANDOFF_WORK)/sdc_check_%.txt)
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_MODES:%=$(HANDOFF_WORK)/sdc_check_%.txt) $(HANDOFF_WORK)/bad_views.txt
 	@echo "handoff: views of $(HANDOFF_SOURCE_DIR) in $(HANDOFF_DIR)"
 
 # Copy the layout and the extracted wires
@@ -55,15 +56,30 @@ $(HANDOFF_DIR)/scone_kdt_%.sdc $(HANDOFF_WORK)/slack_%.txt: flow/handoff_sdc.tcl
 $(HANDOFF_WORK)/sdc_check_%.txt: $(HANDOFF_DIR)/scone_kdt_%.sdc $(HANDOFF_WORK)/slack_%.txt flow/handoff_sdc_check.tcl
 	$(call handoff_session,sdc_check_$*,HANDOFF_MODE=$* HANDOFF_SDC=$(abspath $<),handoff_sdc_check)
 
-# Timing views, one corner a session, from the functional constraints without driving cells
+# Constraints of the timing views, without driving cells
+# The model would otherwise count the driver into every arc from the clock port.
 $(HANDOFF_WORK)/scone_kdt_func_views.sdc: $(HANDOFF_DIR)/scone_kdt_func.sdc
 	@mkdir -p $(HANDOFF_WORK)
 	grep -v '^set_driving_cell' $< > $@
 	@! grep -n set_driving_cell $@
 
+# Free scan_en and test_mode in the shift view
+# Held by case analysis they would get no arcs, and the chip must time both
+# ports in its test modes. The view then also holds the capture paths.
+HANDOFF_TEST_CASES := '^set_case_analysis 1 \[get_ports \{(scan_en|test_mode)\}\]$$'
+$(HANDOFF_WORK)/scone_kdt_shift_views.sdc: $(HANDOFF_DIR)/scone_kdt_shift.sdc
+	@mkdir -p $(HANDOFF_WORK)
+	@test $$(grep -c -E $(HANDOFF_TEST_CASES) $<) -eq 2 || { echo "$<: no case analysis on scan_en and test_mode to free"; exit 1; }
+	grep -v -E -e '^set_driving_cell' -e $(HANDOFF_TEST_CASES) $< > $@
+	@! grep -n -E 'set_driving_cell|set_case_analysis' $@
+
+# Timing views, one mode and corner a session
+handoff_mode = $(firstword $(subst _, ,$(1)))
+handoff_corner = $(lastword $(subst _, ,$(1)))
 $(HANDOFF_DIR)/scone_kdt_%.lib $(HANDOFF_WORK)/insertion_%.txt: flow/handoff_view.tcl $(HANDOFF_DB) $(HANDOFF_SOURCE_SPEF) \
-		$(HANDOFF_WORK)/scone_kdt_func_views.sdc flow/settings.tcl
-	$(call handoff_session,view_$*,HANDOFF_CORNER=$* HANDOFF_VIEW_SDC=$(abspath $(HANDOFF_WORK)/scone_kdt_func_views.sdc),handoff_view)
+		$(HANDOFF_MODES:%=$(HANDOFF_WORK)/scone_kdt_%_views.sdc) flow/settings.tcl
+	$(call handoff_session,view_$*,HANDOFF_MODE=$(call handoff_mode,$*) HANDOFF_CORNER=$(call handoff_corner,$*) \
+		HANDOFF_VIEW_SDC=$(abspath $(HANDOFF_WORK)/scone_kdt_$(call handoff_mode,$*)_views.sdc),handoff_view)
 
 # Vt counts of the closed and the hand-off layout
 # They are counted afresh on every run. Naming the closed DEF as a prerequisite
@@ -73,8 +89,23 @@ $(HANDOFF_DIR)/vt_counts.rst: scripts/vt_counts.py $(HANDOFF_SOURCE_DEF)
 	$(PYTHON) scripts/vt_counts.py closed=$(HANDOFF_CLOSED_DEF) recovered=$(HANDOFF_SOURCE_DEF) --output $@
 
 # Read the views back
-$(HANDOFF_DIR)/views.txt: scripts/read_views.py $(HANDOFF_DIR)/scone_kdt.lef $(HANDOFF_SOURCE_DEF) \
-		$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/scone_kdt_%.lib) $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/insertion_%.txt)
+HANDOFF_INSERTION := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/insertion_$(mode)_%.txt))
+$(HANDOFF_DIR)/views.txt: scripts/read_views.py $(HANDOFF_DIR)/scone_kdt.lef $(HANDOFF_SOURCE_DEF) $(HANDOFF_LIBS) $(HANDOFF_INSERTION)
 	$(PYTHON) scripts/read_views.py --lef $(HANDOFF_DIR)/scone_kdt.lef --tech-lef $(HANDOFF_TECH_LEF) --supply-layer M9 \
-		--def $(HANDOFF_SOURCE_DEF) --slow $(HANDOFF_DIR)/scone_kdt_SS.lib --fast $(HANDOFF_DIR)/scone_kdt_FF.lib \
-		--insertion $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/insertion_%.txt) --output $@
+		--def $(HANDOFF_SOURCE_DEF) --slow $(HANDOFF_DIR)/scone_kdt_func_SS.lib --fast $(HANDOFF_DIR)/scone_kdt_func_FF.lib \
+		--shift-slow $(HANDOFF_DIR)/scone_kdt_shift_SS.lib --shift-fast $(HANDOFF_DIR)/scone_kdt_shift_FF.lib \
+		--insertion $(HANDOFF_INSERTION) --output $@
+
+# Show the read-back failing on a shift view whose scan_en has lost its arcs
+$(HANDOFF_WORK)/bad_views.txt: scripts/read_views.py scripts/bad_inputs.py $(HANDOFF_DIR)/views.txt
+	@mkdir -p $(HANDOFF_WORK)/bad
+	$(PYTHON) scripts/bad_inputs.py drop-arcs --pin scan_en $(HANDOFF_DIR)/scone_kdt_shift_SS.lib $(HANDOFF_WORK)/bad/scone_kdt_shift_SS.lib
+	@if $(PYTHON) scripts/read_views.py --lef $(HANDOFF_DIR)/scone_kdt.lef --tech-lef $(HANDOFF_TECH_LEF) --supply-layer M9 \
+		--def $(HANDOFF_SOURCE_DEF) --slow $(HANDOFF_DIR)/scone_kdt_func_SS.lib --fast $(HANDOFF_DIR)/scone_kdt_func_FF.lib \
+		--shift-slow $(HANDOFF_WORK)/bad/scone_kdt_shift_SS.lib --shift-fast $(HANDOFF_DIR)/scone_kdt_shift_FF.lib \
+		--insertion $(HANDOFF_INSERTION) > $(HANDOFF_WORK)/bad/views.txt 2>&1; then \
+		echo "read views passed a shift view without scan_en arcs"; exit 1; fi
+	@grep -q 'FAIL: scone_kdt_shift_SS: scan_en has no setup_rising arc' $(HANDOFF_WORK)/bad/views.txt \
+		|| { echo "read views failed on the bad shift view for another reason:"; tail -5 $(HANDOFF_WORK)/bad/views.txt; exit 1; }
+	grep '^FAIL' $(HANDOFF_WORK)/bad/views.txt > $@
+	@echo "handoff: read-back fails on a shift view without scan_en arcs, as it must"

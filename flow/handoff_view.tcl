@@ -1,7 +1,8 @@
-# Timing view at one corner
+# Timing view of one mode at one corner
 
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $thread_count
+set mode $::env(HANDOFF_MODE)
 set tag $::env(HANDOFF_CORNER)
 set handoff_dir $::env(HANDOFF_DIR)
 set work_dir $handoff_dir/work
@@ -40,12 +41,12 @@ source $platform_dir/setRC.tcl
 read_spef -corner $corner $layout_dir/$design_top.spef
 
 # Write the view
-write_timing_model -corner $corner -library_name ${design_top}_$tag $handoff_dir/${design_top}_$tag.lib
+write_timing_model -corner $corner -library_name ${design_top}_${mode}_$tag $handoff_dir/${design_top}_${mode}_$tag.lib
 
 # Report the insertion delay of each clock
 # The budgets count from the mean arrival at the registers, so that is the
 # figure the chip's tree balances to. The SRAM clock pins are given apart.
-set report [open $work_dir/insertion_$tag.txt w]
+set report [open $work_dir/insertion_${mode}_$tag.txt w]
 foreach clock [all_clocks] {
   set name [get_name $clock]
   foreach kind {registers macros} {
@@ -66,7 +67,7 @@ foreach clock [all_clocks] {
     if {![llength $middle]} {
       continue
     }
-    set line [format "%s %s %s pins %d early %.1f mean %.1f late %.1f" $tag $name $kind [llength $middle] \
+    set line [format "%s %s %s %s pins %d early %.1f mean %.1f late %.1f" $mode $tag $name $kind [llength $middle] \
       [tcl::mathfunc::min {*}$early] [expr {[tcl::mathop::+ {*}$middle] / [llength $middle]}] \
       [tcl::mathfunc::max {*}$late]]
     puts $report $line

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Faulty copies of layout views and RTL, for showing that the checks fail."""
+"""Faulty copies of layout and timing views and RTL, for showing that the checks fail."""
 
 import argparse
 import re
@@ -94,6 +94,47 @@ def drop_rows(options):
     print(f"bad inputs: {len(dropped)} of {len(rows)} rows above {limit / 1000:.3f} um dropped, written to {options.output}")
 
 
+def closing_brace(text, start):
+    depth = 0
+    for position in range(start, len(text)):
+        if text[position] == "{":
+            depth += 1
+        elif text[position] == "}":
+            depth -= 1
+            if depth == 0:
+                return position
+    raise ValueError("unbalanced braces")
+
+
+def drop_arcs(options):
+    with open(options.input) as handle:
+        text = handle.read()
+    match = re.search(rf'\bpin\(\s*"?{re.escape(options.pin)}"?\s*\)\s*\{{', text)
+    if not match:
+        sys.exit(f"bad inputs: no pin {options.pin} in {options.input}")
+    start = match.end() - 1
+    end = closing_brace(text, start)
+    body = text[start:end + 1]
+
+    # Cut every timing group of the pin
+    kept = []
+    position = 0
+    dropped = 0
+    for timing in re.finditer(r"\btiming\s*\(\s*\)\s*\{", body):
+        if timing.start() < position:
+            continue
+        close = closing_brace(body, timing.end() - 1)
+        kept.append(body[position:timing.start()])
+        position = close + 1
+        dropped += 1
+    kept.append(body[position:])
+    if not dropped:
+        sys.exit(f"bad inputs: pin {options.pin} has no timing groups in {options.input}")
+    with open(options.output, "w") as handle:
+        handle.write(text[:start] + "".join(kept) + text[end + 1:])
+    print(f"bad inputs: {dropped} timing groups of pin {options.pin} dropped, written to {options.output}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -118,6 +159,10 @@ def main():
     command = commands.add_parser("drop-rows", help="keep only the lower rows of a DEF")
     command.add_argument("--share", type=float, default=0.6)
     command.set_defaults(run=drop_rows)
+
+    command = commands.add_parser("drop-arcs", help="take every timing arc off one pin of a Liberty view")
+    command.add_argument("--pin", required=True)
+    command.set_defaults(run=drop_arcs)
 
     for command in commands.choices.values():
         command.add_argument("input")

@@ -9,6 +9,9 @@ from collections import defaultdict
 CLOCK = "clk"
 OUTPUT_PIN = "res_valid"
 INPUT_BUS = "req_data"
+SCAN_IN = "scan_in"
+SCAN_OUT = "scan_out"
+TEST_CONTROLS = ("scan_en", "test_mode")
 
 
 class ViewError(Exception):
@@ -259,15 +262,20 @@ def first_value(table, templates):
     return value, index
 
 
-def arcs(pin, timing_type, tables, templates):
+def arcs(pin, timing_type, tables, templates, clocks=(CLOCK,)):
     found = []
     for timing in pin.groups("timing"):
-        if timing.attributes.get("related_pin") != CLOCK or timing.attributes.get("timing_type") != timing_type:
+        if timing.attributes.get("related_pin") not in clocks or timing.attributes.get("timing_type") != timing_type:
             continue
         for table in timing.children:
             if table.kind in tables:
                 found.append(first_value(table, templates))
     return found
+
+
+def related_clocks(pin, timing_type):
+    return sorted({timing.attributes.get("related_pin") for timing in pin.groups("timing")
+                   if timing.attributes.get("timing_type") == timing_type})
 
 
 def describe_index(index):
@@ -314,13 +322,72 @@ def corner_figures(path):
     return figures
 
 
+def shift_figures(path):
+    library, pins, templates = read_liberty(path)
+    figures = {"path": path, "library": library.args[0], "pins": sorted(pins)}
+    figures["nominal"] = (library.attributes.get("nom_voltage"), library.attributes.get("nom_temperature"))
+    missing = []
+
+    # Scan outputs, from whichever clock shifts their chain
+    outputs = []
+    for name, pin in pins.items():
+        if name.startswith(SCAN_OUT + "["):
+            clocks = related_clocks(pin, "rising_edge")
+            found = arcs(pin, "rising_edge", ("cell_rise", "cell_fall"), templates, clocks)
+            if not found:
+                missing.append(f"{name} has no clock-to-output arc")
+                continue
+            outputs.append((max(value for value, _ in found), min(value for value, _ in found), name, "/".join(clocks)))
+    if not outputs:
+        raise ViewError(f"{path}: no {SCAN_OUT} pins")
+    figures["scan_out_count"] = len(outputs)
+    figures["scan_out_late"] = max(outputs)
+    figures["scan_out_early"] = min(outputs, key=lambda entry: entry[1])
+
+    # Scan inputs, setup and hold
+    setups = []
+    holds = []
+    for name, pin in pins.items():
+        if name.startswith(SCAN_IN + "["):
+            for kind, store in (("setup_rising", setups), ("hold_rising", holds)):
+                clocks = related_clocks(pin, kind)
+                found = arcs(pin, kind, ("rise_constraint", "fall_constraint"), templates, clocks)
+                if not found:
+                    missing.append(f"{name} has no {kind} arc")
+                    continue
+                store.append((max(value for value, _ in found), name, "/".join(clocks)))
+    if not setups or not holds:
+        raise ViewError(f"{path}: no constraint arcs on {SCAN_IN}")
+    figures["scan_in_count"] = len({name for _, name, _ in setups})
+    figures["scan_in_setup"] = max(setups)
+    figures["scan_in_hold"] = max(holds)
+
+    # Test controls against the core clock
+    for name in TEST_CONTROLS:
+        if name not in pins:
+            raise ViewError(f"{path}: no pin {name}")
+        for kind in ("setup_rising", "hold_rising"):
+            found = arcs(pins[name], kind, ("rise_constraint", "fall_constraint"), templates)
+            if not found:
+                missing.append(f"{name} has no {kind} arc to {CLOCK}")
+                continue
+            figures[(name, kind)] = max(value for value, _ in found)
+    figures["missing"] = missing
+    return figures
+
+
+def held_controls(path):
+    _, pins, _ = read_liberty(path)
+    return [name for name in TEST_CONTROLS if name in pins and not pins[name].groups("timing")]
+
+
 def read_insertion(paths):
     lines = []
     for path in paths:
         with open(path) as handle:
             for line in handle:
                 words = line.split()
-                if len(words) != 11:
+                if len(words) != 12:
                     raise ViewError(f"{path}: unreadable line {line.strip()!r}")
                 lines.append(words)
     if not lines:
@@ -335,6 +402,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="DEF of the layout, for the notch")
     parser.add_argument("--slow", required=True, help="Liberty view at the slow corner")
     parser.add_argument("--fast", required=True, help="Liberty view at the fast corner")
+    parser.add_argument("--shift-slow", required=True, help="shift-mode Liberty view at the slow corner")
+    parser.add_argument("--shift-fast", required=True, help="shift-mode Liberty view at the fast corner")
     parser.add_argument("--supply-layer", help="layer that the supply pins must lie on alone")
     parser.add_argument("--insertion", nargs="+", default=[], help="clock insertion reports of the view sessions")
     parser.add_argument("--output", help="file to write besides printing")
@@ -413,16 +482,62 @@ def main():
         for label, values in rows:
             out.append(f"  {label:<36}  {values[0]:>22}  {values[1]:>22}")
 
+        # Shift-mode views
+        print(f"read views: reading {options.shift_slow} and {options.shift_fast}", file=sys.stderr)
+        shift_slow = shift_figures(options.shift_slow)
+        shift_fast = shift_figures(options.shift_fast)
+        out.append("")
+        out.append(f"Shift-mode views: {shift_slow['library']} ({shift_slow['path']}), "
+                   f"{shift_fast['library']} ({shift_fast['path']})")
+        out.append(f"  Arcs on {shift_slow['scan_out_count']} {SCAN_OUT} and {shift_slow['scan_in_count']} {SCAN_IN} pins, "
+                   "values at the smallest table index.")
+
+        def worst(entry):
+            return f"{entry[0]:.1f} ps ({entry[2]}, {entry[3]})"
+
+        rows = [
+            ("Nominal voltage and temperature", [f"{figures['nominal'][0]} V {figures['nominal'][1]} C" for figures in (shift_slow, shift_fast)]),
+            (f"{SCAN_OUT} clock-to-output, late", [worst(figures["scan_out_late"]) for figures in (shift_slow, shift_fast)]),
+            (f"{SCAN_OUT} clock-to-output, early", [f"{figures['scan_out_early'][1]:.1f} ps ({figures['scan_out_early'][2]})"
+                                                    for figures in (shift_slow, shift_fast)]),
+            (f"{SCAN_IN} setup, worst bit", [f"{figures['scan_in_setup'][0]:.1f} ps ({figures['scan_in_setup'][1]})" for figures in (shift_slow, shift_fast)]),
+            (f"{SCAN_IN} hold, worst bit", [f"{figures['scan_in_hold'][0]:.1f} ps ({figures['scan_in_hold'][1]})" for figures in (shift_slow, shift_fast)]),
+        ]
+        for name in TEST_CONTROLS:
+            for kind, label in (("setup_rising", "setup"), ("hold_rising", "hold")):
+                rows.append((f"{name} {label} to {CLOCK}", [f"{figures[(name, kind)]:.1f} ps" if (name, kind) in figures else "none"
+                                                            for figures in (shift_slow, shift_fast)]))
+        out.append(f"  {'':<36}  {'SS':>26}  {'FF':>26}")
+        for label, values in rows:
+            out.append(f"  {label:<36}  {values[0]:>26}  {values[1]:>26}")
+        for figures in (shift_slow, shift_fast):
+            for text in figures["missing"]:
+                failures.append(f"{figures['library']}: {text}")
+
+        # One cell interface in every view
+        for figures, func_path in ((shift_slow, options.slow), (shift_fast, options.fast)):
+            _, func_pins, _ = read_liberty(func_path)
+            if sorted(func_pins) != figures["pins"]:
+                failures.append(f"{figures['path']} and {func_path} differ in their pins")
+        lef_pins = sorted(signal)
+        for path in (options.slow, options.fast, options.shift_slow, options.shift_fast):
+            _, view_pins, _ = read_liberty(path)
+            if sorted(view_pins) != lef_pins:
+                failures.append(f"{path} and the LEF abstract differ in their signal pins")
+        for path in (options.slow, options.fast):
+            held = held_controls(path)
+            out.append(f"  Functional view {path}: {', '.join(held) or 'no test control'} without arcs (held at 0)")
+
         # Clock insertion at the registers, from the view sessions
         out.append("")
         out.append("Clock arrival at the clock pins in the view sessions (rising edge, derated, ps):")
-        out.append("  Corner  Clock     Pins             Count   Early    Mean    Late")
+        out.append("  Mode   Corner  Clock     Pins             Count   Early    Mean    Late")
         for words in read_insertion(options.insertion):
-            tag, clock, kind = words[0], words[1], words[2]
-            count, early, mean, late = words[4], float(words[6]), float(words[8]), float(words[10])
-            out.append(f"  {tag:<6}  {clock:<8}  {kind:<14}  {count:>6}  {early:6.1f}  {mean:6.1f}  {late:6.1f}")
-        balance = [f"{words[0]} {float(words[8]):.1f} ps" for words in read_insertion(options.insertion)
-                   if words[1] == CLOCK and words[2] == "registers"]
+            mode, tag, clock, kind = words[0], words[1], words[2], words[3]
+            count, early, mean, late = words[5], float(words[7]), float(words[9]), float(words[11])
+            out.append(f"  {mode:<5}  {tag:<6}  {clock:<8}  {kind:<14}  {count:>6}  {early:6.1f}  {mean:6.1f}  {late:6.1f}")
+        balance = [f"{words[1]} {float(words[9]):.1f} ps" for words in read_insertion(options.insertion)
+                   if words[0] == "func" and words[2] == CLOCK and words[3] == "registers"]
         if not balance:
             raise ViewError(f"no register arrival of {CLOCK} in the insertion reports")
         out.append(f"Insertion delay of {CLOCK} to balance the chip's tree to (mean arrival at the registers, "
@@ -436,6 +551,11 @@ def main():
                        f"below SS {slow[f'output_{label}']:.1f} ps: {verdict}")
             if verdict == "FAIL":
                 failures.append(f"FF {label} clock-to-output of {OUTPUT_PIN} is not below SS")
+        fast_value, slow_value = shift_fast["scan_out_late"][0], shift_slow["scan_out_late"][0]
+        verdict = "PASS" if fast_value < slow_value else "FAIL"
+        out.append(f"Check: FF {SCAN_OUT} clock-to-output (late, worst bit) {fast_value:.1f} ps below SS {slow_value:.1f} ps: {verdict}")
+        if verdict == "FAIL":
+            failures.append(f"FF clock-to-output of {SCAN_OUT} is not below SS")
     except (OSError, ViewError, ValueError, IndexError) as error:
         failures.append(str(error))
 
