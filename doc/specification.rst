@@ -328,8 +328,9 @@ before the result is offered. Started from an empty FIFO with ``res_ready``
 held high, the FIFO holds at most one result and passes each one to
 ``res_data`` in a fixed number of cycles, so a result offered to an empty slot
 leaves at most W\ :sub:`slot` cycles later than it would with no other result
-waiting. The testbench checks this figure on rejected inserts while every
-context streams hits.
+waiting. The testbench checks this figure at the result port on rejected
+inserts while every context streams hits, and both figures at the merger for
+every result offered while ``res_ready`` is held high.
 
 
 Register ring and crossings
@@ -703,9 +704,14 @@ reference, and all its runs take under 40 seconds together. Every run starts
 with both resets at the minimum length under random stimulus and runs at six
 active contexts unless it sets others. ``make bench`` runs them outside
 sign-off. Every run also checks the station strap rule of the Scone-KDT
-interface at the ports. Two more runs outside sign-off break that rule on
-purpose, one outside a ring reset and one too soon after it starts, and pass
-only when the check stops them.
+interface at the ports, and the waits of section Result merger at the
+merger's own ports. A result is measured there when ``res_ready`` is high in
+every cycle from the one before its offer to the one before its write. It
+must then be written at most W\ :sub:`offered` cycles after its first offer
+and W\ :sub:`slot` cycles after it fills its slot. Three more runs outside
+sign-off break the strap rule on purpose, one outside a ring reset, one too
+soon after the reset starts and one too close to its release. Each passes
+only when the check stops it on the part of the rule that it breaks.
 
 ==============  =====  ==========================================================
 Run             Seeds  Covers
@@ -719,7 +725,9 @@ Run             Seeds  Covers
 +test=ready     3      ``res_ready`` patterns
 +test=insert    4      every status and its order, the parent-field case, a
                        33-point chain, a full tree, rejects under radius streams
-                       against the merger's wait W\ :sub:`slot`
+                       against the merger's wait W\ :sub:`slot`, then rejects
+                       back to back under the same streams, which keep every
+                       merger slot full so that results wait W\ :sub:`offered`
 +test=clear     5      clear under traffic, in each cycle of an insert, against
                        held queries and against a full request buffer
 +test=reset     6, 16  each reset alone in mid-traffic, both together, each in

@@ -86,10 +86,15 @@ module scone_kdt_tb;
     end
   end
 
-  // Count rising edges
+  // Count rising edges, and follow the merger's ports at each one
   always @(posedge pins.clk)
-    if (pins.clocks_running === 1'b1 && bench != null)
+    if (pins.clocks_running === 1'b1 && bench != null) begin
       bench.core_posedge();
+      bench.merger_edge(dut.u_core.u_merger.reset, $bits(dut.u_core.u_merger.source_valid),
+                        dut.u_core.u_merger.source_valid, dut.u_core.u_merger.source_take,
+                        dut.u_core.u_merger.source_data, dut.u_core.u_merger.fifo_ready,
+                        dut.u_core.u_merger.fifo_write, dut.u_core.u_merger.fifo_data, res_ready);
+    end
 
   always @(posedge pins.ring_clk)
     if (pins.clocks_running === 1'b1 && bench != null)
@@ -110,9 +115,18 @@ module scone_kdt_tb;
   always @(posedge ring_drive) if (bench != null) begin
     bench.ring_drive_edge();
     ring_rst_n = bench.drive_ring_rst_n;
-    ring_station = bench.drive_ring_station;
+    if (bench.strap_lead_ns == 0.0)
+      ring_station = bench.drive_ring_station;
     ring_in_valid = bench.drive_ring_in_valid;
     ring_in_data = bench.drive_ring_in_data;
+  end
+
+  // Drive the strap strap_lead_ns before the next drive edge when a lead is
+  // set. Only the late strap fault sets one, because it must change the
+  // strap between two drive edges.
+  always @(posedge ring_drive) if (bench != null && bench.strap_lead_ns > 0.0) begin
+    #(bench.ring_period_ns - bench.strap_lead_ns);
+    ring_station = bench.drive_ring_station;
   end
 
   initial begin : main

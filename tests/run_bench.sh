@@ -39,10 +39,11 @@ runs=(
 )
 
 # Runs that break the station strap rule at the ports. Each must stop on
-# the testbench's strap check and on nothing else.
+# its own half of the testbench's strap check and on nothing else.
 strap_runs=(
   "+test=ring +seed=7 +strap_fault=open"
   "+test=ring +seed=7 +strap_fault=early"
+  "+test=ring +seed=7 +strap_fault=late"
 )
 
 # Pick runs by test name, or "strap" for the strap runs
@@ -109,6 +110,7 @@ for run in "${runs[@]}"; do
     grep -m 3 -e "MISMATCH" -e "%Error" "$log" | sed 's/^/    /'
   fi
   grep "^FIGURE" "$log" | sed 's/^/    /'
+  grep "\] merger wait: worst" "$log" | sed 's/^\[[^]]*\] /    /'
 done
 
 # Strap runs pass when the strap check stops them
@@ -118,8 +120,14 @@ for run in "${strap_runs[@]}"; do
   # shellcheck disable=SC2086
   timeout 120 "$build/scone_kdt_tb" "${run_options[@]}" $run "+period_ns=$period_ns" > "$log" 2>&1
   status=$?
+  case "${run##*=}" in
+    open) expected="ring_station changed to [0-9]* with ring_rst_n 1," ;;
+    early) expected="ring_station changed to [0-9]* with ring_rst_n 0," ;;
+    late) expected="ring_rst_n released [0-9.]* ns after ring_station changed" ;;
+    *) expected="no strap message known for ${run##*=}" ;;
+  esac
   errors=$(grep -c "%Error: .*: Assertion failed" "$log")
-  if [ $status -ne 0 ] && [ "$errors" -eq 1 ] && grep -q "Assertion failed.*ring_station changed" "$log" &&
+  if [ $status -ne 0 ] && [ "$errors" -eq 1 ] && grep -q "Assertion failed.*$expected" "$log" &&
      ! grep -q -e "BENCH PASS" -e "MISMATCH" "$log"; then
     passed=$((passed + 1))
     echo "PASS $name (strap check fired)"
