@@ -100,8 +100,8 @@ The port budgets count from the mean arrival of ``clk`` at the block's
 registers, so balance the chip's tree to that insertion delay and not to the
 clock pin. Sign-off of the recovered block (run R1s) measures it at 199.5 ps
 at SS and 129.0 ps at FF, with 35.8 ps of skew between the registers. The
-Liberty views of run H1 hold the clock tree as a path of 168.4 to 242.9 ps at
-SS and 108.6 to 156.5 ps at FF. ``ring_clk`` reaches its registers after 115.2
+functional Liberty views of run H2 hold the clock tree as a path of 168.4 to
+242.9 ps at SS and 108.6 to 156.5 ps at FF. ``ring_clk`` reaches its registers after 115.2
 ps at SS and 74.8 ps at FF on average.
 
 
@@ -118,40 +118,89 @@ Hand-off
 ========
 
 ``make handoff`` builds the views into ``build/handoff`` from the recovered
-database. Run H1 built them from the layout of run R1:
+database. Run H2 built them from the layout of run F4:
 
-=========================  ===================================================
-View                       Contents
-=========================  ===================================================
-``scone_kdt.gds``          the recovered layout
-``scone_kdt.lef``          abstract with the signal pins, the M9 supply pins
-                           and the notch obstructed on every layer
-``scone_kdt.v``            netlist of the recovered layout with its 16 scan
-                           chains (15,548 scan flops)
-``scone_kdt.spef``         its extracted wires
-``scone_kdt_func.sdc``     constraints of mode ``func``, values resolved
-``scone_kdt_shift.sdc``    constraints of mode ``shift``, values resolved
-``scone_kdt_SS.lib``       timing at SS (0.63 V, 100 C), mode ``func``
-``scone_kdt_FF.lib``       timing at FF (0.77 V, 0 C), mode ``func``
-``vt_counts.rst``          cells by Vt, before and after the recovery
-=========================  ===================================================
+===========================  =================================================
+View                         Contents
+===========================  =================================================
+``scone_kdt.gds``            the recovered layout
+``scone_kdt.lef``            abstract with the signal pins, the M9 supply pins
+                             and the notch obstructed on every layer
+``scone_kdt.v``              netlist of the recovered layout with its 16 scan
+                             chains (15,548 scan flops)
+``scone_kdt.spef``           its extracted wires
+``scone_kdt_func.sdc``       constraints of mode ``func``, values resolved
+``scone_kdt_shift.sdc``      constraints of mode ``shift``, values resolved
+``scone_kdt_func_SS.lib``    timing of mode ``func`` at SS (0.63 V, 100 C)
+``scone_kdt_func_FF.lib``    timing of mode ``func`` at FF (0.77 V, 0 C)
+``scone_kdt_shift_SS.lib``   timing of the test modes at SS
+``scone_kdt_shift_FF.lib``   timing of the test modes at FF
+``vt_counts.rst``            cells by Vt, before and after the recovery
+===========================  =================================================
 
-Each Liberty view is written in a session with only its corner loaded, from
-the functional constraints without their driving cells, so the chip sees the
-block's own arcs. Read back, at the smallest index of their tables:
-
-===============================  ==================  ==================
-Arc                              SS                  FF
-===============================  ==================  ==================
-``res_valid`` clock-to-output    347.6 to 371.6 ps   200.4 to 210.0 ps
-``req_data`` setup, worst bit    89.3 ps             6.1 ps
-===============================  ==================  ==================
-
-The views model mode ``func`` only, and leave out the false paths to
-``scan_out``, so their scan output arcs are tighter than the block needs. The
-stand-alone SDC files were read back in a fresh session and gave the same
+The stand-alone SDC files were read back in a fresh session and gave the same
 slack as the session that wrote them. Figures that rest on the macro models,
 which are typical-only, are estimates.
+
+Timing views
+------------
+
+Each Liberty view is written in a session with only its mode and corner
+loaded, from that mode's constraints without their driving cells, so the
+chip sees the block's own arcs. All four views describe one cell with the
+pins of the LEF abstract, which the read-back checks, so you select the
+views by mode and corner without touching the netlist.
+
+==========================  ==================================================
+Chip analysis               Views
+==========================  ==================================================
+function at 1.125 GHz       ``scone_kdt_func_SS.lib``, ``scone_kdt_func_FF.lib``
+scan shift at 100 MHz       ``scone_kdt_shift_SS.lib``, ``scone_kdt_shift_FF.lib``
+capture at the shift clock  ``scone_kdt_shift_SS.lib``, ``scone_kdt_shift_FF.lib``
+==========================  ==================================================
+
+The functional views are written with ``scan_en`` and ``test_mode`` held at
+0, so those two pins carry no arcs, and tie both to 0 in the chip's
+functional analysis. The model writer leaves out exceptions given with
+``-through`` or ``-to``, so the views keep some arcs that the block's
+constraints make false and are tighter than the block needs there: the arcs
+to ``scan_out`` in the functional views, and the hold of ``rst_n`` and
+``ring_rst_n`` into the first stages of their synchronizers in the shift
+views. Make the same paths false at the chip, or accept the margin.
+
+The shift views are written from the shift constraints with ``scan_en`` and
+``test_mode`` left free. Both then carry setup and hold arcs to ``clk`` and
+``ring_clk``, which the chip needs to time the scan-enable tree and the
+change between shift and capture. Every ``scan_in`` has setup and hold arcs
+to the clock that shifts its chain and every ``scan_out`` a clock-to-output
+arc from it. Because the controls are free, the shift views also hold every
+functional arc, so a capture cycle at the shift clock is timed on them too.
+
+The two modes get separate views because no single view serves both. In a
+view with the test controls free, ``scan_en`` needs 1.71 ns of setup at SS to
+reach every scan flop and clock gate, about two functional periods, and the
+scan ports carry budgets of the 10 ns shift clock. The functional analysis
+would report both as failures at 1.125 GHz. The model writer produces no
+mode-dependent arcs, so each chip mode reads the views of its own mode.
+
+Read back at the smallest index of their tables (run H2):
+
+====================================  ===================  ===================
+Arc                                   SS                   FF
+====================================  ===================  ===================
+``res_valid`` clock-to-output (func)  347.6 to 371.6 ps    200.4 to 210.0 ps
+``req_data`` setup, worst bit (func)  89.3 ps              6.1 ps
+``scan_out`` clock-to-output (shift)  257.7 to 398.6 ps    144.9 to 225.0 ps
+``scan_in`` setup, worst bit          110.7 ps             29.8 ps
+``scan_in`` hold, worst bit           129.8 ps             99.0 ps
+``scan_en`` setup and hold to clk     1,712.1 and 59.2 ps  789.5 and 68.8 ps
+``test_mode`` setup and hold to clk   715.4 and -29.0 ps   327.6 and 22.9 ps
+====================================  ===================  ===================
+
+The read-back fails a shift view in which a scan port or a test control has
+no arc, a view whose pins differ from the LEF abstract, and a fast view that
+is not faster than the slow one. ``make handoff`` shows it failing on a copy
+of the SS shift view with the arcs of ``scan_en`` taken out.
 
 Vt counts
 ---------
