@@ -37,7 +37,11 @@ endef
 .PHONY: handoff $(HANDOFF_DIR)/vt_counts.rst
 .SECONDARY: $(HANDOFF_MODES:%=$(HANDOFF_WORK)/slack_%.txt)
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_MODES:%=$(HANDOFF_WORK)/sdc_check_%.txt) $(HANDOFF_WORK)/bad_views.txt
+HANDOFF_VIEW_CHECKS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/view_check_$(mode)_%.txt))
+
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_MODES:%=$(HANDOFF_WORK)/sdc_check_%.txt) $(HANDOFF_WORK)/bad_views.txt \
+		$(HANDOFF_VIEW_CHECKS) $(HANDOFF_WORK)/bad_view_check.txt
+	@cat $(HANDOFF_VIEW_CHECKS)
 	@echo "handoff: views of $(HANDOFF_SOURCE_DIR) in $(HANDOFF_DIR)"
 
 # Copy the layout and the extracted wires
@@ -109,3 +113,40 @@ $(HANDOFF_WORK)/bad_views.txt: scripts/read_views.py scripts/bad_inputs.py $(HAN
 		|| { echo "read views failed on the bad shift view for another reason:"; tail -5 $(HANDOFF_WORK)/bad/views.txt; exit 1; }
 	grep '^FAIL' $(HANDOFF_WORK)/bad/views.txt > $@
 	@echo "handoff: read-back fails on a shift view without scan_en arcs, as it must"
+
+# Time the ports through each view and through the routed block alike
+# Both sides count input and output delays from the clock ports, and the
+# view's side drops what names the block's inner pins.
+# HANDOFF_CHECK_FLAGS=--keep-latency-exceptions shows what the views make of
+# maximum delays that ignore clock latency.
+HANDOFF_CHECK_FLAGS ?=
+$(HANDOFF_WORK)/scone_kdt_wrapper.v: scripts/view_check.py $(HANDOFF_DIR)/scone_kdt.v
+	@mkdir -p $(HANDOFF_WORK)
+	$(PYTHON) scripts/view_check.py wrapper --netlist $(HANDOFF_DIR)/scone_kdt.v --top scone_kdt --output $@
+
+$(HANDOFF_WORK)/check_%_block.sdc $(HANDOFF_WORK)/check_%_view.sdc &: scripts/view_check.py $(HANDOFF_WORK)/scone_kdt_%_views.sdc
+	$(PYTHON) scripts/view_check.py sdc --side block $(HANDOFF_CHECK_FLAGS) $(HANDOFF_WORK)/scone_kdt_$*_views.sdc $(HANDOFF_WORK)/check_$*_block.sdc
+	$(PYTHON) scripts/view_check.py sdc --side view $(HANDOFF_CHECK_FLAGS) $(HANDOFF_WORK)/scone_kdt_$*_views.sdc $(HANDOFF_WORK)/check_$*_view.sdc
+
+handoff_side = $(word 1,$(subst _, ,$(1)))
+handoff_side_mode = $(word 2,$(subst _, ,$(1)))
+handoff_side_corner = $(word 3,$(subst _, ,$(1)))
+$(HANDOFF_WORK)/port_slack_%.txt: flow/handoff_port_slack.tcl $(HANDOFF_DB) $(HANDOFF_SOURCE_SPEF) $(HANDOFF_LIBS) \
+		$(HANDOFF_WORK)/scone_kdt_wrapper.v $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/check_$(mode)_block.sdc $(HANDOFF_WORK)/check_$(mode)_view.sdc)
+	$(call handoff_session,port_slack_$*,HANDOFF_SIDE=$(call handoff_side,$*) HANDOFF_MODE=$(call handoff_side_mode,$*) \
+		HANDOFF_CORNER=$(call handoff_side_corner,$*) \
+		HANDOFF_CHECK_SDC=$(abspath $(HANDOFF_WORK)/check_$(call handoff_side_mode,$*)_$(call handoff_side,$*).sdc),handoff_port_slack)
+
+# The view may read at most 2 ps more slack than the block at any port
+$(HANDOFF_WORK)/view_check_%.txt: scripts/view_check.py $(HANDOFF_WORK)/port_slack_block_%.txt $(HANDOFF_WORK)/port_slack_view_%.txt
+	$(PYTHON) scripts/view_check.py compare --block $(HANDOFF_WORK)/port_slack_block_$*.txt \
+		--view $(HANDOFF_WORK)/port_slack_view_$*.txt --label "$(subst _, ,$*)" --tolerance 2 --output $@
+
+# Show the comparison failing on the FF view taken for the SS one
+$(HANDOFF_WORK)/bad_view_check.txt: scripts/view_check.py $(HANDOFF_WORK)/port_slack_block_func_SS.txt $(HANDOFF_WORK)/port_slack_view_func_FF.txt
+	@if $(PYTHON) scripts/view_check.py compare --block $(HANDOFF_WORK)/port_slack_block_func_SS.txt \
+		--view $(HANDOFF_WORK)/port_slack_view_func_FF.txt --label "func FF view for SS" --tolerance 2 > $@.log 2>&1; then \
+		echo "view check passed the FF view against the SS block"; exit 1; fi
+	@grep -q '^FAIL: func FF view for SS: setup of ' $@.log || { echo "view check failed for another reason:"; tail -5 $@.log; exit 1; }
+	grep -E '^(FAIL|view check)' $@.log | tail -4 > $@
+	@echo "handoff: view check fails on the FF view taken for the SS one, as it must"
