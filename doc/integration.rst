@@ -202,6 +202,27 @@ no arc, a view whose pins differ from the LEF abstract, and a fast view that
 is not faster than the slow one. ``make handoff`` shows it failing on a copy
 of the SS shift view with the arcs of ``scan_en`` taken out.
 
+``make handoff`` also times every port through each view, placed alone in a
+wrapper, and through the routed block with its extracted wires, under the
+same constraints with the port delays counted from the clock ports. It fails
+a view that reads more than 2 ps more slack than the block at any port, or
+leaves untimed a port that the block times, and it is shown failing on the
+FF view taken for the SS one. In run H2 every port timed on both sides agreed
+within 0.6 ps in both modes and at both corners, with one expected exception:
+the shift views read 185.3 ps (SS) and 87.0 ps (FF) less hold slack on
+``rst_n`` than the block, because they keep the hold paths into the first
+synchronizer stages.
+
+Some of the block's maximum delays ignore clock latency: in function those
+from ``rst_n`` (888.8 ps) and from ``ring_rst_n`` and ``ring_station``
+(10 ns), in shift those between ``clk`` and ``ring_clk``, which reach every
+``scan_in`` and ``test_mode``. The views' setup arcs already take the block's
+clock insertion off, so a chip constraint of that kind on these pins reads
+up to the insertion more slack than the block has (177.8 ps on ``rst_n`` and
+148.0 ps on ``scan_in`` at SS in run V1, which kept the exceptions as
+written). Count the clock latency in such constraints at the chip. The
+comparison in ``make handoff`` does so on both sides.
+
 Vt counts
 ---------
 
