@@ -4,7 +4,7 @@ THREADS ?= 8
 SIGNOFF_CONFIG := signoff/scone_kdt.toml
 PYTHON ?= python3
 
-.PHONY: all ci bench model-test signoff-function signoff-early signoff signoff-release clean-signoff help handoff
+.PHONY: all ci bench bench-merger model-test signoff-function signoff-early signoff signoff-release clean-signoff help handoff
 
 all: layout
 
@@ -19,9 +19,12 @@ include flow/handoff.mk
 model-test:
 	$(PYTHON) -m pytest -q tests/model
 
-# Testbench on the RTL, outside sign-off
-bench:
+# Testbench on the RTL, outside sign-off, and the merger's unit testbench
+bench: bench-merger
 	tests/run_bench.sh
+
+bench-merger:
+	tests/run_merger_bench.sh
 
 # Sign-off groups that need only the sources
 signoff-function:
@@ -32,7 +35,7 @@ signoff-early: $(LAYOUT_DIR)/5_place.def
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/early --early $(LAYOUT_DIR)/5_place.def
 
 # Every landing
-ci: model-test signoff-function layout-ci equiv-layout signoff-early
+ci: model-test bench-merger signoff-function layout-ci equiv-layout signoff-early
 
 # Whole sign-off of the closed design and of its leakage recovery from a clean checkout,
 # each followed by the checks that sign-off does not make. SIGNOFF_FLAGS=--record renews

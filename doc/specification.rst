@@ -328,9 +328,9 @@ before the result is offered. Started from an empty FIFO with ``res_ready``
 held high, the FIFO holds at most one result and passes each one to
 ``res_data`` in a fixed number of cycles, so a result offered to an empty slot
 leaves at most W\ :sub:`slot` cycles later than it would with no other result
-waiting. The testbench checks this figure at the result port on rejected
-inserts while every context streams hits, and both figures at the merger for
-every result offered while ``res_ready`` is held high.
+waiting. The block testbench checks this figure at the result port on
+rejected inserts while every context streams hits. A unit testbench of the
+merger checks both figures at the merger's own ports (see Testbench below).
 
 
 Register ring and crossings
@@ -704,14 +704,12 @@ reference, and all its runs take under 40 seconds together. Every run starts
 with both resets at the minimum length under random stimulus and runs at six
 active contexts unless it sets others. ``make bench`` runs them outside
 sign-off. Every run also checks the station strap rule of the Scone-KDT
-interface at the ports, and the waits of section Result merger at the
-merger's own ports. A result is measured there when ``res_ready`` is high in
-every cycle from the one before its offer to the one before its write. It
-must then be written at most W\ :sub:`offered` cycles after its first offer
-and W\ :sub:`slot` cycles after it fills its slot. Three more runs outside
-sign-off break the strap rule on purpose, one outside a ring reset, one too
-soon after the reset starts and one too close to its release. Each passes
-only when the check stops it on the part of the rule that it breaks.
+interface at the ports. The testbench drives and observes the block at its
+ports alone, because sign-off also runs it on the gate-level netlist and on
+mutants. Three more runs outside sign-off break the strap rule on purpose, one
+outside a ring reset, one too soon after the reset starts and one too close to
+its release. Each passes only when the check stops it on the part of the rule
+that it breaks.
 
 ==============  =====  ==========================================================
 Run             Seeds  Covers
@@ -727,7 +725,7 @@ Run             Seeds  Covers
                        33-point chain, a full tree, rejects under radius streams
                        against the merger's wait W\ :sub:`slot`, then rejects
                        back to back under the same streams, which keep every
-                       merger slot full so that results wait W\ :sub:`offered`
+                       merger slot full
 +test=clear     5      clear under traffic, in each cycle of an insert, against
                        held queries and against a full request buffer
 +test=reset     6, 16  each reset alone in mid-traffic, both together, each in
@@ -745,6 +743,41 @@ prints ``FIGURE cycles_per_visit``, the cycles from the first request of this
 phase to its last result over the reference's visits in it (insert descents
 included), against at most 0.8. It also prints the engine's visit count from
 the ring counters, and gives the activity for power.
+
+Merger unit testbench
+~~~~~~~~~~~~~~~~~~~~~
+
+The waits of section Result merger are checked on the merger alone, where the
+offer of every source can be seen. The unit testbench builds ``scone_merger``
+with 9 sources, as in the block, drives ``source_valid``, ``source_data`` and
+``fifo_ready``, and follows every result from its first offer through its slot
+to the FIFO. ``tests/run_merger_bench.sh`` runs it with seeds 1, 2 and 3 in
+under a second after the build. In every cycle it checks that:
+
+* each write carries the result held in a full slot, so every result is
+  written once and in order per source, and nothing else is written
+* a result moves into its slot exactly when it is offered and the slot is
+  empty or its result leaves in that cycle
+* the merger writes when a slot is full and ``fifo_ready`` is high, and never
+  while ``fifo_ready`` is low
+* no result has waited more than W\ :sub:`offered` cycles with ``fifo_ready``
+  high since its first offer, or more than W\ :sub:`slot` since it filled its
+  slot, while it is still unwritten
+
+The waits are counted as in section Result merger, up to the cycle before the
+write. Only cycles with ``fifo_ready`` high are counted, as in the derivation,
+so the bounds apply under any ``fifo_ready`` pattern. The worst figures are
+reported for results with ``fifo_ready`` high from the cycle before their
+offer to their write, for which the count is the elapsed wait.
+
+Each seed starts with a reset under random inputs and runs four random phases,
+with sparse offers, busy offers, a FIFO that is full most of the time and busy
+offers with ``fifo_ready`` held high. Gaps between offers and low stretches of
+``fifo_ready`` are random. A directed phase then keeps every slot full, with
+each source offering again as soon as its result moves in, so that every
+result from the third turn on waits exactly W\ :sub:`offered` = 17 and
+W\ :sub:`slot` = 8 cycles. The run fails if that phase does not reach both
+figures. A reset with every slot full and a last random phase close the run.
 
 Sign-off
 --------

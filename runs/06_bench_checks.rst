@@ -25,37 +25,29 @@ Merger wait
 
 The insert run used to bound a result's wait at the merger by 64 cycles, a
 figure of the testbench's own. The specification now gives the merger's
-round-robin order and derives a wait of at most ``NUM_CONTEXTS`` cycles for a
-full slot, and 2 ``NUM_CONTEXTS`` + 1 for a result offered while its slot is
-still full, both with ``res_ready`` high. The insert run checks the first
-figure on the insert unit's slot: 12 cycles seen against 13 allowed. A copy of
-the merger whose pointer stays on the last winner failed it after 29 cycles.
+round-robin order and derives two waits for S = 9 slots with the FIFO not
+full: W\ :sub:`slot` = S - 1 = 8 cycles for a result in its slot, and
+W\ :sub:`offered` = 2 W\ :sub:`slot` + 1 = 17 cycles for a result offered
+while its slot still holds the previous one.
 
-Both figures are now checked in every run, at the ports of the merger
-instance rather than at the result port, where a context's offer is not
-visible. The testbench follows each source's result from the first cycle in
-which it is offered, through the cycle in which it moves into its slot, to
-the cycle in which the merger writes it, and finds the written slot by its
-word. A result is counted when ``res_ready`` was high in every cycle from the
-one before its offer to the one before its write, because the FIFO then has
-room in every cycle that the derivation counts. Each counted result must be
-written at most 17 cycles after its first offer (W\ :sub:`offered`) and
-8 cycles after it fills its slot (W\ :sub:`slot`). A written word that no full
-slot holds, a result moved into a full slot, a full FIFO one cycle after
-``res_ready`` was high and a cycle with a full slot but no write fail as well,
-and so does a run in which no result is counted. Each run prints the worst
-figures::
+The block testbench checks W\ :sub:`slot` at the result port. A rejected
+insert under radius streams from all eight contexts must be answered at most
+8 cycles later than one alone. The insert run sees 10 cycles against 5 alone,
+within the 13 allowed. A context's offer cannot be seen at the block's ports,
+so W\ :sub:`offered` is checked on the merger alone.
 
-  merger wait: worst 17 cycles offered-to-write (source 0 at 54094000 ps) and 8 in the slot, over 14127 results with res_ready high, 13074 of them offered to a full slot, bounds 17 and 8
+In-block monitor, removed
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With the runs as they were, the insert run came nearest at 16 cycles. Its
-rejects under eight radius streams keep the eight context slots full, but the
-insert unit's slot is full only now and then, and a result waits the full 17
-cycles only when that slot is written in both turns that it waits through.
-The insert run now adds twelve rejected inserts back to back under the same
-streams. The insert unit's slot then refills as soon as it is written, every
-slot stays full, and the context results wait exactly 17 cycles, the bound.
-No run exceeds either bound.
+Both figures were first checked in every block run by a monitor that read the
+ports of the merger instance through hierarchical references from the
+testbench top. It followed each result from its first offer to its write and
+counted a result when ``res_ready`` was high from the cycle before its offer
+to the cycle before its write. To drive the wait to the bound, the insert run
+gained twelve rejected inserts back to back under the radius streams, which
+keep every slot full. The check was seen to fail on the bound taken one
+cycle lower and on a merger whose pointer stays on its last winner. Its
+figures, measured on the RTL:
 
 ===================  ==============  =======  ========  ===============
 Run                  offer to write  in slot  counted   offered to a
@@ -73,21 +65,116 @@ ring                 2               1        88        0
 workload             2               1        2,058     1
 ===================  ==============  =======  ========  ===============
 
-To see the check fail, the bound was taken one cycle lower in a copy of the
-testbench outside the repository (``2 * merger_wait_slot`` in place of
-``2 * merger_wait_slot + 1``), and ``tests/run_bench.sh insert`` stopped at
-the first result of the back-to-back rejects::
+The monitor was removed because sign-off's bench must stay at the block's
+ports. The same testbench runs on the gate-level netlist and on mutants, and
+sign-off's design check refused it::
 
-  FAIL test=insert,seed=4 (1.9 s, exit 1)
-      [54094000 ps] MISMATCH merger source 0: tag 1430 node 596 dist 5493382299 last 0 written 17 cycles after it was first offered, above W_offered = 16
+  fail bench/inside: 8 places where the bench reaches inside the design: tb/scone_kdt_tb.sv:93 dut.u_core, ...
 
-The merger whose pointer stays on the last winner, in a copy of the RTL
-given with ``BENCH_RTL``, now fails the slot bound in four of the ten runs
-(random with seed 11, radius, insert and clear). The insert run stops at
-5.6 us, before its rejects under radius streams, which used to catch it. The
-random run of seed 11 stops with::
+The monitor, its state and its report are gone from the testbench and the
+runner, and the design check now reports ``0 places where the bench reaches
+inside the design``. The twelve back-to-back rejects stay in the insert run as
+stimulus, and the run still checks that they are answered.
 
-  [6897000 ps] MISMATCH merger source 5: tag 285 node 77 dist 2445307756 last 0 written 9 cycles after it filled its slot, above W_slot = 8
+Merger unit testbench
+~~~~~~~~~~~~~~~~~~~~~
+
+The unit testbench builds ``scone_merger`` with 9 sources, drives every
+source and ``fifo_ready`` and checks the merger at its own ports in every
+cycle, as the Scone-KDT specification gives in section Testbench. The bounds
+are held against the cycles with ``fifo_ready`` high, so they apply in every
+phase, including the one in which the FIFO is full most of the time. The figures are reported for
+results with ``fifo_ready`` high from the cycle before their offer to their
+write. ``tests/run_merger_bench.sh`` builds it in about 7 s and runs three
+seeds in 0.3 s::
+
+  PASS seed=1 (0.1 s)
+      merger unit: worst 17 cycles offered-to-write, 8 in the slot, over 14398 results (29493 written)
+
+=====  =======  ====================  ==============  =======
+Seed   written  fifo_ready high       offer to write  in slot
+                throughout
+=====  =======  ====================  ==============  =======
+1      29,493   14,398                17              8
+2      30,182   12,581                17              8
+3      28,215   13,006                17              8
+=====  =======  ====================  ==============  =======
+
+In the directed phase every slot stays full and every source offers again as
+soon as its result moves in. All 358 results of the phase are counted. From
+the second turn on each waits exactly 8 cycles in its slot, and from the third
+turn on, 342 results in each seed, exactly 17 cycles from its offer. Counted
+in cycles with ``fifo_ready`` high, every phase except the sparse one reaches
+17 and 8 cycles in every seed. This includes the phase in which the FIFO is
+full most of the time, where few results (none for seed 2) see ``fifo_ready``
+high throughout. Seeds 1 and 2 give the same figures in the four-state
+simulator.
+
+=================================  ======================  ======================
+Figure                             in-block monitor        unit testbench
+=================================  ======================  ======================
+where the waits are seen           merger inside the       merger alone
+                                   block, by reference
+places inside the design           8                       0
+results counted                    25,481 (ten runs)       39,985 (three seeds)
+worst offer to write               17 cycles               17 cycles
+worst wait in the slot             8 cycles                8 cycles
+cycles counted                     ``res_ready`` high      ``fifo_ready`` high
+                                   throughout              cycles, any pattern
+=================================  ======================  ======================
+
+Checks seen failing
+~~~~~~~~~~~~~~~~~~~
+
+Neither run below is part of the repository. For the first, the testbench was
+copied outside the repository with the bound taken one cycle lower
+(``2 * WAIT_SLOT`` in place of ``2 * WAIT_SLOT + 1`` for ``WAIT_OFFERED``)
+and run from the copy::
+
+  $ BENCH_BUILD=$COPY/obj $COPY/tests/run_merger_bench.sh
+  FAIL seed=1 (0.0 s, exit 1)
+      [40208000 ps] MISMATCH source 4: result 524 not written 17 cycles after its first offer, 17 of them with fifo_ready high, above W_offered = 16
+  FAIL seed=2 (0.0 s, exit 1)
+      [352000 ps] MISMATCH source 3: result 9 not written 18 cycles after its first offer, 17 of them with fifo_ready high, above W_offered = 16
+
+For the second, a copy of the RTL outside the repository keeps the merger's
+pointer on its last winner (``pointer_q <= winner_index``) instead of moving
+it past the winner. Every seed stops in its first 25 cycles::
+
+  $ BENCH_RTL=$COPY/rtl tests/run_merger_bench.sh
+  FAIL seed=1 (0.0 s, exit 1)
+      [72000 ps] MISMATCH source 7: result 0 not written 9 cycles after it filled its slot, 9 of them with fifo_ready high, above W_slot = 8
+
+Each other check was seen to fail on its own copy, at the first message
+below (seed 1):
+
+==========================================  =====================================================
+Change                                      First failure
+==========================================  =====================================================
+bound one cycle higher in the testbench     worst case reached 17 cycles offered-to-write and 8
+                                            in the slot, not W_offered = 18 and W_slot = 8
+winner chosen with ``fifo_ready`` low       wrote 200000090f2e7672 with fifo_ready low
+slot not refilled as its result leaves      source 1: result 1 not taken, its slot empties in
+                                            this cycle
+offer taken into a full slot                source 2: result 1 moved into a slot whose result 0
+                                            stays
+take without an offer                       source 0: take 1 without an offer
+no write when slot 0 wins                   wrote nothing with a full slot and fifo_ready high
+slot 1 loads source 0's word                wrote 00000000ae0ba19a, which no full slot holds
+slot 8 never chosen                         source 8: result 0 not written 9 cycles after it
+                                            filled its slot, 9 of them with fifo_ready high,
+                                            above W_slot = 8
+slot valid bits not reset                   wrote 000008e0d2ad025c with every slot empty
+==========================================  =====================================================
+
+The last one passes the first reset, because the simulator starts every flop
+at zero, and fails at the reset that the run applies with every slot full.
+
+The unit testbench holds the merger to its bounds and to its write and refill
+rules, but not to the exact slot that wins each write, so a different fair
+order within both bounds would pass. It runs at 9 sources only, with
+``scan_en`` low. At the block level only W\ :sub:`slot` is checked, and only
+for the insert unit's slot.
 
 Station strap
 -------------
@@ -154,26 +241,45 @@ tool.
   the design over the ten bench runs, saw the same stack at all 346,000
   selects.
 
-Run time with the merger and strap checks
------------------------------------------
+Run time with the strap check and the merger unit testbench
+-----------------------------------------------------------
 
-The merger check runs at every core edge, and the insert run gains about 110
-cycles of rejects. ``tests/run_bench.sh`` was timed eight times each before
-and after the change, alternating, on a shared machine whose load moved the
-total between 15 and 21 s for either build. The difference lies within that
+The in-block monitor ran at every core edge, and the insert run gained about
+110 cycles of rejects. ``tests/run_bench.sh`` was then timed eight times each
+before and after the change, alternating, and machine load moved the total
+between 15 and 21 s for either build. The best of eight was 15.0 s before and
+15.2 s after, the median 16.6 s and 16.3 s, so the difference lay within that
 spread.
 
-=============================  ==============  ==============
-Figure                         before          after
-=============================  ==============  ==============
-all runs, best of eight        15.0 s          15.2 s
-all runs, median of eight      16.6 s          16.3 s
-strap fault runs               2               3
-results counted at the merger  not checked     25,481
-worst offer to write           not checked     17 cycles
-worst wait in the slot         not checked     8 cycles
-=============================  ==============  ==============
+With the monitor removed, ``tests/run_bench.sh`` was timed three times each
+with and without it, alternating. All 13 runs pass in both builds, with the
+same ``FIGURE`` lines (``visit_interval_cycles 4.000``, ``cycles_per_visit
+0.7359``, ``engine_visits 186765``, ``reference_visits 175433``). The merger
+unit testbench adds about 7 s of build and 0.3 s for its three seeds. Sign-off
+was run with ``--only design,bench,coverage,mutants`` on both builds:
 
-Sign-off's bench, coverage and mutant figures in the table above were not
-rerun for this change, so the line and branch coverage and the mutant counts
-with the merger check are not yet known.
+=============================  ==================  ==================
+Figure                         with monitor        monitor removed
+=============================  ==================  ==================
+all runs, three timings        17.3 to 19.3 s      17.4 to 17.6 s
+design check                   fails, 8 places     passes
+                               inside the design
+ten bench runs (simulation)    18.01 s             14.86 s
+lines covered                  99.08% (862)        99.08% (862)
+branches covered               97.91% (375)        97.91% (375)
+mutants caught, all            bench does not      29 of 30
+                               build
+mutants caught, control        bench does not      18 of 20
+                               build
+cycles per visit (workload)    0.7359              0.7359
+=============================  ==================  ==================
+
+The mutant check builds the testbench around each mutant, and the
+hierarchical references did not build there
+(``Can't find definition of 'u_core' in dotted scope/variable: 'dut.u_core'``).
+Without them the survivors are the same three as at the commit before the
+monitor (eb242bd): the two argued above and ``pending_q`` stuck at 1 in the
+clock-gate enable of entry 2 of context 2's stack. That third survivor is not
+argued here. The table under Run time gives 19 of 20 control mutants with one
+set aside, against 18 of 20 in both of these runs. The simulation times come
+from single sign-off runs under different machine load.

@@ -5,8 +5,6 @@ package scone_kdt_bench_pkg;
   import scone_pkg::*;
   import scone_kdt_ref_pkg::*;
 
-  typedef logic [15:0][63:0] merger_words_t;
-
   class scone_kdt_bench;
 
     virtual scone_kdt_pins pins;
@@ -42,7 +40,6 @@ package scone_kdt_bench_pkg;
     function new(virtual scone_kdt_pins bench_pins, real period_ns);
       pins = bench_pins;
       clk_period_ns = period_ns;
-      merger_clear();
     endfunction
 
     // ------------------------------------------------------------------
@@ -473,150 +470,6 @@ package scone_kdt_bench_pkg;
         first_accept_after_release = -1;
       end
       applied_rst_n = drive_rst_n;
-    endfunction
-
-    // ------------------------------------------------------------------
-    // Merger waits, seen at the merger's ports at every core edge
-
-    localparam int MERGER_MOST_SOURCES = 16;
-
-    // Result offered by each source and not yet taken
-    longint merger_offer_cycle [MERGER_MOST_SOURCES];
-    bit merger_offer_behind [MERGER_MOST_SOURCES];
-
-    // Result held in each slot
-    bit merger_slot_full [MERGER_MOST_SOURCES];
-    logic [63:0] merger_slot_word [MERGER_MOST_SOURCES];
-    longint merger_slot_offer [MERGER_MOST_SOURCES];
-    longint merger_slot_fill [MERGER_MOST_SOURCES];
-    bit merger_slot_behind [MERGER_MOST_SOURCES];
-
-    // First cycle of the current run of res_ready high, or -1
-    longint merger_ready_since = -1;
-    bit merger_armed = 0;
-
-    int merger_wait_slot = 0;
-    int merger_wait_offered = 0;
-    longint merger_measured = 0;
-    longint merger_measured_behind = 0;
-    longint merger_withdrawn = 0;
-    longint merger_worst_offered = 0;
-    longint merger_worst_in_slot = 0;
-    int merger_worst_source = -1;
-    longint merger_worst_time = 0;
-
-    function void merger_clear();
-      for (int s = 0; s < MERGER_MOST_SOURCES; s++) begin
-        merger_offer_cycle[s] = -1;
-        merger_offer_behind[s] = 0;
-        merger_slot_full[s] = 0;
-      end
-    endfunction
-
-    // A write is measured only when res_ready was high in every cycle from
-    // the one before the offer to the one before the write. The FIFO then has
-    // room in every cycle from the offer to the write, which both bounds
-    // assume. The slot bound is applied to every measured result, including
-    // those that moved in as their slot's previous result left.
-    function void merger_measure(int source, longint cycle);
-      longint offered;
-      longint in_slot;
-
-      if (merger_ready_since < 0 || merger_ready_since > merger_slot_offer[source] - 1)
-        return;
-      offered = cycle - merger_slot_offer[source];
-      in_slot = cycle - merger_slot_fill[source];
-      merger_measured++;
-      if (merger_slot_behind[source])
-        merger_measured_behind++;
-      if (offered > merger_worst_offered) begin
-        merger_worst_offered = offered;
-        merger_worst_source = source;
-        merger_worst_time = $time;
-      end
-      if (in_slot > merger_worst_in_slot)
-        merger_worst_in_slot = in_slot;
-      check(offered <= merger_wait_offered,
-            $sformatf("merger source %0d: %s written %0d cycles after it was first offered, above W_offered = %0d",
-                      source, show_result(merger_slot_word[source]), offered, merger_wait_offered));
-      check(in_slot <= merger_wait_slot,
-            $sformatf("merger source %0d: %s written %0d cycles after it filled its slot, above W_slot = %0d",
-                      source, show_result(merger_slot_word[source]), in_slot, merger_wait_slot));
-    endfunction
-
-    function void merger_edge(bit reset, int sources, logic [MERGER_MOST_SOURCES-1:0] valid,
-                              logic [MERGER_MOST_SOURCES-1:0] take, merger_words_t words, bit fifo_ready,
-                              bit write, logic [63:0] write_word, bit ready);
-      int written;
-      bit any_full;
-
-      merger_wait_slot = sources - 1;
-      merger_wait_offered = 2 * merger_wait_slot + 1;
-      if (reset) begin
-        merger_clear();
-        merger_armed = 1;
-      end else if (merger_armed) begin
-
-        // Room in the FIFO after a cycle of res_ready, and no idle cycle
-        any_full = 0;
-        for (int s = 0; s < sources; s++)
-          any_full |= merger_slot_full[s];
-        if (merger_ready_since >= 0)
-          check(fifo_ready, "result FIFO full one cycle after res_ready was high");
-        if (fifo_ready && any_full)
-          check(write, "merger wrote nothing with a full slot and room in the FIFO");
-
-        // Find the slot that holds the written word
-        written = -1;
-        if (write) begin
-          for (int s = 0; s < sources; s++)
-            if (merger_slot_full[s] && merger_slot_word[s] === write_word) begin
-              if (written >= 0)
-                fail($sformatf("merger slots %0d and %0d both hold %h", written, s, write_word));
-              written = s;
-            end
-          if (written < 0) begin
-            fail($sformatf("merger wrote %h, which no full slot holds", write_word));
-          end else begin
-            merger_measure(written, core_cycle);
-            merger_slot_full[written] = 0;
-          end
-        end
-
-        // Offers, and moves into the slots
-        for (int s = 0; s < sources; s++) begin
-          if (valid[s] && merger_offer_cycle[s] < 0) begin
-            merger_offer_cycle[s] = core_cycle;
-            merger_offer_behind[s] = merger_slot_full[s] || s == written;
-          end
-          if (take[s]) begin
-            check(!merger_slot_full[s], $sformatf("merger source %0d moved into its slot while it was full", s));
-            merger_slot_full[s] = 1;
-            merger_slot_word[s] = words[s];
-            merger_slot_offer[s] = merger_offer_cycle[s];
-            merger_slot_fill[s] = core_cycle + 1;
-            merger_slot_behind[s] = merger_offer_behind[s];
-            merger_offer_cycle[s] = -1;
-          end else if (!valid[s] && merger_offer_cycle[s] >= 0) begin
-            merger_withdrawn++;
-            merger_offer_cycle[s] = -1;
-          end
-        end
-      end
-
-      if (ready !== 1'b1)
-        merger_ready_since = -1;
-      else if (merger_ready_since < 0)
-        merger_ready_since = core_cycle;
-    endfunction
-
-    function void merger_report();
-      check(merger_measured > 0, "merger wait: no result was measured in this run");
-      $display("[%0t ps] merger wait: worst %0d cycles offered-to-write (source %0d at %0t ps) and %0d in the slot, over %0d results with res_ready high, %0d of them offered to a full slot, bounds %0d and %0d",
-               $time, merger_worst_offered, merger_worst_source, merger_worst_time, merger_worst_in_slot,
-               merger_measured, merger_measured_behind, merger_wait_offered, merger_wait_slot);
-      if (merger_withdrawn > 0)
-        $display("[%0t ps] merger wait: %0d offers withdrawn before they were taken", $time, merger_withdrawn);
     endfunction
 
     // ------------------------------------------------------------------
@@ -1647,8 +1500,8 @@ package scone_kdt_bench_pkg;
                num_contexts, worst_latency, alone_latency);
 
       // Rejected inserts back to back under the same streams. The insert
-      // unit's slot then refills as soon as it is written, so every slot
-      // stays full and a context's result waits the full W_offered.
+      // unit's slot refills as soon as it is written, which keeps every
+      // merger slot full for a while.
       start_cycle = core_cycle;
       for (int i = 0; i < 12; i++)
         push_op(OP_INSERT, point, 0);
@@ -1656,8 +1509,6 @@ package scone_kdt_bench_pkg;
       while (!latency_by_tag.exists(tag) && core_cycle - start_cycle < 4000)
         @(negedge pins.clk);
       check(latency_by_tag.exists(tag), "rejected inserts back to back not answered");
-      $display("[%0t ps] 12 rejected inserts back to back under %0d radius streams: merger wait so far %0d cycles offered-to-write",
-               $time, num_contexts, merger_worst_offered);
 
       for (int i = num_contexts; i < 2 * DIMS; i++) begin
         random_point(POINTS_FULL, point);
@@ -2657,7 +2508,6 @@ package scone_kdt_bench_pkg;
       wait_quiet(100000, "end of run");
       core_cycles(200);
       check(pending.size() == 0, "requests still outstanding at the end");
-      merger_report();
       $display("[%0t ps] %s: %0d checks, %0d requests, %0d results, %0d ring answers, %0d errors", $time,
                test_name, checks, requests_accepted, results_checked, ring_flits_answered, errors);
       if (errors == 0 && checks > 0)

@@ -86,15 +86,10 @@ module scone_kdt_tb;
     end
   end
 
-  // Count rising edges, and follow the merger's ports at each one
+  // Count rising edges
   always @(posedge pins.clk)
-    if (pins.clocks_running === 1'b1 && bench != null) begin
+    if (pins.clocks_running === 1'b1 && bench != null)
       bench.core_posedge();
-      bench.merger_edge(dut.u_core.u_merger.reset, $bits(dut.u_core.u_merger.source_valid),
-                        dut.u_core.u_merger.source_valid, dut.u_core.u_merger.source_take,
-                        dut.u_core.u_merger.source_data, dut.u_core.u_merger.fifo_ready,
-                        dut.u_core.u_merger.fifo_write, dut.u_core.u_merger.fifo_data, res_ready);
-    end
 
   always @(posedge pins.ring_clk)
     if (pins.clocks_running === 1'b1 && bench != null)

@@ -110,7 +110,6 @@ for run in "${runs[@]}"; do
     grep -m 3 -e "MISMATCH" -e "%Error" "$log" | sed 's/^/    /'
   fi
   grep "^FIGURE" "$log" | sed 's/^/    /'
-  grep "\] merger wait: worst" "$log" | sed 's/^\[[^]]*\] /    /'
 done
 
 # Strap runs pass when the strap check stops them
