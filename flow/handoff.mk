@@ -35,7 +35,8 @@ define handoff_session
 endef
 
 .PHONY: handoff $(HANDOFF_DIR)/vt_counts.rst
-.SECONDARY: $(HANDOFF_MODES:%=$(HANDOFF_WORK)/slack_%.txt)
+.SECONDARY: $(HANDOFF_MODES:%=$(HANDOFF_WORK)/slack_%.txt) \
+	$(foreach side,block view,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/port_slack_$(side)_$(mode)_%.txt)))
 
 HANDOFF_VIEW_CHECKS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/view_check_$(mode)_%.txt))
 
@@ -93,12 +94,15 @@ $(HANDOFF_DIR)/vt_counts.rst: scripts/vt_counts.py $(HANDOFF_SOURCE_DEF)
 	$(PYTHON) scripts/vt_counts.py closed=$(HANDOFF_CLOSED_DEF) recovered=$(HANDOFF_SOURCE_DEF) --output $@
 
 # Read the views back
+# A report is kept only when its check passes, so that a failed check is
+# run again rather than taken as done.
 HANDOFF_INSERTION := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/insertion_$(mode)_%.txt))
 $(HANDOFF_DIR)/views.txt: scripts/read_views.py $(HANDOFF_DIR)/scone_kdt.lef $(HANDOFF_SOURCE_DEF) $(HANDOFF_LIBS) $(HANDOFF_INSERTION)
 	$(PYTHON) scripts/read_views.py --lef $(HANDOFF_DIR)/scone_kdt.lef --tech-lef $(HANDOFF_TECH_LEF) --supply-layer M9 \
 		--def $(HANDOFF_SOURCE_DEF) --slow $(HANDOFF_DIR)/scone_kdt_func_SS.lib --fast $(HANDOFF_DIR)/scone_kdt_func_FF.lib \
 		--shift-slow $(HANDOFF_DIR)/scone_kdt_shift_SS.lib --shift-fast $(HANDOFF_DIR)/scone_kdt_shift_FF.lib \
-		--insertion $(HANDOFF_INSERTION) --output $@
+		--insertion $(HANDOFF_INSERTION) --output $@.new
+	mv $@.new $@
 
 # Show the read-back failing on a shift view whose scan_en has lost its arcs
 $(HANDOFF_WORK)/bad_views.txt: scripts/read_views.py scripts/bad_inputs.py $(HANDOFF_DIR)/views.txt
@@ -140,7 +144,8 @@ $(HANDOFF_WORK)/port_slack_%.txt: flow/handoff_port_slack.tcl $(HANDOFF_DB) $(HA
 # The view may read at most 2 ps more slack than the block at any port
 $(HANDOFF_WORK)/view_check_%.txt: scripts/view_check.py $(HANDOFF_WORK)/port_slack_block_%.txt $(HANDOFF_WORK)/port_slack_view_%.txt
 	$(PYTHON) scripts/view_check.py compare --block $(HANDOFF_WORK)/port_slack_block_$*.txt \
-		--view $(HANDOFF_WORK)/port_slack_view_$*.txt --label "$(subst _, ,$*)" --tolerance 2 --output $@
+		--view $(HANDOFF_WORK)/port_slack_view_$*.txt --label "$(subst _, ,$*)" --tolerance 2 --output $@.new
+	mv $@.new $@
 
 # Show the comparison failing on the FF view taken for the SS one
 $(HANDOFF_WORK)/bad_view_check.txt: scripts/view_check.py $(HANDOFF_WORK)/port_slack_block_func_SS.txt $(HANDOFF_WORK)/port_slack_view_func_FF.txt
