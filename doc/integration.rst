@@ -74,7 +74,7 @@ Floorplan and power
 ===================
 
 The outline and the notch are those of the Scone-KDT specification, section
-Floorplan, and the LEF abstract carries them. The abstract of run H1 shows a
+Floorplan, and the LEF abstract carries them. The abstract of run H3 shows a
 macro of 243.972 x 152.550 um with 368 signal pins: 162 on the west edge
 (``req_*``), 102 on the south edge (``res_*``, ``clk``, ``rst_n`` and the scan
 and test pins) and 104 on the north edge (``ring_*``), none on the east edge
@@ -87,7 +87,7 @@ in the abstract before you place the engine.
 VDD and VSS leave the block as the M9 straps of its M8 and M9 mesh, 22 shapes
 for VDD and 23 for VSS. Connect the chip's grid to every strap. Fed at those
 pins, the recovered block drops 1.38% (9.63 mV) on VDD and 1.37% (9.62 mV) on
-VSS at the workload's power (run R1s, an estimate because the macros' power is
+VSS at the workload's power (run F6, an estimate because the macros' power is
 the specification's figure), which is its share of the 2% per rail. The chip's
 own drop to the pins comes on top. The block uses M1 to M7 for signals, and M8
 and M9 for supply only.
@@ -98,9 +98,9 @@ Clock insertion delay
 
 The port budgets count from the mean arrival of ``clk`` at the block's
 registers, so balance the chip's tree to that insertion delay and not to the
-clock pin. Sign-off of the recovered block (run R1s) measures it at 199.5 ps
+clock pin. Sign-off of the recovered block (run F6) measures it at 199.5 ps
 at SS and 129.0 ps at FF, with 35.8 ps of skew between the registers. The
-functional Liberty views of run H2 hold the clock tree as a path of 168.4 to
+functional Liberty views of run H3 hold the clock tree as a path of 168.4 to
 242.9 ps at SS and 108.6 to 156.5 ps at FF. ``ring_clk`` reaches its registers after 115.2
 ps at SS and 74.8 ps at FF on average.
 
@@ -118,7 +118,7 @@ Hand-off
 ========
 
 ``make handoff`` builds the views into ``build/handoff`` from the recovered
-database. Run H2 built them from the layout of run F4:
+database. Run H3 built them from the recovered layout of run F6:
 
 ===========================  =================================================
 View                         Contents
@@ -183,7 +183,7 @@ scan ports carry budgets of the 10 ns shift clock. The functional analysis
 would report both as failures at 1.125 GHz. The model writer produces no
 mode-dependent arcs, so each chip mode reads the views of its own mode.
 
-Read back at the smallest index of their tables (run H2):
+Read back at the smallest index of their tables (run H3):
 
 ====================================  ===================  ===================
 Arc                                   SS                   FF
@@ -207,7 +207,7 @@ wrapper, and through the routed block with its extracted wires, under the
 same constraints with the port delays counted from the clock ports. It fails
 a view that reads more than 2 ps more slack than the block at any port, or
 leaves untimed a port that the block times, and it is shown failing on the
-FF view taken for the SS one. In run H2 every port timed on both sides agreed
+FF view taken for the SS one. In run H3 every port timed on both sides agreed
 within 0.6 ps in both modes and at both corners, with one expected exception:
 the shift views read 185.3 ps (SS) and 87.0 ps (FF) less hold slack on
 ``rst_n`` than the block, because they keep the hold paths into the first
@@ -219,15 +219,16 @@ from ``rst_n`` (888.8 ps) and from ``ring_rst_n`` and ``ring_station``
 ``scan_in`` and ``test_mode``. The views' setup arcs already take the block's
 clock insertion off, so a chip constraint of that kind on these pins reads
 up to the insertion more slack than the block has (177.8 ps on ``rst_n`` and
-148.0 ps on ``scan_in`` at SS in run V1, which kept the exceptions as
+148.0 ps on ``scan_in`` at SS in run V2, which kept the exceptions as
 written). Count the clock latency in such constraints at the chip. The
 comparison in ``make handoff`` does so on both sides.
 
 Vt counts
 ---------
 
-The closed design (run L8) holds 65,446 cells: 2,959 SLVT (4.5%), 62,487 LVT
-(95.5%) and no RVT. The recovery (run R1) swaps 55,363 of them to RVT in
-place and leaves 2,459 SLVT (3.8%), 7,624 LVT (11.6%) and 55,363 RVT (84.6%).
+Counted in run H3, the closed design of run F6 holds 65,446 cells: 2,959 SLVT
+(4.5%), 62,487 LVT (95.5%) and no RVT. Its recovery swaps 55,363 of them to
+RVT in place and leaves 2,459 SLVT (3.8%), 7,624 LVT (11.6%) and 55,363 RVT
+(84.6%).
 The counts by unit are in the generated table "Vt counts", which is committed
 beside the run table.

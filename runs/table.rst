@@ -27,3 +27,11 @@ run that decided something has a record beside this table.
    H1, "hand-off views of R1", views, , , , , , , "LEF, Liberty SS and FF, SDC, netlist, SPEF, Vt counts; read back"
    F1, "make signoff --record from a clean checkout of bfa37b3", sign-off and own checks, "+21.5, +18.9", 0, "+8.2, +9.9", 0, pass, "10,809", "SIGNOFF PASS for scone_kdt (27 checks) and scone_kdt_recovery (28 checks); own checks PASS on both; 31.5 min after the layouts"
    F2, "make signoff --release from a clean checkout of e452ccd", sign-off and own checks, "+21.5, +18.9", 0, "+8.2, +9.9", 0, pass, "10,809", "08_release.rst: SIGNOFF PASS for scone_kdt (28 checks) and scone_kdt_recovery (29 checks) with the release bars; own checks PASS on both; release 1.0"
+   F3, "make signoff from a clean checkout of 8ce5422, beside the locked limits", sign-off and own checks, , , , , , , "09_release_1_0_1.rst: FAIL for both (design: bench reaches inside the design; mutants, gatesim, power, ir, record could not build it); merger check moved to a unit testbench"
+   F4, "make signoff from a clean checkout of 2db0e6f, beside the locked limits", sign-off and own checks, "+21.5, +18.9", 0, "+8.2, +9.9", 0, pass, "10,809", "SIGNOFF PASS for scone_kdt (29 checks) and scone_kdt_recovery (30 checks), lock and record included; own checks PASS on both; bench figures equal the record; 49.6 min"
+   F5, "make signoff --release from a clean checkout of 2db0e6f, beside the locked limits", sign-off and own checks, "+21.5, +18.9", 0, "+8.2, +9.9", 0, pass, "10,809", "SIGNOFF PASS with the release bars (29 and 30 checks); own checks PASS on both; 46.5 min; superseded by F6"
+   H2, "make handoff in F5's checkout", views, , , , , , , "every view built, read back and compared with the block; PASS"
+   V1, "make -k handoff with --keep-latency-exceptions in F5's checkout", views, , , , , , , "view comparison FAIL as expected: views 177.8 ps too kind on rst_n (func SS); a second make took the failed comparison report of func SS as done, which 0cf5024 mends"
+   F6, "make signoff --release from a clean checkout of 0cf5024, beside the locked limits (release 1.0.1)", sign-off and own checks, "+21.5, +18.9", 0, "+8.2, +9.9", 0, pass, "10,809", "09_release_1_0_1.rst: SIGNOFF PASS with the release bars for scone_kdt (29 checks) and scone_kdt_recovery (30 checks), lock and record included; own checks PASS on both; 43.0 min; release 1.0.1"
+   H3, "make handoff in F6's checkout", views, , , , , , , "every view built and read back; all four timing views within 0.6 ps of the block at every port but the shift hold of rst_n (185.3 ps pessimistic); both bad inputs fail"
+   V2, "make -k handoff with --keep-latency-exceptions in F6's checkout", views, , , , , , , "view comparison FAIL as expected at every mode and corner: views up to 177.8 ps too kind (rst_n, func SS) and 148.0 ps (scan_in, shift SS)"
