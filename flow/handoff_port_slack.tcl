@@ -17,22 +17,8 @@ define_corners $corner
 
 # Read the routed block with its wires, or the view inside a bare wrapper
 if {$side eq "block"} {
-  read_lef $tech_lef
-  foreach flavor $vt_flavors {
-    read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
-  }
-  foreach macro $macro_masters {
-    read_lef $platform_dir/lef/$macro.lef
-  }
-  foreach flavor $vt_flavors {
-    foreach group $cell_groups {
-      set files [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavor}VT_${tag}_nldm_*]]
-      read_liberty -corner $corner [lindex $files 0]
-    }
-  }
-  foreach macro $macro_masters {
-    read_liberty -corner $corner $platform_dir/lib/NLDM/$macro.lib
-  }
+  read_cell_lefs
+  read_cell_libraries $corner $tag
   read_db $layout_dir/10_final.odb
   read_sdc $::env(HANDOFF_CHECK_SDC)
   source $platform_dir/setRC.tcl

@@ -14,23 +14,9 @@ set corner [lindex [dict filter $corners value $tag] 0]
 if {$corner eq ""} {
   error "Hand-off: no corner with the tag $tag"
 }
-read_lef $tech_lef
-foreach flavor $vt_flavors {
-  read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
-}
-foreach macro $macro_masters {
-  read_lef $platform_dir/lef/$macro.lef
-}
+read_cell_lefs
 define_corners $corner
-foreach flavor $vt_flavors {
-  foreach group $cell_groups {
-    set files [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavor}VT_${tag}_nldm_*]]
-    read_liberty -corner $corner [lindex $files 0]
-  }
-}
-foreach macro $macro_masters {
-  read_liberty -corner $corner $platform_dir/lib/NLDM/$macro.lib
-}
+read_cell_libraries $corner $tag
 
 # Time the routed design
 # The constraints carry no driving cells, which the model would otherwise

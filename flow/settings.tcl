@@ -106,3 +106,28 @@ set hold_margin 5
 set signal_layers M2-M7
 set clock_layers M4-M7
 set route_adjustment 0.25
+
+# Cell views
+proc read_cell_lefs {} {
+  read_lef $::tech_lef
+  foreach flavor $::vt_flavors {
+    read_lef $::platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+  }
+  foreach macro $::macro_masters {
+    read_lef $::platform_dir/lef/$macro.lef
+  }
+}
+
+# Read the timing views of one corner
+# The memories have one view only, so it serves every corner.
+proc read_cell_libraries {corner tag} {
+  foreach flavor $::vt_flavors {
+    foreach group $::cell_groups {
+      set files [lsort [glob $::platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavor}VT_${tag}_nldm_*]]
+      read_liberty -corner $corner [lindex $files 0]
+    }
+  }
+  foreach macro $::macro_masters {
+    read_liberty -corner $corner $::platform_dir/lib/NLDM/$macro.lib
+  }
+}

@@ -4,27 +4,12 @@ source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $thread_count
 
 # Read technology and cell views
-read_lef $tech_lef
-foreach flavor $vt_flavors {
-  read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
-}
-foreach macro $macro_masters {
-  read_lef $platform_dir/lef/$macro.lef
-}
+read_cell_lefs
 
 # Read timing views
-# The memories have one view only, so it serves both corners.
 define_corners {*}[dict keys $corners]
 dict for {corner tag} $corners {
-  foreach flavor $vt_flavors {
-    foreach group $cell_groups {
-      set files [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavor}VT_${tag}_nldm_*]]
-      read_liberty -corner $corner [lindex $files 0]
-    }
-  }
-  foreach macro $macro_masters {
-    read_liberty -corner $corner $platform_dir/lib/NLDM/$macro.lib
-  }
+  read_cell_libraries $corner $tag
 }
 
 proc apply_timing_setup {} {
