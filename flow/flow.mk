@@ -115,3 +115,35 @@ timing-correlation: scripts/timing_correlation.py scripts/timing_correlation.tcl
 	$(PYTHON) scripts/timing_correlation.py --signoff $(CORRELATION_SIGNOFF) --work $(CORRELATION_DIR) \
 		--output $(CORRELATION_DIR)/correlation.rst \
 		-- env $(LAYOUT_ENV) $(LAYOUT_TOOL) scripts/timing_correlation.tcl
+
+# Hold-repair buffers, standard-cell area and standard-cell power by cell group, against the
+# layout of an earlier release. REFERENCE_BUILD is that release's build folder after its
+# make signoff, and the power of each layout is sign-off's figure per instance.
+REFERENCE_BUILD ?=
+FIGURES_DIR ?= build/figures
+FIGURES_SIGNOFF ?= build/signoff/scone_kdt
+FIGURES_MAX_HOLD_BUFFERS ?= 4700
+FIGURES_POWER_CUT ?= 5
+GROUPS_RUN = FLOW_HOME=$(FLOW_HOME) $(LAYOUT_TOOL) scripts/cell_groups.tcl
+
+.PHONY: cell-figures hold-correlation
+
+cell-figures: scripts/cell_groups.tcl scripts/cell_figures.py
+	@test -n "$(REFERENCE_BUILD)" || { echo "cell figures: give REFERENCE_BUILD, the build folder of the earlier release"; exit 1; }
+	@mkdir -p $(FIGURES_DIR)
+	GROUPS_DEF=$(REFERENCE_BUILD)/layout/scone_kdt.def GROUPS_OUT=$(abspath $(FIGURES_DIR))/reference_groups.tsv \
+		$(GROUPS_RUN) > $(FIGURES_DIR)/reference_groups.log 2>&1 || { tail -5 $(FIGURES_DIR)/reference_groups.log; exit 1; }
+	@grep '^cell groups:' $(FIGURES_DIR)/reference_groups.log
+	GROUPS_DEF=$(LAYOUT_DIR)/scone_kdt.def GROUPS_OUT=$(abspath $(FIGURES_DIR))/groups.tsv \
+		$(GROUPS_RUN) > $(FIGURES_DIR)/groups.log 2>&1 || { tail -5 $(FIGURES_DIR)/groups.log; exit 1; }
+	@grep '^cell groups:' $(FIGURES_DIR)/groups.log
+	$(PYTHON) scripts/cell_figures.py --output $(FIGURES_DIR)/cell_figures.rst \
+		--layout reference $(FIGURES_DIR)/reference_groups.tsv $(REFERENCE_BUILD)/signoff/scone_kdt/power/instances.tsv \
+		--layout this $(FIGURES_DIR)/groups.tsv $(FIGURES_SIGNOFF)/power/instances.tsv \
+		--max-hold-buffers $(FIGURES_MAX_HOLD_BUFFERS) --power-cut $(FIGURES_POWER_CUT)
+
+# Flow hold slack against sign-off's at every endpoint, both modes, SS and FF
+hold-correlation: scripts/hold_correlation.py scripts/hold_correlation.tcl
+	$(PYTHON) scripts/hold_correlation.py --signoff $(CORRELATION_SIGNOFF) --work $(CORRELATION_DIR) \
+		--output $(CORRELATION_DIR)/hold_correlation.rst \
+		-- env $(LAYOUT_ENV) $(LAYOUT_TOOL) scripts/hold_correlation.tcl
