@@ -474,10 +474,15 @@ the power grid is built (ASAP7's SDFH, same Vt and drive, with only a QN output,
 flop inverts the shifted bit). The chains are stitched by location after a
 first global placement. The core-domain flops are sorted from west to east and
 cut into 15 stripes of equal count, chains 0 to 14 of 1,009 or 1,010 flops at
-``NUM_CONTEXTS`` = 8. Each stripe runs north along its west half and south
-along its east half. Chain 15 holds the 405 ring-domain flops in the same
-order. No chain mixes clocks, and each chain ends in a buffer at its
-``scan_out`` pin.
+``NUM_CONTEXTS`` = 8. Within a stripe the flops are grouped by clock branch:
+those behind one clock gate, and those of the free clock in each 20 um
+square. The groups are taken in serpentine order (north along the west half
+of the stripe, south along the east half), and so are the flops within each
+group. A hop between two branches carries their skew into its hold check, up
+to 25 ps, and took a hold buffer on most hops when the chains followed
+location alone. Chain 15 holds the 405 ring-domain flops in the same order.
+No chain mixes clocks, and each chain ends in a buffer at its ``scan_out``
+pin.
 
 In mode ``shift`` both clocks run at 10 ns, ``scan_en`` = 1 selects the scan
 inputs and opens every clock gate through its SE pin, and ``test_mode`` = 1
@@ -518,11 +523,13 @@ the west-facing pins of its partner. The pairs stand back to back with a
 row, 42 um tall, directly under the notch and flush with the east core edge,
 as two pairs built the same way. Every macro has a 1.08 um halo.
 
-A channel holds its pair's address and write-data registers, read muxes and
-about five hold buffers per macro input. For a point pair that is about 1,380
-hold buffers (80 um\ :sup:`2`), 148 flops (53 um\ :sup:`2`) and 256 mux cells
-(34 um\ :sup:`2`), about 4 um of width at 50% density along the 84 um of
-pins. The channels are made 17.28 um wide, leaving 15.1 um of rows inside the
+A channel holds its pair's address and write-data registers and read muxes,
+sized in the plan with about five hold buffers per macro input: for a point
+pair about 1,380 hold buffers (80 um\ :sup:`2`), 148 flops (53 um\ :sup:`2`)
+and 256 mux cells (34 um\ :sup:`2`), about 4 um of width at 50% density along
+the 84 um of pins. The memories' own clock branches have since removed most of
+those buffers (section Timing budgets), which leaves the channels room to
+spare. The channels are made 17.28 um wide, leaving 15.1 um of rows inside the
 halos, because tap insertion gives no taps to rows narrower than 14 um beside
 a macro. The units are placed by timing-driven global placement at a target
 density of 0.62, with no regions, and the macros and pins set where they go.
@@ -550,16 +557,58 @@ Clock tree and power grid
 =========================
 
 The ``clk`` tree has its root at the pin by the inner corner of the L and is
-built from SLVT buffers (BUFx4, BUFx8 and BUFx12f, with a BUFx16f at the
-root). The eight macro clock pins are taken off the net while the tree is
-built, because a tree balanced to them would clock the macros well ahead of
-the registers around them, and hold repair would pay for the difference. Each
-macro then gets a copy of the leaf buffer that clocks the nearest register of
-its own clock, fed from the same net and placed beside the macro's clock pin.
-The macro keeps that register's latency without loading its leaf with 25 fF.
-Hold is repaired on the built tree with a 5 ps margin, then setup. The
-``ring_clk`` tree is built the same way and is small. Clocks are routed on M4
-to M7.
+built from LVT BUFx4 and BUFx8, with a BUFx16f at the root, to a clock
+transition limit of 70 ps at SS. The clock tree drew a quarter of the
+standard-cell power when it was built from SLVT BUFx4 to BUFx12f. LVT cells
+switch with about a fifth less internal energy than SLVT cells of the same
+drive (2.9 against 3.4 fJ per edge for a BUFx12f at 23 fF in the kit's TT
+tables), and the smaller buffers also load their parents less (0.55 and
+0.88 fF of input against 2.4 fF for a BUFx12f). The limit then sets how far
+each buffer may drive.
+The ``ring_clk`` tree is built the same way and is small. Clocks are routed on
+M4 to M7.
+
+The transition limit comes from what the clock pins need at SS:
+
+===========================  =====================================================
+Clock pin                    Need at SS
+===========================  =====================================================
+clock gate (ICG) enable      setup 42.3 ps at a 20 ps edge, 45.9 at 40, 53.9 at
+                             80, so 10 ps more than at a sharp edge by about 72 ps
+register (SDFHx1)            clock-to-output 63.1 ps at 20 ps, 73.7 at 80; setup
+                             falls from 21.8 to 16.3 ps over the same range
+memory clock                 view characterized from 9 to 227 ps
+typical corner               sign-off allows 60 ps at TT, and the clock buffers'
+                             output transition at SS is 1.33 to 1.48 times that
+                             at TT, so 60 ps at TT allows at least 80 ps at SS
+===========================  =====================================================
+
+The clock gate's enable binds, so the limit is 70 ps at SS on every clock
+path in both modes (``set_max_transition -clock_path``). The tree builder
+aims at it, and the project's clock-tree check reads the slew at every pin of
+both trees (buffers, gates, memory drivers, register and memory clock pins)
+at SS and FF in both modes on both final layouts, and fails above it.
+
+The eight memory clock pins are taken off the net while the tree is built.
+Each row of memories (the four point macros under the north edge, the four
+node macros under the notch) then gets a branch of its own. It starts from the
+net of the register tree that can reach the row earliest, counting the
+earliest arrival at FF and 0.37 ps per um of repeated M5 wire, runs along an
+L with a BUFx16f at least every 60 um to a trunk buffer beside the row, and
+ends in one BUFx16f at each memory's clock pin. A single driver for a row
+left its far memories 50 ps behind on the resistive wire to four 25 fF pins.
+The memories so lead the registers, by as much as the register tree is
+deeper than the branch (section Timing budgets gives the figures and their
+bounds).
+
+Hold is repaired after setup at each stage (clock tree, global route and the
+ECO on the routed design), in mode ``func`` and then with the ``shift``
+constraints, and setup and hold once more after that, because hold repair
+under the shift constraints sees 10 ns of setup slack on functional paths and
+may pad them. Hold repair aims at a 4 ps margin and may use the LVT delay
+cells HB1xp67 to HB4xp67, which give two to three times a BUFx2's delay for
+its area. No other repair may use them, since setup repair takes them as weak
+buffers.
 
 The grid has these layers, all but the rails at a 10.8 um pitch unless noted:
 
@@ -608,9 +657,35 @@ outside, and the scan inputs are held by case analysis.
 
 The macros need 50 ps of hold from their typical-only view, 55 ps with the
 10% derate, plus 8 ps of hold uncertainty, at every corner. They have
-(8 + 32 + 2) x 4 + (8 + 128 + 2) x 4 = 720 inputs, and at about five hold
-buffers each that is about 3,600 buffers. Figures that rest on the macro
-view are estimates.
+(8 + 32 + 2) x 4 + (8 + 128 + 2) x 4 = 720 inputs. Clocked with the
+registers' latency, they were short of hold by up to 70.8 ps at FF (median
+36 ps), which took 1,341 hold buffers. Their own clock branches therefore
+clock them ahead of the registers. The lead may grow until one of these runs
+out:
+
+==========================  ===========================================  ==========
+Path                        Slack with the registers' latency             Lead
+==========================  ===========================================  ==========
+write (register to memory)  348 ps of setup at SS                         takes it
+read (memory to register)   410 ps of setup at SS                         adds to it
+read hold                   196 ps of clock-to-read-data at FF (218 ps    takes it
+                            less the 10% early derate), less a register's
+                            hold and the 8 ps of uncertainty
+==========================  ===========================================  ==========
+
+So the lead must stay under about 300 ps at SS and 150 ps at FF, and it
+removes the hold buffers wherever it exceeds a memory input's shortfall.
+The branches give the node macros a lead of about 100 ps at SS and 55 ps at
+FF, and the point macros, which lie farther from the tree's early nets, about
+50 ps and 15 ps. Figures that rest on the macro view are estimates.
+
+Hold is repaired to a 4 ps margin over the 8 ps of hold uncertainty. The
+margin covers the flow's optimism against sign-off, measured at every
+endpoint of release 1.0.1's closed layout (run record "Hold buffers, power and
+hold correlation of release 1.0.1"): on the 17,173 register pins that came
+within 30 ps at FF the flow read +0.47 ps on average, +2.8 ps at the 99.9th
+percentile and at most +3.8 ps above sign-off. Memory pins read up to 7 ps
+kind, but they now end far from the margin.
 
 
 Vt plan

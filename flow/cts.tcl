@@ -6,97 +6,152 @@ open_stage 5_place
 set block [ord::get_db_block]
 
 # Take the memories off the clock while the tree is built
-# Left on, they get a macro tree of their own that clocks them well ahead of
-# the registers around them, and hold repair then pays for the difference.
+# Left on, they join the register tree at its leaves, where their 50 ps of hold
+# costs about five hold buffers on each input.
 set memory_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   set pin [$inst findITerm clk]
-  set net [$pin getNet]
-  set registers {}
-  foreach iterm [$net getITerms] {
-    set sink [$iterm getInst]
-    set master [[$sink getMaster] getName]
-    if {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* $master] && ![[$sink getMaster] isBlock]} {
-      lappend registers $sink
-    }
-  }
-  lappend memory_clocks [list $inst $net $registers]
+  lappend memory_clocks [list $inst [$pin getNet]]
   $pin disconnect
 }
 
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer
-
-# Hang each memory on the register tree
-# Each gets a copy of the leaf buffer that clocks the nearest register of its
-# own clock, fed from the same net and placed at its clock pin, so that it
-# keeps the registers' latency without loading their leaf with 25 fF.
-set count 0
-foreach entry $memory_clocks {
-  lassign $entry inst net registers
-  lassign [[$inst findITerm clk] getAvgXY] found x y
-  set nearest ""
-  set best ""
-  foreach register $registers {
-    lassign [$register getLocation] register_x register_y
-    set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
-    if {$best eq "" || $distance < $best} {
-      set best $distance
-      set nearest $register
-    }
-  }
-  if {$nearest eq ""} {
-    [$inst findITerm clk] connect $net
-    puts "Clock: [$inst getName] has no register of its own clock, so it stays on [$net getName]"
-    continue
-  }
-  set leaf [[$nearest findITerm CLK] getNet]
-  foreach iterm [$leaf getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  foreach iterm [$driver getITerms] {
-    if {[$iterm isInputSignal]} {
-      set parent [$iterm getNet]
-    }
-  }
-  set buffer [odb::dbInst_create $block [$driver getMaster] "memory_clock_buffer_$count"]
-  set memory_net [odb::dbNet_create $block "memory_clock_$count"]
-  $memory_net setSigType CLOCK
-  foreach iterm [$buffer getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm connect $parent
-    } elseif {[$iterm isOutputSignal]} {
-      $iterm connect $memory_net
-    }
-  }
-  [$inst findITerm clk] connect $memory_net
-  set box [$inst getBBox]
-  set offset [expr {round(($macro_halo + 0.5) * [$block getDbUnitsPerMicron])}]
-  if {abs($x - [$box xMin]) < abs($x - [$box xMax])} {
-    set x [expr {[$box xMin] - $offset}]
-  } else {
-    set x [expr {[$box xMax] + $offset}]
-  }
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  puts "Clock: [$inst getName] hangs on [$parent getName] beside [$driver getName]"
-  incr count
-}
-detailed_placement
-
-# Read the port budgets again against the built tree
 set ::clock_tree_built 1
 estimate_parasitics -placement
 update_port_budgets
 
-# Repair hold, then setup, on the built tree
-repair_timing -hold -hold_margin $hold_margin
-repair_shift_hold
-repair_timing -setup
+# Clock the memories from the root of the tree, ahead of the registers
+# The memories need 50 ps of hold at every corner, while their write paths have
+# slack to spare. Each row of memories gets a branch of its own from the root
+# net: repeaters along the way and one driver beside the row, so that the
+# memories lead the registers by about the depth of the register tree below
+# the root.
+proc new_clock_buffer {name input x y} {
+  global block clock_root_buffer
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set step [expr {$memory_clock_step * $dbu}]
+set offset [expr {round(($macro_halo + 0.5) * $dbu)}]
+set rows {}
+foreach entry $memory_clocks {
+  lassign $entry inst net
+  lassign [[$inst findITerm clk] getAvgXY] found x y
+  dict lappend rows [$net getName] [list $inst $x $y]
+}
+set count 0
+dict for {clock_net members} $rows {
+  # List the nets of the register tree with their driver and earliest arrival
+  set tree_nets {}
+  set pending [list [$block findNet $clock_net]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        set output [$inst findITerm Y]
+        lassign [$inst getLocation] x y
+        lappend tree_nets [list [$output getNet] $x $y [get_property [get_pins [$inst getName]/Y] arrival_min_rise]]
+        lappend pending [$output getNet]
+      }
+    }
+  }
+  if {[llength $tree_nets] == 0} {
+    error "Clock: no tree on $clock_net"
+  }
+
+  # Split the memories into rows by the height of their clock pins
+  set members [lsort -real -index 2 $members]
+  set groups {}
+  set group {}
+  foreach member $members {
+    if {[llength $group] > 0 && [lindex $member 2] - [lindex $group end 2] > $memory_row_gap * $dbu} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $member
+  }
+  lappend groups $group
+
+  foreach group $groups {
+    # Find the memory nearest the row's middle
+    set sum 0.0
+    foreach member $group {
+      set sum [expr {$sum + [lindex $member 1]}]
+    }
+    set middle [expr {$sum / [llength $group]}]
+    set group [lsort -real -index 1 $group]
+    set center [lindex $group [expr {[llength $group] / 2}]]
+    lassign $center center_inst pin_x pin_y
+    set box [$center_inst getBBox]
+    if {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax])} {
+      set driver_x [expr {[$box xMin] - $offset}]
+    } else {
+      set driver_x [expr {[$box xMax] + $offset}]
+    }
+
+    # Start from the net that can reach the row earliest
+    set best ""
+    foreach candidate $tree_nets {
+      lassign $candidate net x y arrival
+      set reach [expr {$arrival + $memory_clock_ps_per_um * (abs($driver_x - $x) + abs($pin_y - $y)) / $dbu}]
+      if {$best eq "" || $reach < [lindex $best 4]} {
+        set best [list $net $x $y $arrival $reach]
+      }
+    }
+    lassign $best root_net root_x root_y
+
+    # Lay repeaters along an L from there to the row
+    set length [expr {abs($driver_x - $root_x) + abs($pin_y - $root_y)}]
+    set repeaters [expr {int(ceil($length / $step)) - 1}]
+    set input $root_net
+    for {set index 1} {$index <= $repeaters} {incr index} {
+      set along [expr {$length * $index / ($repeaters + 1.0)}]
+      set across [expr {abs($driver_x - $root_x)}]
+      if {$along <= $across} {
+        set x [expr {$root_x + ($driver_x > $root_x ? $along : -$along)}]
+        set y $root_y
+      } else {
+        set x $driver_x
+        set y [expr {$root_y + ($pin_y > $root_y ? 1 : -1) * ($along - $across)}]
+      }
+      set input [new_clock_buffer "memory_clock_repeater_${count}_$index" $input $x $y]
+    }
+    # Give each memory its own driver at its clock pin
+    # One driver for the row would leave the far memories 50 ps behind on the
+    # resistive wire to four 25 fF clock pins.
+    set row_net [new_clock_buffer "memory_clock_trunk_$count" $input $driver_x $pin_y]
+    foreach member $group {
+      lassign $member inst x y
+      set box [$inst getBBox]
+      set x [expr {abs($x - [$box xMin]) < abs($x - [$box xMax]) ? [$box xMin] - $offset : [$box xMax] + $offset}]
+      set pin_net [new_clock_buffer "memory_clock_driver_[$inst getId]" $row_net $x $y]
+      [$inst findITerm clk] connect $pin_net
+    }
+    puts [format "Clock: row %d of %d memories on %s, %d repeaters over %.0f um, %.1f ps at ff expected at the driver" \
+      $count [llength $group] [$root_net getName] $repeaters [expr {$length / $dbu}] [lindex $best 4]]
+    incr count
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+update_port_budgets
+report_memory_lead
+
+# Repair setup, then hold, on the built tree
+repair_setup_and_hold
 detailed_placement
 check_placement
 global_connect

@@ -11,9 +11,7 @@ report_stage 9_eco_before
 # Repair slew, hold and setup, and route what changed
 global_route -start_incremental
 repair_design_rules
-repair_timing -hold -hold_margin $hold_margin
-repair_shift_hold
-repair_timing -setup
+repair_setup_and_hold
 
 # Mend the slews that setup repair left on its new buffers
 repair_design_rules -slew_margin 10

@@ -13,8 +13,7 @@ global_route -allow_congestion -congestion_report_file $layout_dir/reports/7_gro
 estimate_parasitics -global_routing
 update_port_budgets
 repair_design_rules
-repair_timing -hold -hold_margin $hold_margin
-repair_timing -setup
+repair_setup_and_hold
 detailed_placement
 check_placement
 global_connect

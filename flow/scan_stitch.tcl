@@ -19,11 +19,45 @@ proc register_names {clock} {
 
 # Serpentine order: north along the west half of a stripe, south along the east half
 proc serpentine {flops} {
-  set by_x [lsort -integer -index 1 $flops]
+  set by_x [lsort -real -index 1 $flops]
   set half [expr {[llength $by_x] / 2}]
-  set west [lsort -integer -index 2 [lrange $by_x 0 [expr {$half - 1}]]]
-  set east [lsort -integer -decreasing -index 2 [lrange $by_x $half end]]
+  set west [lsort -real -index 2 [lrange $by_x 0 [expr {$half - 1}]]]
+  set east [lsort -real -decreasing -index 2 [lrange $by_x $half end]]
   return [concat $west $east]
+}
+
+# Chain order: the flops of one clock branch one after another
+# Each step between branches carries their clock skew into a hold check, so the
+# flops are grouped by the net on their clock pin (a clock gate's output, or a
+# square of the ungated clock) and the groups are taken in serpentine order.
+proc chain_order {flops} {
+  global core_clock ring_clock scan_group_size
+  set groups {}
+  foreach flop $flops {
+    lassign $flop inst x y
+    set clock_net [[$inst findITerm CLK] getNet]
+    set key [$clock_net getName]
+    if {$key in [list $core_clock $ring_clock]} {
+      set step [expr {round($scan_group_size * [[ord::get_db_block] getDbUnitsPerMicron])}]
+      set key "$key/[expr {$x / $step}]/[expr {$y / $step}]"
+    }
+    dict lappend groups $key $flop
+  }
+  set centers {}
+  dict for {key members} $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach member $members {
+      set sum_x [expr {$sum_x + [lindex $member 1]}]
+      set sum_y [expr {$sum_y + [lindex $member 2]}]
+    }
+    lappend centers [list $key [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+  }
+  set order {}
+  foreach center [serpentine $centers] {
+    set order [concat $order [serpentine [dict get $groups [lindex $center 0]]]]
+  }
+  return $order
 }
 
 proc port_net {block name} {
@@ -143,7 +177,7 @@ set start 0
 for {set chain 0} {$chain < $core_chain_count} {incr chain} {
   set length [expr {$count / $core_chain_count + ($chain < $count % $core_chain_count ? 1 : 0)}]
   set stripe [lrange $core_flops $start [expr {$start + $length - 1}]]
-  stitch_chain $block $chain [serpentine $stripe]
+  stitch_chain $block $chain [chain_order $stripe]
   puts "Scan: chain $chain ($core_clock) has $length flops"
   incr start $length
 }
@@ -155,7 +189,7 @@ set start 0
 for {set offset 0} {$offset < $ring_chain_count} {incr offset} {
   set chain [expr {$core_chain_count + $offset}]
   set length [expr {$count / $ring_chain_count + ($offset < $count % $ring_chain_count ? 1 : 0)}]
-  stitch_chain $block $chain [serpentine [lrange $ring_flops $start [expr {$start + $length - 1}]]]
+  stitch_chain $block $chain [chain_order [lrange $ring_flops $start [expr {$start + $length - 1}]]]
   puts "Scan: chain $chain ($ring_clock) has $length flops"
   incr start $length
 }

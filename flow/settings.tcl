@@ -27,6 +27,9 @@ set buffer_master BUFx2_ASAP7_75t_L
 # Closure keeps to LVT and SLVT, and RVT comes only from the leakage recovery.
 # Left free, sizing in placement took RVT for most cells of equal area.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICG*DC* *_ASAP7_75t_R}
+# Delay cells give hold repair two to three times a BUFx2's delay for its area.
+# They are freed for hold repair alone, since other repairs take them as weak buffers.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set filler_cells {FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}
 
 # Floorplan outline
@@ -90,6 +93,7 @@ set scan_flop_map {
   DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
   DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
 }
+set scan_group_size 20
 set synchronizer_patterns {*.u_sync.* *stage1_q* *stage2_q*}
 
 # Placement
@@ -97,10 +101,13 @@ set place_density 0.62
 set max_fanout 24
 
 # Clock tree
-set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_wire_layer M5
-set hold_margin 5
+set memory_clock_step 60
+set memory_row_gap 20
+set memory_clock_ps_per_um 0.37
+set hold_margin 4
 
 # Routing
 set signal_layers M2-M7

@@ -33,18 +33,39 @@ proc read_constraints {} {
   set sdc_messages [utl::teeStringEnd]
 }
 
+# Repair hold with the delay cells freed
+proc repair_hold {} {
+  global hold_cells hold_margin
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $hold_margin
+  set_dont_use $hold_cells
+}
+
 # Repair hold in scan shift as well
 # The functional constraints hold scan_in and scan_en, so the paths from scan_in
 # to the first flop of each chain are seen only in mode shift. The functional
 # constraints are read again afterwards and win where both set a value.
 proc repair_shift_hold {} {
-  global shift_sdc_file hold_margin
+  global shift_sdc_file
   unset_case_analysis [get_ports {scan_in[*] scan_en test_mode}]
   read_sdc $shift_sdc_file
   set_propagated_clock [all_clocks]
-  repair_timing -hold -hold_margin $hold_margin
+  repair_hold
   unset_case_analysis [get_ports {scan_en test_mode}]
   update_port_budgets
+}
+
+# Repair setup, then hold in both modes
+# Setup repair sizes registers and their drivers up, which takes hold slack, so
+# hold follows it. Hold repair in mode shift sees 10 ns of setup slack on the
+# functional paths and may pad them, so setup is repaired once more, and hold
+# once more after that.
+proc repair_setup_and_hold {} {
+  repair_timing -setup
+  repair_hold
+  repair_shift_hold
+  repair_timing -setup
+  repair_hold
 }
 
 # Repair slew, load and fanout on every net, the test nets too
@@ -217,4 +238,39 @@ proc report_stage {stage} {
   set summary [open $layout_dir/reports/$stage.summary w]
   puts $summary [join $lines \n]
   close $summary
+}
+
+# Report how far each memory's clock leads the registers around it
+# The lead is the mean register clock arrival less the memory's, latest against latest at ss
+# and earliest against earliest at ff.
+proc report_memory_lead {} {
+  foreach clock [all_clocks] {
+    set registers {}
+    foreach pin [all_registers -clock [get_name $clock] -clock_pins] {
+      set master [get_property [get_property $pin instance] ref_name]
+      if {![string match ICG* $master] && ![string match fakeram* $master]} {
+        lappend registers $pin
+      }
+    }
+    if {[llength $registers] == 0} {
+      continue
+    }
+    foreach {property corner} {arrival_max_rise ss arrival_min_rise ff} {
+      set total 0.0
+      foreach pin $registers {
+        set total [expr {$total + [get_property $pin $property]}]
+      }
+      set mean($corner) [expr {$total / [llength $registers]}]
+    }
+    foreach pin [all_registers -clock [get_name $clock] -clock_pins] {
+      set cell [get_property $pin instance]
+      if {![string match fakeram* [get_property $cell ref_name]]} {
+        continue
+      }
+      puts [format "Clock: %s leads the mean register of %s by %.1f ps at ss and %.1f ps at ff" \
+        [get_full_name $cell] [get_name $clock] \
+        [expr {$mean(ss) - [get_property $pin arrival_max_rise]}] \
+        [expr {$mean(ff) - [get_property $pin arrival_min_rise]}]]
+    }
+  }
 }
