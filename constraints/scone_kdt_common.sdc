@@ -4,6 +4,11 @@
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# Clock transition
+# Registers and clock gates keep their clock-pin timing within 10 ps of a sharp edge up to
+# 70 ps at the slow corner, which also keeps the typical corner under 60 ps.
+set_max_transition -clock_path 70 [all_clocks]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -9,7 +9,7 @@ set corner_tags {ss SS ff FF}
 set vt_flavors {L SL R}
 set cell_groups {AO INVBUF OA SIMPLE SEQ}
 set macro_masters {fakeram_256x128 fakeram7_256x32}
-set clock_cells {BUF* HB* INV* ICG*}
+set register_cells {DFF* SDF* ASYNC_DFF* DHL* DLL*}
 set failures {}
 
 puts "clock tree: corner $corner, mode $mode"
@@ -52,10 +52,14 @@ set_propagated_clock [all_clocks]
 # Take the derates off, so the figures are the tree's own delays
 unset_timing_derate
 
-proc clock_tree_cell {master} {
-  global clock_cells
-  foreach pattern $clock_cells {
-    if {[string match $pattern $master]} {
+# Registers and macros end the clock network, and every other cell on it passes the clock on
+proc clock_sink {master} {
+  global register_cells
+  if {[$master isBlock]} {
+    return 1
+  }
+  foreach pattern $register_cells {
+    if {[string match $pattern [$master getName]]} {
       return 1
     }
   }
@@ -151,6 +155,7 @@ if {$slew_limit eq ""} {
 } else {
   set block [ord::get_db_block]
   set nets {}
+  set passing {}
   set pending {}
   foreach port {clk ring_clk} {
     lappend pending [[$block findBTerm $port] getNet]
@@ -164,9 +169,10 @@ if {$slew_limit eq ""} {
     dict set nets [$net getName] $net
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![clock_tree_cell [[$inst getMaster] getName]]} {
+      if {![$iterm isInputSignal] || [clock_sink [$inst getMaster]]} {
         continue
       }
+      dict set passing [[$inst getMaster] getName] 1
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend pending [$output getNet]
@@ -199,6 +205,7 @@ if {$slew_limit eq ""} {
       }
     }
   }
+  puts "clock tree: cells that pass the clock on: [lsort [dict keys $passing]]"
   puts [format "clock tree: %d clock-tree pins on %d nets, worst slew %.1f ps at %s, limit %s ps, %d over" \
     $checked [dict size $nets] $worst $worst_pin $slew_limit $over]
   if {$over > 0} {
