@@ -74,10 +74,10 @@ def swap_flavor(options):
         return f"{match.group(1)}{match.group(2)}_ASAP7_75t_SL"
 
     head, body = text.split("\nCOMPONENTS", 1)
-    body = re.sub(r"^(\s*-\s+\S+\s+)(\w+?)_ASAP7_75t_R\b", swap, body, flags=re.M)
+    body = re.sub(r"^(\s*-\s+\S+\s+)(\w+?)_ASAP7_75t_(?:R|L)\b", swap, body, flags=re.M)
     with open(options.output, "w") as handle:
         handle.write(head + "\nCOMPONENTS" + body)
-    print(f"bad inputs: {swapped} of {seen} RVT cells made SLVT, written to {options.output}")
+    print(f"bad inputs: {swapped} of {seen} RVT and LVT cells made SLVT, written to {options.output}")
 
 
 def drop_rows(options):
@@ -152,7 +152,7 @@ def main():
     command.add_argument("--register", required=True)
     command.set_defaults(run=drop_reset)
 
-    command = commands.add_parser("swap-flavor", help="turn RVT cells into SLVT in a DEF")
+    command = commands.add_parser("swap-flavor", help="turn RVT and LVT cells into SLVT in a DEF")
     command.add_argument("--every", type=int, default=2)
     command.set_defaults(run=swap_flavor)
 
