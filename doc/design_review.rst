@@ -4,8 +4,11 @@ Scone-KDT design review
 
 The architecture was reviewed before design work by reviewers who had only
 the requirements and the plan, and who reported only faults they could show
-with a concrete case. Rows R1 to R12 come from that review, and rows S1 to S3
-from a second review of the resets, crossings and result entries. Every fix is
+with a concrete case. Rows R1 to R12 come from that review, rows S1 to S3
+from a second review of the resets, crossings and result entries, and rows T1
+to T6 from a review of the clock and hold plan of release 1.1 (memory clock
+branches, clock transition limit, hold margin and scan order), worked on a
+candidate layout of that plan. Every fix is
 part of the Scone-KDT specification. A later change to the architecture is
 reviewed the same way and added here. Bench runs are named with their seeds
 as the sign-off configuration lists them. The run table is kept in ``runs/``.
@@ -148,3 +151,51 @@ as the sign-off configuration lists them. The run table is kept in ``runs/``.
        changes.
      - ``+test=radius +seed=2``: ``FIGURE visit_interval_cycles`` of one
        context, at most 4
+   * - T1. The lead of the memory clocks was bounded at about 300 ps at SS by
+       the write setup alone. The read data's hold binds first, at SS too,
+       since the memory view is typical only and gives 196 ps of
+       clock-to-read-data at every corner. On the candidate layout
+       ``g_bank[2].u_node_ram`` to ``g_lane[1].node_word_q[4]/D`` kept
+       68.9 ps of hold at SS with a lead of 143.6 ps over that register, so a
+       lead of 300 ps would fail by about 88 ps.
+     - serious
+     - The bound is taken against the register that captures the read data,
+       about 170 ps at either corner, SS first. The flow reports each
+       memory's read-data hold slack at SS and FF after the branches are
+       built.
+     - Sign-off's hold check at SS, TT and FF (run F8). Read-data hold in
+       the clock-tree stage's log of the release layout
+   * - T2. The derivation took the SS to TT ratio of slew from the buffers'
+       tables (1.33 to 1.48). On the built tree a clock pin's ratio runs from
+       1.21 to 1.55 (``carry_save_node_q[2]/CLK``: 25.2 ps at SS, 20.8 at
+       TT), because wire RC does not scale with the corner, so 60 ps at TT
+       allows only about 73 ps at SS, not 80.
+     - moderate
+     - The table gives the measured ratios. 70 ps at SS leaves at most 58 ps
+       at TT, and TT is checked directly (T3).
+     - Own clock-tree check at TT on both layouts (run F8)
+   * - T3. The clock-tree check read SS and FF only, while the requirements ask
+       for every corner and sign-off times TT.
+     - moderate
+     - The check reads SS, TT and FF in both modes.
+     - ``make own-checks`` on both layouts (run F8)
+   * - T4. The repeaters of a memory branch were placed at
+       ``ceil(length / step)`` on integer database units, which is a floor:
+       row 0 ran 153 um with one repeater, two segments of about 77 um
+       against the stated 60 um.
+     - minor
+     - The division is done in floating point, so no segment exceeds 60 um.
+     - Clock-tree stage log of the release layout (repeaters per row)
+   * - T5. The stated leads (about 100 and 55 ps at SS and FF for the node
+       row, 50 and 15 ps for the point row) were below the candidate's own
+       report (118 to 123 and 56 to 60 ps, 54 to 64 and 17 to 25 ps).
+     - minor
+     - The figures are those of the release layout.
+     - Clock-tree stage log of the release layout
+   * - T6. Delay cells were said to give two to three times a BUFx2's delay
+       for their area; at FF with 1 fF and a 20 ps input they give 1.3 to 1.9
+       times. The BUFx12f energies are per rise and fall, and LVT saves 16%,
+       not a fifth.
+     - minor
+     - The figures are corrected in the specification.
+     - none needed

@@ -560,8 +560,8 @@ The ``clk`` tree has its root at the pin by the inner corner of the L and is
 built from LVT BUFx4 and BUFx8, with a BUFx16f at the root, to a clock
 transition limit of 70 ps at SS. The clock tree drew a quarter of the
 standard-cell power when it was built from SLVT BUFx4 to BUFx12f. LVT cells
-switch with about a fifth less internal energy than SLVT cells of the same
-drive (2.9 against 3.4 fJ per edge for a BUFx12f at 23 fF in the kit's TT
+take about 16% less internal energy than SLVT cells of the same drive (2.9
+against 3.4 fJ for a rise and a fall of a BUFx12f at 23 fF in the kit's TT
 tables), and the smaller buffers also load their parents less (0.55 and
 0.88 fF of input against 2.4 fF for a BUFx12f). The limit then sets how far
 each buffer may drive.
@@ -578,23 +578,25 @@ clock gate (ICG) enable      setup 42.3 ps at a 20 ps edge, 45.9 at 40, 53.9 at
 register (SDFHx1)            clock-to-output 63.1 ps at 20 ps, 73.7 at 80; setup
                              falls from 21.8 to 16.3 ps over the same range
 memory clock                 view characterized from 9 to 227 ps
-typical corner               sign-off allows 60 ps at TT, and the clock buffers'
-                             output transition at SS is 1.33 to 1.48 times that
-                             at TT, so 60 ps at TT allows at least 80 ps at SS
+typical corner               sign-off allows 60 ps at TT. On the built tree a
+                             clock pin's slew at SS is 1.21 to 1.55 times that at
+                             TT (wire RC does not scale with the corner as cell
+                             drive does), so 70 ps at SS leaves at most 58 ps at
+                             TT
 ===========================  =====================================================
 
 The clock gate's enable binds, so the limit is 70 ps at SS on every clock
 path in both modes (``set_max_transition -clock_path``). The tree builder
 aims at it, and the project's clock-tree check reads the slew at every pin of
 both trees (buffers, gates, memory drivers, register and memory clock pins)
-at SS and FF in both modes on both final layouts, and fails above it.
+at SS, TT and FF in both modes on both final layouts, and fails above it.
 
 The eight memory clock pins are taken off the net while the tree is built.
 Each row of memories (the four point macros under the north edge, the four
 node macros under the notch) then gets a branch of its own. It starts from the
 net of the register tree that can reach the row earliest, counting the
 earliest arrival at FF and 0.37 ps per um of repeated M5 wire, runs along an
-L with a BUFx16f at least every 60 um to a trunk buffer beside the row, and
+L with a BUFx16f at most every 60 um to a trunk buffer beside the row, and
 ends in one BUFx16f at each memory's clock pin. A single driver for a row
 left its far memories 50 ps behind on the resistive wire to four 25 fF pins.
 The memories so lead the registers, by as much as the register tree is
@@ -606,8 +608,8 @@ ECO on the routed design), in mode ``func`` and then with the ``shift``
 constraints, and setup and hold once more after that, because hold repair
 under the shift constraints sees 10 ns of setup slack on functional paths and
 may pad them. Hold repair aims at a 4 ps margin and may use the LVT delay
-cells HB1xp67 to HB4xp67, which give two to three times a BUFx2's delay for
-its area. No other repair may use them, since setup repair takes them as weak
+cells HB1xp67 to HB4xp67, which give 1.3 to 1.9 times a BUFx2's delay for
+their area at FF. No other repair may use them, since setup repair takes them as weak
 buffers.
 
 The grid has these layers, all but the rails at a 10.8 um pitch unless noted:
@@ -668,16 +670,26 @@ Path                        Slack with the registers' latency             Lead
 ==========================  ===========================================  ==========
 write (register to memory)  348 ps of setup at SS                         takes it
 read (memory to register)   410 ps of setup at SS                         adds to it
-read hold                   196 ps of clock-to-read-data at FF (218 ps    takes it
-                            less the 10% early derate), less a register's
-                            hold and the 8 ps of uncertainty
+read hold, SS and FF        196 ps of clock-to-read-data at every corner  takes it
+                            (the view is typical only: 218 ps less the
+                            10% early derate), less the capturing
+                            register's hold (up to 15.5 ps at SS) and
+                            the 8 ps of uncertainty
 ==========================  ===========================================  ==========
 
-So the lead must stay under about 300 ps at SS and 150 ps at FF, and it
-removes the hold buffers wherever it exceeds a memory input's shortfall.
-The branches give the node macros a lead of about 100 ps at SS and 55 ps at
-FF, and the point macros, which lie farther from the tree's early nets, about
-50 ps and 15 ps. Figures that rest on the macro view are estimates.
+The read data's hold binds. Against the register that captures the read
+data, the lead must stay under about 170 ps at either corner, and because
+cell delays at SS are about twice those at FF, so is the lead, and SS comes
+first. The write path alone would allow about 300 ps at SS. The lead removes
+the hold buffers wherever it exceeds a memory input's shortfall. The flow
+reports each memory's lead over the mean register and its read-data hold
+slack at SS and FF once the branches are built, and sign-off checks hold at
+every corner.
+On the release layout the branches give the node macros a lead of 112 to
+117 ps at SS and 52 to 56 ps at FF, and the point macros, which lie farther
+from the tree's early nets, 43 to 53 ps and 9 to 16 ps. The read data keeps
+at least 68.7 ps of hold at SS and 120.5 ps at FF in the flow's estimate at
+the clock tree. Figures that rest on the macro view are estimates.
 
 Hold is repaired to a 4 ps margin over the 8 ps of hold uncertainty. The
 margin covers the flow's optimism against sign-off, measured at every

@@ -115,7 +115,7 @@ dict for {clock_net members} $rows {
 
     # Lay repeaters along an L from there to the row
     set length [expr {abs($driver_x - $root_x) + abs($pin_y - $root_y)}]
-    set repeaters [expr {int(ceil($length / $step)) - 1}]
+    set repeaters [expr {int(ceil(double($length) / $step)) - 1}]
     set input $root_net
     for {set index 1} {$index <= $repeaters} {incr index} {
       set along [expr {$length * $index / ($repeaters + 1.0)}]

@@ -126,7 +126,7 @@ FIGURES_MAX_HOLD_BUFFERS ?= 4700
 FIGURES_POWER_CUT ?= 5
 GROUPS_RUN = FLOW_HOME=$(FLOW_HOME) $(LAYOUT_TOOL) scripts/cell_groups.tcl
 
-.PHONY: cell-figures hold-correlation
+.PHONY: cell-figures hold-correlation closed-picture
 
 cell-figures: scripts/cell_groups.tcl scripts/cell_figures.py
 	@test -n "$(REFERENCE_BUILD)" || { echo "cell figures: give REFERENCE_BUILD, the build folder of the earlier release"; exit 1; }
@@ -147,3 +147,10 @@ hold-correlation: scripts/hold_correlation.py scripts/hold_correlation.tcl
 	$(PYTHON) scripts/hold_correlation.py --signoff $(CORRELATION_SIGNOFF) --work $(CORRELATION_DIR) \
 		--output $(CORRELATION_DIR)/hold_correlation.rst \
 		-- env $(LAYOUT_ENV) $(LAYOUT_TOOL) scripts/hold_correlation.tcl
+
+# Small picture of the closed layout for the run records (committed, made by this rule)
+closed-picture: $(LAYOUT_DIR)/scone_kdt.def scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(abspath $(LAYOUT_DIR)/scone_kdt.def) \
+		PICTURE_IMAGE=$(abspath $(LAYOUT_DIR))/closed_full.png PICTURE_SIGNALS=0 \
+		$(OPENROAD) -no_init -exit scripts/layout_picture.tcl > $(LAYOUT_DIR)/logs/picture_closed.log 2>&1
+	convert $(LAYOUT_DIR)/closed_full.png -resize 800x -colors 64 doc/images/scone_kdt_closed_layout.png

@@ -271,6 +271,15 @@ proc report_memory_lead {} {
         [get_full_name $cell] [get_name $clock] \
         [expr {$mean(ss) - [get_property $pin arrival_max_rise]}] \
         [expr {$mean(ff) - [get_property $pin arrival_min_rise]}]]
+
+      # Report the read data's hold, which the lead takes at both corners
+      foreach corner {ss ff} {
+        set path [lindex [find_timing_paths -from [get_pins [get_full_name $cell]/rd_out*] -path_delay min -corner $corner] 0]
+        if {$path ne ""} {
+          puts [format "Clock: %s read data hold slack %.1f ps at %s, at %s" [get_full_name $cell] \
+            [get_property $path slack] $corner [get_full_name [get_property $path endpoint]]]
+        }
+      }
     }
   }
 }

@@ -35,3 +35,14 @@ run that decided something has a record beside this table.
    F6, "make signoff --release from a clean checkout of 0cf5024, beside the locked limits (release 1.0.1)", sign-off and own checks, "+21.5, +18.9", 0, "+8.2, +9.9", 0, pass, "10,809", "09_release_1_0_1.rst: SIGNOFF PASS with the release bars for scone_kdt (29 checks) and scone_kdt_recovery (30 checks), lock and record included; own checks PASS on both; 43.0 min; release 1.0.1"
    H3, "make handoff in F6's checkout", views, , , , , , , "every view built and read back; all four timing views within 0.6 ps of the block at every port but the shift hold of rst_n (185.3 ps pessimistic); both bad inputs fail"
    V2, "make -k handoff with --keep-latency-exceptions in F6's checkout", views, , , , , , , "view comparison FAIL as expected at every mode and corner: views up to 177.8 ps too kind (rst_n, func SS) and 148.0 ps (scan_in, shift SS)"
+   D1, "hold buffers by endpoint and power by cell group, on F6's closed layout", measurement, , , , , , "10,809", "10_hold_and_power_diagnosis.rst: 7,061 of 9,441 hold buffers on scan hops, 1,341 on memory inputs; clock tree 3.52 of 13.34 mW"
+   D2, "flow hold slack against sign-off at every endpoint, F6", measurement, , , , , , , "register pins near the margin: flow at most 3.8 ps kinder at FF; hold margin set to 4 ps"
+   D3, "hold before repair on 1.0.1's placement with the tree built", clock tree, , , "-70.8 (FF)", , , , "2,114 scan inputs under 5 ps at FF; memory inputs short by up to 70.8 ps"
+   E1, "chains by clock branch, memories on an upper tree net, hold margin 4 ps", GDS, +13.3, 0, +9.1, 0, 0, , "11_clock_and_hold_closure.rst: 3,107 hold buffers, 944 of them on memory inputs"
+   E2, "memory clock branches, delay cells, setup before hold", GDS, +16.0, 0, +8.4, 0, 0, "10,263", "2,108 hold buffers; 13.38 mW of cells"
+   E3, "E2 with an LVT tree and the 70 ps clock transition limit", GDS, +12.2, 0, +9.1, 0, 0, "10,235", "1,916 hold buffers; 12.87 mW (-3.5%); setup repair took 2,899 delay cells as buffers"
+   E4, "E3 with the delay cells for hold repair alone", GDS, "+1.8 (-14.6 at global route)", 0, +9.4, 0, 0, , "shift-mode hold repair padded a functional path"
+   E5, "E4 with power recovery at global route", global route, -14.6, -14.6, +7.8, , , , "no cell changed; dropped"
+   E6, "setup and hold repaired twice at each stage", GDS, +11.8, 0, +9.1, 0, 0, "10,070", "1,733 hold buffers; 13.07 mW"
+   E7, "E6 with a tree of LVT BUFx4 and BUFx8", GDS, +36.5, 0, +9.2, 0, 0, "10,094", "2,208 hold buffers; 12.57 mW (-5.8%); worst clock slew 60.9 ps at SS; the design of release 1.1"
+   B1, "make own-checks-bad on E7's closed layout", own checks, , , , , , , "every check fails on its bad input; clock-tree check at a 20 ps limit: 10,416 pins over at FF; the SLVT input was blind on a layout without RVT until 46e1ca0"

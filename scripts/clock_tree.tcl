@@ -5,7 +5,7 @@ set corner $::env(CLOCK_CORNER)
 set mode $::env(CLOCK_MODE)
 set sdc_files $::env(CLOCK_SDC)
 set measure [expr {[info exists ::env(CLOCK_MEASURE)] && $::env(CLOCK_MEASURE)}]
-set corner_tags {ss SS ff FF}
+set corner_tags {ss SS tt TT ff FF}
 set vt_flavors {L SL R}
 set cell_groups {AO INVBUF OA SIMPLE SEQ}
 set macro_masters {fakeram_256x128 fakeram7_256x32}
