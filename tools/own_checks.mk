@@ -24,7 +24,7 @@ OWN_MAX_SLVT := 32
 OWN_RVT := --max-rvt 0
 OWN_RVT_RECOVERED := --min-rvt 30
 
-OWN_CORNERS := ss ff
+OWN_CORNERS := ss tt ff
 OWN_MODES := func shift
 
 .PHONY: own-checks own-scan own-reset-x own-layout-shares own-clock-tree own-checks-bad
