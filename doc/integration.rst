@@ -74,7 +74,7 @@ Floorplan and power
 ===================
 
 The outline and the notch are those of the Scone-KDT specification, section
-Floorplan, and the LEF abstract carries them. The abstract of run H3 shows a
+Floorplan, and the LEF abstract carries them. The abstract of run H4 shows a
 macro of 243.972 x 152.550 um with 368 signal pins: 162 on the west edge
 (``req_*``), 102 on the south edge (``res_*``, ``clk``, ``rst_n`` and the scan
 and test pins) and 104 on the north edge (``ring_*``), none on the east edge
@@ -86,9 +86,9 @@ in the abstract before you place the engine.
 
 VDD and VSS leave the block as the M9 straps of its M8 and M9 mesh, 22 shapes
 for VDD and 23 for VSS. Connect the chip's grid to every strap. Fed at those
-pins, the recovered block drops 1.38% (9.63 mV) on VDD and 1.37% (9.62 mV) on
-VSS at the workload's power (run F6, an estimate because the macros' power is
-the specification's figure), which is its share of the 2% per rail. The chip's
+pins, the recovered block drops at most 1.38% (9.64 mV) at the workload's
+power (run F8, an estimate because the macros' power is the specification's
+figure), which is its share of the 2% per rail. The chip's
 own drop to the pins comes on top. The block uses M1 to M7 for signals, and M8
 and M9 for supply only.
 
@@ -98,11 +98,32 @@ Clock insertion delay
 
 The port budgets count from the mean arrival of ``clk`` at the block's
 registers, so balance the chip's tree to that insertion delay and not to the
-clock pin. Sign-off of the recovered block (run F6) measures it at 199.5 ps
-at SS and 129.0 ps at FF, with 35.8 ps of skew between the registers. The
-functional Liberty views of run H3 hold the clock tree as a path of 168.4 to
-242.9 ps at SS and 108.6 to 156.5 ps at FF. ``ring_clk`` reaches its registers after 115.2
-ps at SS and 74.8 ps at FF on average.
+clock pin. Sign-off of the recovered block (run F8) measures it at 252.7 ps
+at SS and 149.6 ps at FF, with 38.5 ps of skew between the registers.
+``ring_clk`` reaches its registers after 141.8 ps at SS and 84.2 ps at FF on
+average. Release 1.0.1 had 199.5 and 129.0 ps for ``clk``, and the tree of
+release 1.1 is deeper because it is built from smaller LVT buffers.
+
+The eight SRAMs are clocked by branches of their own that lead the registers,
+so the earliest clock path of the block ends at an SRAM, not at a register.
+The views carry these latencies, derated as the views are timed (run H4):
+
+==========================  ======================  ======================
+Clock pins, mean arrival    SS                      FF
+==========================  ======================  ======================
+``clk``, registers          236.8 ps (201.6 to      141.7 ps (120.6 to
+                            277.4)                  165.0)
+``clk``, SRAMs              164.8 ps (128.8 to      104.7 ps (80.7 to
+                            206.2)                  132.9)
+``ring_clk``, registers     125.8 ps (112.1 to      76.9 ps (67.3 to 84.2)
+                            137.2)
+==========================  ======================  ======================
+
+The functional Liberty views hold the ``clk`` tree as a path of 135.6 to
+264.2 ps at SS and 85.0 to 157.2 ps at FF. The SRAM clocks do not reach any
+port path, so a chip tree balanced to the registers' mean arrival meets the
+port budgets as before. Clock-pin slew inside the block stays under 70 ps at
+SS, 60.8 ps at worst (own checks of run F8).
 
 
 Depth limit
@@ -118,7 +139,7 @@ Hand-off
 ========
 
 ``make handoff`` builds the views into ``build/handoff`` from the recovered
-database. Run H3 built them from the recovered layout of run F6:
+database. Run H4 built them from the recovered layout of run F8:
 
 ===========================  =================================================
 View                         Contents
@@ -177,25 +198,25 @@ arc from it. Because the controls are free, the shift views also hold every
 functional arc, so a capture cycle at the shift clock is timed on them too.
 
 The two modes get separate views because no single view serves both. In a
-view with the test controls free, ``scan_en`` needs 1.71 ns of setup at SS to
-reach every scan flop and clock gate, about two functional periods, and the
+view with the test controls free, ``scan_en`` needs 1.14 ns of setup at SS to
+reach every scan flop and clock gate, more than a functional period, and the
 scan ports carry budgets of the 10 ns shift clock. The functional analysis
 would report both as failures at 1.125 GHz. The model writer produces no
 mode-dependent arcs, so each chip mode reads the views of its own mode.
 
-Read back at the smallest index of their tables (run H3):
+Read back at the smallest index of their tables (run H4):
 
-====================================  ===================  ===================
-Arc                                   SS                   FF
-====================================  ===================  ===================
-``res_valid`` clock-to-output (func)  347.6 to 371.6 ps    200.4 to 210.0 ps
-``req_data`` setup, worst bit (func)  89.3 ps              6.1 ps
-``scan_out`` clock-to-output (shift)  257.7 to 398.6 ps    144.9 to 225.0 ps
-``scan_in`` setup, worst bit          110.7 ps             29.8 ps
-``scan_in`` hold, worst bit           129.8 ps             99.0 ps
-``scan_en`` setup and hold to clk     1,712.1 and 59.2 ps  789.5 and 68.8 ps
-``test_mode`` setup and hold to clk   715.4 and -29.0 ps   327.6 and 22.9 ps
-====================================  ===================  ===================
+====================================  =====================  ===================
+Arc                                   SS                     FF
+====================================  =====================  ===================
+``res_valid`` clock-to-output (func)  368.1 to 394.4 ps      203.6 to 214.8 ps
+``req_data`` setup, worst bit (func)  61.6 ps                -1.1 ps
+``scan_out`` clock-to-output (shift)  307.8 to 448.5 ps      163.8 to 240.7 ps
+``scan_in`` setup, worst bit          180.7 ps               71.4 ps
+``scan_in`` hold, worst bit           147.8 ps               99.5 ps
+``scan_en`` setup and hold to clk     1,144.4 and 234.8 ps   530.2 and 140.8 ps
+``test_mode`` setup and hold to clk   677.5 and -4.2 ps      305.9 and 24.1 ps
+====================================  =====================  ===================
 
 The read-back fails a shift view in which a scan port or a test control has
 no arc, a view whose pins differ from the LEF abstract, and a fast view that
@@ -207,9 +228,9 @@ wrapper, and through the routed block with its extracted wires, under the
 same constraints with the port delays counted from the clock ports. It fails
 a view that reads more than 2 ps more slack than the block at any port, or
 leaves untimed a port that the block times, and it is shown failing on the
-FF view taken for the SS one. In run H3 every port timed on both sides agreed
-within 0.6 ps in both modes and at both corners, with one expected exception:
-the shift views read 185.3 ps (SS) and 87.0 ps (FF) less hold slack on
+FF view taken for the SS one. In run H4 every port timed on both sides agreed
+within 0.8 ps in both modes and at both corners, with one expected exception:
+the shift views read 205.2 ps (SS) and 95.9 ps (FF) less hold slack on
 ``rst_n`` than the block, because they keep the hold paths into the first
 synchronizer stages.
 
@@ -219,16 +240,16 @@ from ``rst_n`` (888.8 ps) and from ``ring_rst_n`` and ``ring_station``
 ``scan_in`` and ``test_mode``. The views' setup arcs already take the block's
 clock insertion off, so a chip constraint of that kind on these pins reads
 up to the insertion more slack than the block has (177.8 ps on ``rst_n`` and
-148.0 ps on ``scan_in`` at SS in run V2, which kept the exceptions as
+148.0 ps on ``scan_in`` at SS in run V2 on release 1.0.1, which kept the exceptions as
 written). Count the clock latency in such constraints at the chip. The
 comparison in ``make handoff`` does so on both sides.
 
 Vt counts
 ---------
 
-Counted in run H3, the closed design of run F6 holds 65,446 cells: 2,959 SLVT
-(4.5%), 62,487 LVT (95.5%) and no RVT. Its recovery swaps 55,363 of them to
-RVT in place and leaves 2,459 SLVT (3.8%), 7,624 LVT (11.6%) and 55,363 RVT
-(84.6%).
+Counted in run H4, the closed design of run F8 holds 57,790 cells: 2,713 SLVT
+(4.7%), 55,077 LVT (95.3%) and no RVT. Its recovery swaps 48,119 of them to
+RVT in place and leaves 1,922 SLVT (3.3%), 7,749 LVT (13.4%) and 48,119 RVT
+(83.3%).
 The counts by unit are in the generated table "Vt counts", which is committed
 beside the run table.

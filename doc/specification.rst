@@ -564,9 +564,8 @@ take about 16% less internal energy than SLVT cells of the same drive (2.9
 against 3.4 fJ for a rise and a fall of a BUFx12f at 23 fF in the kit's TT
 tables), and the smaller buffers also load their parents less (0.55 and
 0.88 fF of input against 2.4 fF for a BUFx12f). The limit then sets how far
-each buffer may drive.
-The ``ring_clk`` tree is built the same way and is small. Clocks are routed on
-M4 to M7.
+each buffer may drive. The ``ring_clk`` tree is built the same way and is
+small. Clocks are routed on M4 to M7.
 
 The transition limit comes from what the clock pins need at SS:
 
@@ -609,8 +608,8 @@ constraints, and setup and hold once more after that, because hold repair
 under the shift constraints sees 10 ns of setup slack on functional paths and
 may pad them. Hold repair aims at a 4 ps margin and may use the LVT delay
 cells HB1xp67 to HB4xp67, which give 1.3 to 1.9 times a BUFx2's delay for
-their area at FF. No other repair may use them, since setup repair takes them as weak
-buffers.
+their area at FF. No other repair may use them, since setup repair takes them
+as weak buffers.
 
 The grid has these layers, all but the rails at a 10.8 um pitch unless noted:
 
@@ -665,17 +664,17 @@ registers' latency, they were short of hold by up to 70.8 ps at FF (median
 clock them ahead of the registers. The lead may grow until one of these runs
 out:
 
-==========================  ===========================================  ==========
-Path                        Slack with the registers' latency             Lead
-==========================  ===========================================  ==========
-write (register to memory)  348 ps of setup at SS                         takes it
-read (memory to register)   410 ps of setup at SS                         adds to it
-read hold, SS and FF        196 ps of clock-to-read-data at every corner  takes it
+==========================  =============================================  ==========
+Path                        Slack with the registers' latency               Lead
+==========================  =============================================  ==========
+write (register to memory)  348 ps of setup at SS                           takes it
+read (memory to register)   410 ps of setup at SS                           adds to it
+read hold, SS and FF        196 ps of clock-to-read-data at every corner    takes it
                             (the view is typical only: 218 ps less the
                             10% early derate), less the capturing
                             register's hold (up to 15.5 ps at SS) and
                             the 8 ps of uncertainty
-==========================  ===========================================  ==========
+==========================  =============================================  ==========
 
 The read data's hold binds. Against the register that captures the read
 data, the lead must stay under about 170 ps at either corner, and because

@@ -1,5 +1,5 @@
 Hold buffers, power and hold correlation of release 1.0.1
-========================================================
+=========================================================
 
 The closed layout of release 1.0.1 (run F6) carries 9,441 hold-repair buffers
 in 65,446 placed cells. The plan had sized them at about five on each of the

@@ -36,21 +36,18 @@ net, so it leads by less than the node row.
 Closure runs
 ------------
 
-=====  ================================================  ======  =====  =========  =========  =====  =====
-Run    Change                                            Hold    Clock  Cell area  Power      Setup  Hold
-                                                         cells   cells  (um2)      (mW)       (ps)   (ps)
-=====  ================================================  ======  =====  =========  =========  =====  =====
-F6     release 1.0.1                                     9,441   1,465  10,809.4   13.340     +12.7  +8.3
-E1     chains by clock branch, memories on an upper      3,107   1,193                        +13.3  +9.1
-       tree net, hold margin 4 ps
-E2     memory branches, delay cells, setup before hold   2,108   1,143  10,263.0   13.381     +16.0  +8.4
-E3     E2 with an LVT tree (BUFx4, BUFx8, BUFx12f) and   1,916   915    10,235.1   12.871     +12.2  +9.1
-       the 70 ps clock transition limit
-E4     E3 with the delay cells for hold repair alone     at global route setup -14.6 ps
-E5     E4 with power recovery at global route            no cell changed
-E6     E4 with setup and hold repaired twice             1,733   997    10,069.7   13.068     +11.8  +9.1
-E7     E6 with a tree of LVT BUFx4 and BUFx8 alone        2,208   1,331  10,094.1   12.568     +36.5  +9.2
-=====  ================================================  ======  =====  =========  =========  =====  =====
+.. csv-table::
+   :header: Run, Change, Hold cells, Clock cells, Cell area (um2), Power (mW), Setup (ps), Hold (ps)
+
+   F6, release 1.0.1, "9,441", "1,465", "10,809.4", 13.340, +12.7, +8.3
+   E1, "chains by clock branch, memories on an upper tree net, hold margin 4 ps", "3,107", "1,193", , , +13.3, +9.1
+   E2, "memory branches, delay cells, setup before hold", "2,108", "1,143", "10,263.0", 13.381, +16.0, +8.4
+   E3, "E2 with an LVT tree (BUFx4, BUFx8, BUFx12f) and the 70 ps clock transition limit", "1,916", 915, "10,235.1", 12.871, +12.2, +9.1
+   E4, "E3 with the delay cells for hold repair alone", , , , , "-14.6 at global route", +7.8
+   E5, "E4 with power recovery at global route", , , , , "no cell changed", 
+   E6, "E4 with setup and hold repaired twice", "1,733", 997, "10,069.7", 13.068, +11.8, +9.1
+   E7, "E6 with a tree of LVT BUFx4 and BUFx8 alone", "2,208", "1,331", "10,094.1", 12.568, +36.5, +9.2
+   E8, "E7 with the review's fixes", "2,126", "1,333", "10,081.8", 12.608, +16.1, +8.4
 
 Slack is the flow's at its final stage (setup at SS, hold the worst of SS and
 FF). F6's slack is its flow figure from 1.0.1's layout.
@@ -72,7 +69,10 @@ stage. E5's power recovery ran as a setup pass and changed nothing, so it was
 dropped. The clock tree's power moved by 0.5 mW between E3 and E6 with the
 same cells, and E7's tree of BUFx4 and BUFx8 drew 2.88 mW against 3.35 in E6,
 with the worst clock slew 60.9 ps at SS and 40.2 ps at FF against the 70 ps
-limit. E7 is the design of release 1.1.
+limit. E7 is the design of release 1.1, with the fixes of the plan's review
+(run E8 in the run table): the branch repeaters are spaced at most 60 um
+apart, which put two repeaters on each row, and the flow reports the read
+data's hold. E8 gave 2,126 hold buffers, 10,081.8 um2 and 12.608 mW.
 
 Not done
 --------

@@ -46,3 +46,11 @@ run that decided something has a record beside this table.
    E6, "setup and hold repaired twice at each stage", GDS, +11.8, 0, +9.1, 0, 0, "10,070", "1,733 hold buffers; 13.07 mW"
    E7, "E6 with a tree of LVT BUFx4 and BUFx8", GDS, +36.5, 0, +9.2, 0, 0, "10,094", "2,208 hold buffers; 12.57 mW (-5.8%); worst clock slew 60.9 ps at SS; the design of release 1.1"
    B1, "make own-checks-bad on E7's closed layout", own checks, , , , , , , "every check fails on its bad input; clock-tree check at a 20 ps limit: 10,416 pins over at FF; the SLVT input was blind on a layout without RVT until 46e1ca0"
+   P1, "make signoff in the working checkout at d19cf5c (E7's design)", sign-off and own checks, "+41.7", 0, "+9.0", 0, pass, "10,094", "12_release_1_1.rst: FAIL for both on the record alone (figures of 1.0.1 recorded); 28 and 29 other checks pass; own checks PASS"
+   C1, "flow hold slack against P1's sign-off at every endpoint", measurement, , , , , , , "register pins near the margin: flow at most 3.7 ps kinder at FF, inside the 4 ps margin"
+   E8, "E7 with the review's fixes: branch repeaters at most 60 um apart, read-data hold reported", GDS, +16.1, 0, +8.4, 0, 0, "10,082", "2,126 hold buffers; 12.61 mW (-5.5%); read data keeps 68.7 ps of hold at SS"
+   F7, "make signoff --record from a clean checkout of 36dd72a, beside the locked limits and testbench", sign-off and own checks, "+23.0, +17.4", 0, "+8.3, +8.2", 0, pass, "10,082", "12_release_1_1.rst: SIGNOFF PASS for scone_kdt (28 checks) and scone_kdt_recovery (29 checks); record written; own checks PASS on both; 46.0 min"
+   F8, "make signoff --release from a clean checkout of 0a16699, beside the locked limits and testbench (release 1.1)", sign-off and own checks, "+23.0, +17.4", 0, "+8.3, +8.2", 0, pass, "10,082", "12_release_1_1.rst: SIGNOFF PASS with the release bars for scone_kdt (29 checks) and scone_kdt_recovery (30 checks), lock and record included; own checks PASS on both; 48.3 min; release 1.1"
+   H4, "make handoff in F8's checkout", views, , , , , , , "every view built, read back and compared; views within 0.8 ps of the block at every port but the shift hold of rst_n (205.2 ps pessimistic); both bad inputs fail"
+   M1, "make cell-figures in F8's checkout against F6's build, closed and recovered", measurement, , , , , , "10,082", "hold buffers 2,126 (9,441); standard-cell power 12.608 mW closed (-5.5%), 12.104 mW recovered (-9.3%); PASS"
+
