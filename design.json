@@ -33,8 +33,8 @@
  "clocks": [
   {
    "port": "clk",
-   "period_ns": 0.8888,
-   "target_ns": 0.8888
+   "period_ns": 0.8,
+   "target_ns": 0.8
   },
   {
    "port": "ring_clk",
@@ -68,16 +68,16 @@
   ],
   "seconds": 40,
   "plusargs": [
-   "+test=random +seed=1",
-   "+test=random +seed=11",
-   "+test=radius +seed=2",
-   "+test=ready +seed=3",
-   "+test=insert +seed=4",
-   "+test=clear +seed=5",
-   "+test=reset +seed=6",
-   "+test=reset +seed=16",
-   "+test=ring +seed=7",
-   "+test=workload +seed=8"
+   "+test=random +seed=1 +period_ns=0.8",
+   "+test=random +seed=11 +period_ns=0.8",
+   "+test=radius +seed=2 +period_ns=0.8",
+   "+test=ready +seed=3 +period_ns=0.8",
+   "+test=insert +seed=4 +period_ns=0.8",
+   "+test=clear +seed=5 +period_ns=0.8",
+   "+test=reset +seed=6 +period_ns=0.8",
+   "+test=reset +seed=16 +period_ns=0.8",
+   "+test=ring +seed=7 +period_ns=0.8",
+   "+test=workload +seed=8 +period_ns=0.8"
   ]
  },
  "spec": "doc/specification.rst",

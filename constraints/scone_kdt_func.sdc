@@ -1,7 +1,7 @@
 # Scone-KDT functional mode
 
 # Core clock
-create_clock -name clk -period 888.8 [get_ports clk]
+create_clock -name clk -period 800 [get_ports clk]
 
 # Ring clock
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
@@ -52,7 +52,7 @@ set_false_path -hold -from [get_ports {ring_station[*]}]
 set_input_delay 0 -clock clk [get_ports rst_n]
 # rst_n is asserted asynchronously and, with test_mode low, reaches only the first stage of its
 # synchronizer. The bound keeps that wire within one core cycle.
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] 888.8
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] 800
 # The synchronizer takes the release at either edge, so there is no hold requirement.
 set_false_path -hold -from [get_ports rst_n]
 
@@ -69,12 +69,12 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # Crossings between clk and ring_clk
 # The clocks are asynchronous. Every path between them ends at a two-stage synchronizer or at a
 # held word that loads only after a synchronized toggle, so it is bounded to one core period.
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] 888.8
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] 800
 # Hold between asynchronous clocks has no meaning.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # The core reads ring words only behind a synchronizer or after a synchronized toggle, so the same
 # bound holds from the ring side.
-set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] 888.8
+set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] 800
 # Hold between asynchronous clocks has no meaning.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 

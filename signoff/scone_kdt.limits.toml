@@ -16,11 +16,12 @@ top_supply_layer = "M9"
 [power]
 macro_mw = { fakeram_256x128 = 4.0, fakeram7_256x32 = 1.5 }
 
-# Clocks: the first entry that matches a clock binds, so mode entries come first
+# Clocks: the first entry that matches a clock binds, so mode entries come first.
+# The core clock is the 1.25 GHz speed grade (1.125 GHz up to release 1.1).
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
-period_ns = 0.8888
+period_ns = 0.8
 
 [[timing.clock]]
 name = ["ring_clk"]

@@ -4,7 +4,7 @@
 
 module reset_x_tb;
 
-  localparam real CORE_PERIOD_NS = 0.8888;
+  localparam real CORE_PERIOD_NS = 0.8;
   localparam real RING_PERIOD_NS = 10.0;
   // The internal resets assert up to 4 own cycles after the pin, so outputs
   // are judged from the sixth cycle of a reset on.
