@@ -154,3 +154,45 @@ closed-picture: $(LAYOUT_DIR)/scone_kdt.def scripts/layout_picture.tcl
 		PICTURE_IMAGE=$(abspath $(LAYOUT_DIR))/closed_full.png PICTURE_SIGNALS=0 \
 		$(OPENROAD) -no_init -exit scripts/layout_picture.tcl > $(LAYOUT_DIR)/logs/picture_closed.log 2>&1
 	convert $(LAYOUT_DIR)/closed_full.png -resize 800x -colors 64 doc/images/scone_kdt_closed_layout.png
+
+# Figures of two releases side by side, the closed design and the leakage recovery of each.
+# REFERENCE_BUILD is the earlier release's build folder after its make signoff, timed with the
+# constraints of REFERENCE_COMMIT, and RELEASE_BUILD this release's, timed with RELEASE_SDC.
+REFERENCE_COMMIT ?=
+REFERENCE_LABEL ?= 1.1
+RELEASE_LABEL ?= 2.0
+RELEASE_BUILD ?= build
+RELEASE_SDC ?= $(LAYOUT_SDC)
+RELEASE_FIGURES_DIR ?= build/release_figures
+REFERENCE_SDC_DIR = $(RELEASE_FIGURES_DIR)/reference_constraints
+
+.PHONY: release-figures
+
+release-figures: scripts/release_figures.py scripts/clock_arrivals.tcl scripts/cell_groups.tcl
+	@test -n "$(REFERENCE_BUILD)" -a -n "$(REFERENCE_COMMIT)" || { echo "release figures: give REFERENCE_BUILD and REFERENCE_COMMIT, the build folder and commit of the earlier release"; exit 1; }
+	@mkdir -p $(REFERENCE_SDC_DIR)
+	git show $(REFERENCE_COMMIT):constraints/scone_kdt_func.sdc > $(REFERENCE_SDC_DIR)/scone_kdt_func.sdc
+	git show $(REFERENCE_COMMIT):constraints/scone_kdt_common.sdc > $(REFERENCE_SDC_DIR)/scone_kdt_common.sdc
+	$(PYTHON) scripts/release_figures.py --work $(RELEASE_FIGURES_DIR) --output $(RELEASE_FIGURES_DIR)/release_figures.rst \
+		--layout "$(REFERENCE_LABEL) closed" $(REFERENCE_BUILD)/layout/scone_kdt.def \
+			$(REFERENCE_BUILD)/signoff/scone_kdt $(REFERENCE_SDC_DIR)/scone_kdt_func.sdc \
+		--layout "$(REFERENCE_LABEL) recovery" $(REFERENCE_BUILD)/layout_recovery/scone_kdt.def \
+			$(REFERENCE_BUILD)/signoff/scone_kdt_recovery $(REFERENCE_SDC_DIR)/scone_kdt_func.sdc \
+		--layout "$(RELEASE_LABEL) closed" $(RELEASE_BUILD)/layout/scone_kdt.def \
+			$(RELEASE_BUILD)/signoff/scone_kdt $(RELEASE_SDC) \
+		--layout "$(RELEASE_LABEL) recovery" $(RELEASE_BUILD)/layout_recovery/scone_kdt.def \
+			$(RELEASE_BUILD)/signoff/scone_kdt_recovery $(RELEASE_SDC) \
+		-- env $(LAYOUT_ENV) $(LAYOUT_TOOL)
+
+# Sign-off's failing endpoints by path class, with each class's worst path traced on the layout.
+# CLASSES_MARGIN lists endpoints below that slack instead, to follow classes that passed.
+CLASSES_SIGNOFF ?= build/signoff/scone_kdt
+CLASSES_DEF ?= $(LAYOUT_DIR)/scone_kdt.def
+CLASSES_DIR ?= build/classes
+CLASSES_MARGIN ?= 0
+
+.PHONY: failing-classes
+failing-classes: scripts/failing_classes.py scripts/failing_paths.tcl
+	$(PYTHON) scripts/failing_classes.py --signoff $(CLASSES_SIGNOFF) --def $(CLASSES_DEF) --work $(CLASSES_DIR) \
+		--sdc $(LAYOUT_SDC) --margin $(CLASSES_MARGIN) --output $(CLASSES_DIR)/classes.rst \
+		-- env $(LAYOUT_ENV) $(LAYOUT_TOOL) scripts/failing_paths.tcl
