@@ -41,14 +41,24 @@ proc repair_hold {} {
   set_dont_use $hold_cells
 }
 
+# Time mode shift as sign-off does
+# The functional constraints stay loaded underneath, so their exceptions on the scan outputs and the
+# reset and strap ports are taken back first. Left in, the false path to scan_out hid every chain's
+# last hop from the shift repair.
+proc read_shift_constraints {} {
+  global shift_sdc_file
+  unset_path_exceptions -to [get_ports {scan_out[*]}]
+  unset_path_exceptions -from [get_ports {rst_n ring_rst_n ring_station[*]}]
+  read_sdc $shift_sdc_file
+}
+
 # Repair hold in scan shift as well
 # The functional constraints hold scan_in and scan_en, so the paths from scan_in
 # to the first flop of each chain are seen only in mode shift. The functional
 # constraints are read again afterwards and win where both set a value.
 proc repair_shift_hold {} {
-  global shift_sdc_file
   unset_case_analysis [get_ports {scan_in[*] scan_en test_mode}]
-  read_sdc $shift_sdc_file
+  read_shift_constraints
   set_propagated_clock [all_clocks]
   repair_hold
   unset_case_analysis [get_ports {scan_en test_mode}]

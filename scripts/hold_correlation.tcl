@@ -29,7 +29,7 @@ foreach corner [dict keys $corners] {
 
 # Time mode shift as the flow's shift hold repair does
 unset_case_analysis [get_ports {scan_in[*] scan_en test_mode}]
-read_sdc $shift_sdc_file
+read_shift_constraints
 set_propagated_clock [all_clocks]
 foreach corner [dict keys $corners] {
   write_endpoints shift $corner $output
