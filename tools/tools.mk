@@ -23,7 +23,7 @@ EQUIV_TOOL := eqcheck
 EQUIV_JOB := tools/equiv.sh
 EQUIV_LAYOUT_NETLIST ?= $(LAYOUT_DIR)/5_place.v
 
-.PHONY: synth equiv-synth equiv-layout
+.PHONY: synth equiv-synth equiv-layout equiv-modules
 
 synth: $(SYNTH_NETLIST)
 
@@ -39,3 +39,10 @@ equiv-synth: $(SYNTH_NETLIST)
 # The layout netlist holds the scan chains: scan_en is held low and scan_out leaves both designs.
 equiv-layout: $(EQUIV_LAYOUT_NETLIST)
 	EQUIV_SCAN=1 $(EQUIV_JOB) layout $(EQUIV_LAYOUT_NETLIST)
+
+# Modules changed since an earlier release, each proved equal to that release's module
+EQUIV_EARLIER ?= 0a16699
+EQUIV_MODULES ?= scone_distance
+
+equiv-modules:
+	@for module in $(EQUIV_MODULES); do tools/equiv_module.sh $$module $(EQUIV_EARLIER) || exit 1; done
