@@ -188,9 +188,34 @@ module scone_distance #(
     .gated_clk (distance_clk)
   );
 
+  // Build the sum as a Kogge-Stone prefix tree of six levels
+  // The tree is written out because synthesis built the plain sum as a carry chain 33 cells deep.
+  logic [34:0] group_generate [7];
+  logic [34:0] group_propagate [7];
+  logic [34:0] distance;
+
+  always_comb begin
+    group_generate[0] = sum_q & carry_q;
+    group_propagate[0] = sum_q ^ carry_q;
+    for (int level = 0; level < 6; level++) begin
+      for (int position = 0; position < 35; position++) begin
+        if (position >= (1 << level)) begin
+          group_generate[level+1][position] = group_generate[level][position]
+            | (group_propagate[level][position] & group_generate[level][position-(1<<level)]);
+          group_propagate[level+1][position] = group_propagate[level][position]
+            & group_propagate[level][position-(1<<level)];
+        end else begin
+          group_generate[level+1][position] = group_generate[level][position];
+          group_propagate[level+1][position] = group_propagate[level][position];
+        end
+      end
+    end
+    distance = group_propagate[0] ^ {group_generate[6][33:0], 1'b0};
+  end
+
   always_ff @(posedge distance_clk) begin
     distance_node_q <= carry_save_node_q;
-    distance_q <= sum_q + carry_q;
+    distance_q <= distance;
   end
 
   assign out_target = distance_target_q;
