@@ -5,8 +5,8 @@ Scone-KDT specification
 Scone-KDT answers nearest-neighbour and radius queries over a k-d tree of up
 to 1,024 points in six dimensions, and inserts new points into the tree while
 queries are running. It is hardened as one flat block in the ASAP7 PDK with
-eight SRAM macros, and closes timing at 1.125 GHz at the slow corner (SS,
-0.63 V, 100 C). A leakage-recovery ECO on the routed, timing-clean database
+eight SRAM macros, and closes timing at 1.25 GHz at the slow corner (SS,
+0.63 V, 100 C). Releases up to 1.1 were the 1.125 GHz grade. A leakage-recovery ECO on the routed, timing-clean database
 then brings it to the product Vt mix. The motion-planning chip carries four
 copies, one per planner thread, on one register ring, and places its
 collision-check engine in the notch of each copy.
@@ -168,13 +168,20 @@ target of 0.8 leaves 20% for bank conflicts, inserts, dispatch gaps and the
 extra visits of rounded bounds.
 
 The distance pipeline has four stages, set by trial synthesis against the
-720 ps stage budget:
+stage budget (section Timing budgets):
 
 1. the six absolute differences, 16 bits each
 2. four partial products of each square (high byte squared, low byte squared,
    and the high byte times each nibble of the low byte)
 3. a carry-save tree from the 18 terms to two words
-4. the carry-propagate add
+4. the carry-propagate add, written as a Kogge-Stone prefix tree of six
+   levels over the 35 bits
+
+Every cycle of the loop is the same in the 1.25 GHz grade as in the
+1.125 GHz grade: the grant-to-grant interval, the seven cycles from grant to
+the best-distance update, the visit counts and the merger's waits. The child
+select and each context's best-distance compare and update stay in one cycle
+each.
 
 The largest squared distance, 6 x 65,535\ :sup:`2`, is below 2\ :sup:`35`, so
 the pipeline is 35 bits wide and never reaches the all-ones 37-bit value that
@@ -381,8 +388,8 @@ cycles.
 Clocks and clock gating
 =======================
 
-``clk`` has a period of 0.8888 ns and ``ring_clk`` of 10 ns, and the two are
-asynchronous. Both carry 27 ps of setup and 8 ps of hold uncertainty. In mode
+``clk`` has a period of 0.8 ns (1.25 GHz) and ``ring_clk`` of 10 ns, and the
+two are asynchronous. Releases up to 1.1 ran ``clk`` at 0.8888 ns. Both carry 27 ps of setup and 8 ps of hold uncertainty. In mode
 ``shift`` both run at 10 ns.
 
 Every register group with an enable (stacks, contexts, lane data, distance
@@ -552,6 +559,11 @@ Each interface is placed as one group in the order of its port list. No pin
 lies on the notch edges. The notch has no rows, a hard placement blockage,
 and routing and supply obstructions on every layer.
 
+The 1.25 GHz grade keeps the outline, macros and pins. On release 1.1's
+layout timed at 800 ps, the worst path of every failing class had 2 to 5 ps
+of wire delay (section Timing budgets), so no class needs a placement or
+floorplan change.
+
 
 Clock tree and power grid
 =========================
@@ -630,27 +642,87 @@ estimate of 4 x 4.0 + 4 x 1.5 = 22 mW. The logic power is measured by
 sign-off on the activity of the workload run. The router uses M2 to M7 for
 signals, and M8 and M9 carry only supply.
 
+At 800 ps the logic switches 11% more often. On the closed layout of run A3
+sign-off reads 64.23 mW on the workload (60.13 mW at 888.8 ps), of which
+13.99 mW are the standard cells (12.61 mW), and a static drop of 1.48%
+(10.3 mV) against 1.38%. The grid stays as it is, with 0.5 points of the 2%
+left. The tree is unchanged as well. At the clock-tree stage the tree builder
+reports 265 to 300 ps of latency and 35.3 ps of skew at SS on run A3, against
+263 to 300 ps and 37.1 ps on release 1.1's layout.
+
 
 Timing budgets
 ==============
 
-A stage at the slow corner has 888.8 - 27 = 861.8 ps, and 861.8 / 1.05 =
-821 ps after the 5% derate. Less a scan flop's clock-to-output (about 75 ps)
-and setup (about 22 ps), about 720 ps is left for logic and wire.
+A stage at the slow corner has 800 - 27 = 773 ps, and 773 / 1.05 = 736 ps
+after the 5% derate. Less a scan flop's clock-to-output (about 75 ps) and
+setup (about 22 ps), about 640 ps is left for logic and wire, against 720 ps
+in the 1.125 GHz grade. The clock tree takes a share as well. Launch and
+capture registers share only the top of the tree, and the derate on the rest
+of its 250 ps of insertion delay (late at launch, early at capture) cost the
+worst paths 0 to 37 ps once the common part was given back.
+
+Speed grade
+-----------
+
+Release 1.1's closed layout, timed by sign-off at 800 ps (run D4), missed
+setup at 335 of 32,277 endpoints in mode ``func`` at SS, by 65.8 ps at worst
+and 6.52 ns in all. Hold, TT, FF and mode ``shift`` were met. The failing
+endpoints fall into five classes. The worst path of each was traced with
+sign-off's parasitics:
+
+=========================  =========  =======  ======  =====  =====  =====  ======================
+Class                      Endpoints  Worst    TNS     Cells  Cell   Wire   Vt on the worst path
+                                      (ps)     (ns)           (ps)   (ps)
+=========================  =========  =======  ======  =====  =====  =====  ======================
+distance pipeline          115        -65.8    -1.83   33     807    4      25 SLVT, 8 LVT
+descent loop               163        -58.9    -2.75   23     770    4      15 SLVT, 8 LVT
+crossbar and bank arbiter  50         -56.2    -1.89   28     777    5      24 SLVT, 4 LVT
+front end and insert unit  2          -23.0    -0.02   31     733    5      27 SLVT, 4 LVT
+command counters           5          -10.9    -0.04   22     759    2      22 LVT
+=========================  =========  =======  ======  =====  =====  =====  ======================
+
+Each class is fixed at its cause:
+
+- Distance pipeline. The worst path is stage 4, the 35-bit carry-propagate
+  add from ``sum_q`` and ``carry_q`` to ``distance_q``, which synthesis built
+  as a chain of full adders and carry gates 33 cells deep. The cause is logic
+  depth, and more SLVT cannot take out 66 ps from a path that is already 25
+  SLVT cells. The add is written as a Kogge-Stone prefix tree of six levels
+  inside the same stage, so no register moves and no cycle changes.
+- Descent loop. The worst path runs from the entry's bound (``visit_bound_q``)
+  through the bound compare to ``drop_q``, 23 cells. It must stay in one cycle.
+  Synthesis at 800 ps rebuilds the compare shallower, and the remaining gap is
+  taken by Vt and size.
+- Crossbar and bank arbiter. The grant chain from the command and insert
+  state to the arbiter's pointer is 28 cells, nearly all SLVT already at
+  888.8 ps. Synthesis at 800 ps and Vt and size close it, and the arbiter's
+  430 cells may be mostly SLVT (see section Vt plan).
+- Front end and insert unit, and the command counters. Cell speed alone: Vt
+  and size.
+
+Wire delay is 2 to 5 ps on every worst path, so placement and floorplan stay
+as they are. Clock skew between registers is 38 ps at SS and is not the cause
+of any class, so the tree stays as well.
+
+With these fixes the closed layout at 800 ps (run A3) keeps 17.1 ps of setup
+at SS in sign-off. The classes' worst slacks are then +16.3 ps (descent
+loop), +19.7 ps (distance pipeline, now in stage 2, with 2 SLVT cells of 19),
++28.2 ps (command counters) and +28.6 ps (crossbar and bank arbiter).
 
 ============  =======  ====================================================
 Ports         Outside  Inside (before derate) and structure
 ============  =======  ====================================================
-``req_``      400 ps   462 ps. Inputs go straight into the request buffer,
+``req_``      400 ps   373 ps. Inputs go straight into the request buffer,
                        and ``req_ready`` comes from a flop.
-``res_``      355 ps   507 ps. ``res_valid`` and ``res_data`` come from
+``res_``      355 ps   418 ps. ``res_valid`` and ``res_data`` come from
                        flops. ``res_ready`` reaches the output register
                        enable and the FIFO read pointer through one gate.
 ``ring_``     4.5 ns   5.5 ns on ``ring_clk``.
 all, shift    5 ns     5 ns at 10 ns.
 ============  =======  ====================================================
 
-``res_ready`` has about 500 ps for its one gate, because a registered ready
+``res_ready`` has about 410 ps for its one gate, because a registered ready
 would drop or repeat a result. The budgets count from the mean clock arrival
 at the block's registers, so the clock tree's insertion delay is not charged
 to the port paths. In mode ``func`` the scan outputs are timed with no time
@@ -667,8 +739,8 @@ out:
 ==========================  =============================================  ==========
 Path                        Slack with the registers' latency               Lead
 ==========================  =============================================  ==========
-write (register to memory)  348 ps of setup at SS                           takes it
-read (memory to register)   410 ps of setup at SS                           adds to it
+write (register to memory)  259 ps of setup at SS (348 ps at 888.8 ps)     takes it
+read (memory to register)   321 ps of setup at SS (410 ps at 888.8 ps)     adds to it
 read hold, SS and FF        196 ps of clock-to-read-data at every corner    takes it
                             (the view is typical only: 218 ps less the
                             10% early derate), less the capturing
@@ -679,16 +751,20 @@ read hold, SS and FF        196 ps of clock-to-read-data at every corner    take
 The read data's hold binds. Against the register that captures the read
 data, the lead must stay under about 170 ps at either corner, and because
 cell delays at SS are about twice those at FF, so is the lead, and SS comes
-first. The write path alone would allow about 300 ps at SS. The lead removes
+first. The shorter period takes 88.8 ps from both setup rows and nothing from
+the read hold, so the write path alone would allow about 210 ps at SS and the
+read data's hold still binds. The lead removes
 the hold buffers wherever it exceeds a memory input's shortfall. The flow
 reports each memory's lead over the mean register and its read-data hold
 slack at SS and FF once the branches are built, and sign-off checks hold at
 every corner.
-On the release layout the branches give the node macros a lead of 112 to
-117 ps at SS and 52 to 56 ps at FF, and the point macros, which lie farther
-from the tree's early nets, 43 to 53 ps and 9 to 16 ps. The read data keeps
-at least 68.7 ps of hold at SS and 120.5 ps at FF in the flow's estimate at
-the clock tree. Figures that rest on the macro view are estimates.
+On the closed layout at 800 ps (run A3) the branches give the node macros a
+lead of 113 to 119 ps at SS and 52 to 57 ps at FF, and the point macros,
+which lie farther from the tree's early nets, 48 to 58 ps and 12 to 20 ps.
+The read data keeps at least 71.4 ps of hold at SS and 118.7 ps at FF in the
+flow's estimate at the clock tree, and sign-off reads 83.2 ps at SS. The
+write paths keep 318.1 ps of setup at SS with the lead. Figures that rest on
+the macro view are estimates.
 
 Hold is repaired to a 4 ps margin over the 8 ps of hold uncertainty. The
 margin covers the flow's optimism against sign-off, measured at every
@@ -709,6 +785,27 @@ area. The leakage-recovery ECO then swaps cells to RVT in place until at least
 30% are RVT, with setup and hold met at every corner. Cells are every
 standard-cell instance except taps, fillers and decaps.
 
+At 800 ps the SLVT share is budgeted by unit, so that the ceiling keeps
+room for the paths that repair finds late:
+
+=============================  ======  ==========  =================
+Unit                           Cells   SLVT limit  SLVT, closed (A3)
+=============================  ======  ==========  =================
+contexts and stacks (8)        31,819  15%         4.1 to 5.2%
+distance lanes (2)              9,868  15%         4.4 and 5.0%
+bank arbiter                      430  100%        65.8%
+crossbar                        1,353  15%         5.2%
+command                         1,276  10%         3.6%
+front end, insert unit,         5,760  5%          0.6 to 3.0%
+merger, FIFO, ring
+clock tree and repair cells     8,179  15%         7.8%
+all cells                      58,707  32%         5.1%
+=============================  ======  ==========  =================
+
+With every unit at its limit the block would be 14.5% SLVT. The arbiter is
+allowed all SLVT because its grant chain binds and it holds 0.7% of the
+cells.
+
 The descent loop stays at low Vt. The hold buffers, the stacks (eight of 736
 entry flops with their compares), the merger and FIFO, the front end and the
 ring are designed with slack, and the recovery takes its RVT share there
@@ -727,6 +824,15 @@ record "Closure at the Vt plan, and flow timing against sign-off"), so both
 margins hold at sign-off. The Vt flavors of a cell share their pins and
 obstructions, so no cell moves and no wire changes. The project's Vt-share
 script counts the shares on the routed databases before and after recovery.
+
+At 800 ps the recovery still finds far more than it needs. The 30% target
+asks for 17,612 RVT cells of the 58,707 on the closed layout of run A3. The
+recovery swapped 46,381 (79.0%, against 83.3% at 888.8 ps), left SLVT at 3.7%
+and kept 11.1 ps of setup at SS and 7.9 ps of hold at FF in the flow's timing
+(run A3). The cells' leakage at SS fell from 0.985 to 0.436 mW. Most of the
+swaps that it took back lay on paths into the distance lanes' stage registers
+and into the descent loop's ``drop_q``, which keep less than the 15 ps setup
+margin at 800 ps.
 
 
 Verification plan
