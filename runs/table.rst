@@ -53,4 +53,8 @@ run that decided something has a record beside this table.
    F8, "make signoff --release from a clean checkout of 0a16699, beside the locked limits and testbench (release 1.1)", sign-off and own checks, "+23.0, +17.4", 0, "+8.3, +8.2", 0, pass, "10,082", "12_release_1_1.rst: SIGNOFF PASS with the release bars for scone_kdt (29 checks) and scone_kdt_recovery (30 checks), lock and record included; own checks PASS on both; 48.3 min; release 1.1"
    H4, "make handoff in F8's checkout", views, , , , , , , "every view built, read back and compared; views within 0.8 ps of the block at every port but the shift hold of rst_n (205.2 ps pessimistic); both bad inputs fail"
    M1, "make cell-figures in F8's checkout against F6's build, closed and recovered", measurement, , , , , , "10,082", "hold buffers 2,126 (9,441); standard-cell power 12.608 mW closed (-5.5%), 12.104 mW recovered (-9.3%); PASS"
-
+   D4, "release 1.1's closed layout (F8) timed by sign-off at 800 ps, failing endpoints classed", sign-off (timing), -65.8, "-6,523", +8.3, , , "10,082", "13_speed_grade_closure.rst: 335 endpoints fail in five classes, worst the distance pipeline's stage-4 add (33 cells)"
+   A1, "1.1's RTL and scripts synthesized and laid out at 800 ps", GDS, +10.3, 0, +7.9, 0, 0, , "sign-off slack +19.6 ps, hold +7.9 ps; SLVT 6.9%"
+   A2, "A1 with mode shift timed in the flow as sign-off does", GDS, +10.3, 0, +7.9, 0, 0, , "DEF equal to A1's; the flow times 32,294 shift endpoints, 31,945 before"
+   K1, "bench, coverage and mutants on the RTL with the prefix-tree add", function, , , , , , , "PASS; 0.726 cycles per visit; same two surviving mutants as 1.1"
+   A3, "A2 with the distance pipeline's add as a Kogge-Stone prefix tree", GDS, +10.1, 0, +8.0, 0, 0, , "sign-off slack +17.1 ps, hold +8.0 ps; SLVT 5.1%; 64.23 mW; IR 1.48%; recovery 79.0% RVT; the design of release 2.0"
