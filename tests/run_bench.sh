@@ -22,7 +22,7 @@ if [ -n "${RANDOM_START:-}" ]; then
   build_options=(--x-initial unique --x-assign unique)
   run_options=(+verilator+rand+reset+2 "+verilator+seed+$RANDOM_START")
 fi
-period_ns=0.8
+period_ns=${BENCH_PERIOD_NS:-0.8}
 
 # One entry per run, as listed for sign-off
 runs=(
