@@ -8,7 +8,10 @@ with a concrete case. Rows R1 to R12 come from that review, rows S1 to S3
 from a second review of the resets, crossings and result entries, and rows T1
 to T6 from a review of the clock and hold plan of release 1.1 (memory clock
 branches, clock transition limit, hold margin and scan order), worked on a
-candidate layout of that plan. Every fix is
+candidate layout of that plan. Rows U1 to U7 come from a review of the
+1.25 GHz grade of release 2.0 (stage budget, failing classes and their fixes,
+memory lead, SLVT budget and recovery, static drop), worked on release 1.1's
+layout timed at 800 ps and on the candidate layout of run A3. Every fix is
 part of the Scone-KDT specification. A later change to the architecture is
 reviewed the same way and added here. Bench runs are named with their seeds
 as the sign-off configuration lists them. The run table is kept in ``runs/``.
@@ -199,3 +202,65 @@ as the sign-off configuration lists them. The run table is kept in ``runs/``.
      - minor
      - The figures are corrected in the specification.
      - none needed
+   * - U1. The 640 ps stage budget left out the clock. On the traced worst
+       paths the tree cost 37.0 ps (descent loop, run D4), 35.3 ps (front
+       end) and 40.6 ps (descent loop, run A3) after CRPR, about 23 to 29 ps
+       of it real skew, nearly all of the front end's 23.4 ps miss. A path
+       built to 640 ps fails by about 40 ps.
+     - moderate
+     - The budget for logic and wire is 600 ps, with the tree's cost derived
+       from runs D4 and A3. The claim that skew causes no class is dropped,
+       and a latency target for the descent loop's capture registers is
+       named as the next step if a later grade needs it.
+     - ``make failing-classes`` (clock and CRPR columns) on run A3 and on
+       the release layout
+   * - U2. No passing proof stood behind "no register moves and no cycle
+       changes": the module proof's report in the work folder read
+       NOT-EQUIVALENT (out_distance[3]), and the workload's visit counts
+       differ between 888.8 and 800 ps with one seed (186,765 against
+       202,737).
+     - moderate
+     - The report was that of the proof's bad input (the sum's XOR made an
+       OR). The proof of the committed module passes. The testbench at one
+       period gives equal counts with either RTL, and the counts differ
+       between periods because the testbench paces the ring in
+       nanoseconds. The specification says so.
+     - ``make equiv-modules``; run K2; sign-off's equiv and rtl checks on the
+       release netlists
+   * - U3. Run A3 was timed, powered and recovered but not signed off whole,
+       and the recovery's 11.1 ps and 7.9 ps are the flow's figures, starting
+       below the recovery's own 15 ps setup margin at 12 endpoints.
+     - moderate
+     - The recovery figures are marked as the flow's. Both configurations of
+       the design are signed off whole (runs P2, F9 and F10). Endpoints under
+       the margin before the swaps keep their slack, as the recovery script
+       already does.
+     - Runs P2, F9 and F10
+   * - U4. The memory lead's write row took 348 ps less 88.8 ps as the slack
+       before the lead and allowed a lead of about 210 ps. Sign-off reads
+       318.1 ps with a 57.8 ps lead (point macros) and 333.0 ps with
+       118.4 ps (node macros), about 376 and 451 ps without it.
+     - minor
+     - The row gives sign-off's figures at 800 ps, and the read row the lane
+       read registers' 290.5 ps. Read hold still binds.
+     - Sign-off's setup at the macro pins (run A3)
+   * - U5. The static drop of 10.3 mV is 1.48% of sign-off's 0.7 V supply,
+       1.64% of 0.63 V, so 0.36 points are left, not 0.5. The macros are
+       charged 50.24 mW, 28.24 mW of it from their views, not 22 mW.
+     - minor
+     - Both figures are given on both bases, with the margin in mV.
+     - Sign-off's ir and power checks (run A3, release runs)
+   * - U6. The speed-grade section quoted 32,277 endpoints, where sign-off
+       reports 32,162, and mixed the tracer's slacks with sign-off's (descent
+       loop -58.9 ps against -64.2 ps traced; A3 classes at +16.3 ps below a
+       sign-off worst of +17.1 ps).
+     - minor
+     - Endpoint counts, worst slacks and TNS are sign-off's, and the cells,
+       delays and Vt are marked as the tracer's.
+     - ``make failing-classes``, whose tables take slack from sign-off
+   * - U7. The SLVT budget's rows added to 58,685 of 58,707 cells, and 30% of
+       58,707 needs 17,613 RVT cells, not 17,612.
+     - minor
+     - A row for the core glue and reset synchronizers is added, and the
+       target is rounded up.
+     - ``scripts/vt_counts.py`` on the release layout

@@ -25,7 +25,7 @@ it to see that the command was taken. Change a strap only while that copy's
 new value for at least 10 ns before you release the reset. A ring reset of the
 minimum 80 ns leaves 30 ns for the change.
 
-``clk`` runs at 1.125 GHz (888.8 ps) and ``ring_clk`` at 100 MHz. They are
+``clk`` runs at 1.25 GHz (800 ps) and ``ring_clk`` at 100 MHz. They are
 asynchronous, and every crossing between them is inside the block. ``rst_n``
 and ``ring_rst_n`` are active low and may be driven asynchronously, because
 the block synchronizes both edges. Hold each low for at least 8 ``ring_clk``
@@ -175,7 +175,7 @@ views by mode and corner without touching the netlist.
 ==========================  ==================================================
 Chip analysis               Views
 ==========================  ==================================================
-function at 1.125 GHz       ``scone_kdt_func_SS.lib``, ``scone_kdt_func_FF.lib``
+function at 1.25 GHz        ``scone_kdt_func_SS.lib``, ``scone_kdt_func_FF.lib``
 scan shift at 100 MHz       ``scone_kdt_shift_SS.lib``, ``scone_kdt_shift_FF.lib``
 capture at the shift clock  ``scone_kdt_shift_SS.lib``, ``scone_kdt_shift_FF.lib``
 ==========================  ==================================================
@@ -201,7 +201,7 @@ The two modes get separate views because no single view serves both. In a
 view with the test controls free, ``scan_en`` needs 1.14 ns of setup at SS to
 reach every scan flop and clock gate, more than a functional period, and the
 scan ports carry budgets of the 10 ns shift clock. The functional analysis
-would report both as failures at 1.125 GHz. The model writer produces no
+would report both as failures at 1.25 GHz. The model writer produces no
 mode-dependent arcs, so each chip mode reads the views of its own mode.
 
 Read back at the smallest index of their tables (run H4):
@@ -235,7 +235,7 @@ the shift views read 205.2 ps (SS) and 95.9 ps (FF) less hold slack on
 synchronizer stages.
 
 Some of the block's maximum delays ignore clock latency: in function those
-from ``rst_n`` (888.8 ps) and from ``ring_rst_n`` and ``ring_station``
+from ``rst_n`` (800 ps) and from ``ring_rst_n`` and ``ring_station``
 (10 ns), in shift those between ``clk`` and ``ring_clk``, which reach every
 ``scan_in`` and ``test_mode``. The views' setup arcs already take the block's
 clock insertion off, so a chip constraint of that kind on these pins reads

@@ -17,7 +17,7 @@ Ports
 ================  ===  =====  ==========  ============  ==========================================
 Port              Dir  Width  Clock       Edge          Description
 ================  ===  =====  ==========  ============  ==========================================
-clk               in   1                  south         core clock, 1.125 GHz
+clk               in   1                  south         core clock, 1.25 GHz
 rst_n             in   1      clk         south         core reset, active low, synchronized inside
 req_valid         in   1      clk         west          request offered
 req_data          in   160    clk         west          request, see Request

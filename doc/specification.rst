@@ -181,7 +181,11 @@ Every cycle of the loop is the same in the 1.25 GHz grade as in the
 1.125 GHz grade: the grant-to-grant interval, the seven cycles from grant to
 the best-distance update, the visit counts and the merger's waits. The child
 select and each context's best-distance compare and update stay in one cycle
-each.
+each. The only RTL change is the stage-4 add, inside one stage and proved
+equal to release 1.1's module. At one period the testbench's workload gives
+the same counts with either RTL (0.7359 cycles per visit and 186,765 visits
+at 888.8 ps, 0.7260 and 202,737 at 800 ps, run K2). The counts differ between
+periods because the testbench paces the ring's traffic in nanoseconds.
 
 The largest squared distance, 6 x 65,535\ :sup:`2`, is below 2\ :sup:`35`, so
 the pipeline is 35 bits wide and never reaches the all-ones 37-bit value that
@@ -637,18 +641,22 @@ M8, M9     mesh of 1.6 um straps. The M9 straps are the block's supply pins.
 =========  =====================================================================
 
 Static drop is at most 2% per rail (12.6 mV at 0.63 V) from the M9 pins. The
-macro models carry no usable power, so the macros are budgeted at the
-estimate of 4 x 4.0 + 4 x 1.5 = 22 mW. The logic power is measured by
+macro views carry only some internal power, so each macro is charged the
+estimate of 4.0 mW (point) or 1.5 mW (node) on top of it, 22 mW in all. The logic power is measured by
 sign-off on the activity of the workload run. The router uses M2 to M7 for
 signals, and M8 and M9 carry only supply.
 
 At 800 ps the logic switches 11% more often. On the closed layout of run A3
-sign-off reads 64.23 mW on the workload (60.13 mW at 888.8 ps), of which
-13.99 mW are the standard cells (12.61 mW), and a static drop of 1.48%
-(10.3 mV) against 1.38%. The grid stays as it is, with 0.5 points of the 2%
-left. The tree is unchanged as well. At the clock-tree stage the tree builder
-reports 265 to 300 ps of latency and 35.3 ps of skew at SS on run A3, against
-263 to 300 ps and 37.1 ps on release 1.1's layout.
+sign-off reads 64.23 mW on the workload (60.13 mW at 888.8 ps). The standard
+cells draw 13.99 mW (12.61 mW). The macros are charged 50.24 mW, the 22 mW
+estimate above plus 28.24 mW of internal power from the memories' views,
+which grows with the clock (25.52 mW at 888.8 ps). The worst static drop is
+10.3 mV (9.6 mV at 888.8 ps). Sign-off gives it as 1.48% of its 0.7 V supply,
+and against 0.63 V it is 1.64%, so the 2% limit (12.6 mV) keeps 2.3 mV to
+spare and the grid stays as it is. The tree is unchanged as well. At the
+clock-tree stage the tree builder reports 265 to 300 ps of latency and
+35.3 ps of skew at SS on run A3, against 263 to 300 ps and 37.1 ps on
+release 1.1's layout.
 
 
 Timing budgets
@@ -656,20 +664,24 @@ Timing budgets
 
 A stage at the slow corner has 800 - 27 = 773 ps, and 773 / 1.05 = 736 ps
 after the 5% derate. Less a scan flop's clock-to-output (about 75 ps) and
-setup (about 22 ps), about 640 ps is left for logic and wire, against 720 ps
-in the 1.125 GHz grade. The clock tree takes a share as well. Launch and
-capture registers share only the top of the tree, and the derate on the rest
-of its 250 ps of insertion delay (late at launch, early at capture) cost the
-worst paths 0 to 37 ps once the common part was given back.
+setup (about 22 ps), about 640 ps is left, against 720 ps in the 1.125 GHz
+grade. The clock tree takes its share from that. Launch and capture
+registers share only the top of the tree, which has 265 to 300 ps of
+insertion delay at SS. The skew between them and the derate on the rest of
+the tree (late at launch, early at capture) cost the worst paths of runs D4
+and A3 up to 41 ps once the common part was given back, about 25 ps of it
+real skew. The stage budget for logic and wire is therefore 600 ps.
 
 Speed grade
 -----------
 
 Release 1.1's closed layout, timed by sign-off at 800 ps (run D4), missed
-setup at 335 of 32,277 endpoints in mode ``func`` at SS, by 65.8 ps at worst
+setup at 335 of 32,162 endpoints in mode ``func`` at SS, by 65.8 ps at worst
 and 6.52 ns in all. Hold, TT, FF and mode ``shift`` were met. The failing
-endpoints fall into five classes. The worst path of each was traced with
-sign-off's parasitics:
+endpoints fall into five classes. The endpoints, worst slack and TNS are
+sign-off's. The worst path to each class's worst endpoint was traced on the
+layout with sign-off's parasitics, and the cells, their delay, the wire and
+the Vt are the tracer's, which read up to 5.3 ps less slack than sign-off:
 
 =========================  =========  =======  ======  =====  =====  =====  ======================
 Class                      Endpoints  Worst    TNS     Cells  Cell   Wire   Vt on the worst path
@@ -698,17 +710,26 @@ Each class is fixed at its cause:
   state to the arbiter's pointer is 28 cells, nearly all SLVT already at
   888.8 ps. Synthesis at 800 ps and Vt and size close it, and the arbiter's
   430 cells may be mostly SLVT (see section Vt plan).
-- Front end and insert unit, and the command counters. Cell speed alone: Vt
-  and size.
+- Front end and insert unit. The path from the insert unit's ``new_node_q``
+  to the command unit's ``visit_count_q`` is 31 cells, 27 of them SLVT, and
+  pays 35 ps to the clock. Synthesis at 800 ps rebuilds it, and Vt and size
+  close the rest.
+- Command counters. The 32-bit ``queries_q`` increment is 22 LVT cells. Vt
+  and size close it.
 
 Wire delay is 2 to 5 ps on every worst path, so placement and floorplan stay
-as they are. Clock skew between registers is 38 ps at SS and is not the cause
-of any class, so the tree stays as well.
+as they are. The clock costs the descent loop, the crossbar and the front end
+31 to 37 ps each (run D4). The tree is kept as in 1.1, and the stage budget
+above carries that cost, because every class closes inside it. A latency
+target for the descent loop's capture registers would give back part of it
+if a later grade needs it.
 
 With these fixes the closed layout at 800 ps (run A3) keeps 17.1 ps of setup
-at SS in sign-off. The classes' worst slacks are then +16.3 ps (descent
-loop), +19.7 ps (distance pipeline, now in stage 2, with 2 SLVT cells of 19),
-+28.2 ps (command counters) and +28.6 ps (crossbar and bank arbiter).
+at SS in sign-off. Sign-off's worst slacks of the classes are then +17.1 ps
+(descent loop, 19 cells on the traced path), +19.7 ps (distance pipeline, now
+in stage 2, with 2 SLVT cells of 19), +28.9 ps (command counters) and
++29.1 ps (crossbar and bank arbiter). The child select (``next_node_q``)
+keeps +34.6 ps and the best-distance update (``best_node_q``) +280.1 ps.
 
 ============  =======  ====================================================
 Ports         Outside  Inside (before derate) and structure
@@ -737,10 +758,14 @@ clock them ahead of the registers. The lead may grow until one of these runs
 out:
 
 ==========================  =============================================  ==========
-Path                        Slack with the registers' latency               Lead
+Path                        Slack at 800 ps (run A3)                        Lead
 ==========================  =============================================  ==========
-write (register to memory)  259 ps of setup at SS (348 ps at 888.8 ps)     takes it
-read (memory to register)   321 ps of setup at SS (410 ps at 888.8 ps)     adds to it
+write (register to memory)  318.1 ps of setup at SS with a lead of 57.8 ps  takes it
+                            (point macros), 333.0 ps with 118.4 ps (node
+                            macros), so about 376 and 451 ps without it
+read (memory to register)   the lane read registers keep 290.5 ps of        adds to it
+                            setup at SS, and their worst paths start at
+                            the crossbar's read select, not at a macro
 read hold, SS and FF        196 ps of clock-to-read-data at every corner    takes it
                             (the view is typical only: 218 ps less the
                             10% early derate), less the capturing
@@ -751,9 +776,8 @@ read hold, SS and FF        196 ps of clock-to-read-data at every corner    take
 The read data's hold binds. Against the register that captures the read
 data, the lead must stay under about 170 ps at either corner, and because
 cell delays at SS are about twice those at FF, so is the lead, and SS comes
-first. The shorter period takes 88.8 ps from both setup rows and nothing from
-the read hold, so the write path alone would allow about 210 ps at SS and the
-read data's hold still binds. The lead removes
+first. The write path alone would allow a lead of more than 370 ps at SS, so
+the read data's hold still binds at 800 ps. The lead removes
 the hold buffers wherever it exceeds a memory input's shortfall. The flow
 reports each memory's lead over the mean register and its read-data hold
 slack at SS and FF once the branches are built, and sign-off checks hold at
@@ -799,6 +823,7 @@ command                         1,276  10%         3.6%
 front end, insert unit,         5,760  5%          0.6 to 3.0%
 merger, FIFO, ring
 clock tree and repair cells     8,179  15%         7.8%
+core glue, reset synchronizers     22  15%         0%
 all cells                      58,707  32%         5.1%
 =============================  ======  ==========  =================
 
@@ -826,10 +851,10 @@ obstructions, so no cell moves and no wire changes. The project's Vt-share
 script counts the shares on the routed databases before and after recovery.
 
 At 800 ps the recovery still finds far more than it needs. The 30% target
-asks for 17,612 RVT cells of the 58,707 on the closed layout of run A3. The
+asks for 17,613 RVT cells of the 58,707 on the closed layout of run A3. The
 recovery swapped 46,381 (79.0%, against 83.3% at 888.8 ps), left SLVT at 3.7%
 and kept 11.1 ps of setup at SS and 7.9 ps of hold at FF in the flow's timing
-(run A3). The cells' leakage at SS fell from 0.985 to 0.436 mW. Most of the
+(run A3, before the recovery's own sign-off). The cells' leakage at SS fell from 0.985 to 0.436 mW. Most of the
 swaps that it took back lay on paths into the distance lanes' stage registers
 and into the descent loop's ``drop_q``, which keep less than the 15 ps setup
 margin at 800 ps.

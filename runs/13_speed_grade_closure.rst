@@ -31,10 +31,11 @@ front end and insert unit  2          -23.0   -0.023  31     733    5      -48  
 command counters           5          -10.9   -0.035  22     759    2      -41    41    4       22 LVT
 =========================  =========  ======  ======  =====  =====  =====  =====  ====  ======  ================
 
-Clock is the capture clock's arrival less the launch clock's on the worst
-path, both with the 5% derate, and CRPR is what the common part of the tree
-gives back. The traced paths come from the router's timer on sign-off's
-parasitics and read within 5.3 ps of sign-off's slack at the same endpoint.
+Endpoints, worst slack and TNS are sign-off's. The other columns describe
+the worst path to each class's worst endpoint as the router's timer traced it
+on sign-off's parasitics, within 5.3 ps of sign-off's slack there. Clock is
+the capture clock's arrival less the launch clock's, both with the 5% derate,
+and CRPR is what the common part of the tree gives back.
 
 The worst paths were
 
@@ -85,7 +86,7 @@ coverage and mutants pass with the same two survivors as in 1.1. Synthesis
 then estimated -20 ps at 800 ps instead of -45 ps, and the distance
 pipeline's worst path moved to stage 2 (19 cells, 2 of them SLVT, +19.7 ps).
 SLVT fell from 6.9% to 5.1%, and sign-off setup was 17.1 ps against A1's 19.6,
-because the descent loop (+16.3 ps) binds either way. With every class met
+because the descent loop binds either way. With every class met
 and the lower SLVT share, A3 is the design of release 2.0.
 
 On A3's layout sign-off reads 64.23 mW on the workload (60.13 mW in 1.1),
@@ -94,6 +95,35 @@ recovery ECO swapped 46,381 cells to RVT (79.0%), left SLVT at 3.7% and kept
 11.1 ps of setup at SS and 7.9 ps of hold at FF in the flow's timing. It took
 back most swaps on paths into the distance lanes' stage registers and the
 descent loop's ``drop_q``.
+
+The plan's review (rows U1 to U7 of the design review) found the stage
+budget without the clock's share, up to 41 ps on the worst paths after CRPR,
+and asked for proof that the ports see the same cycles. Run K2 ran the
+workload with release 1.1's RTL and with the new RTL at each period:
+
+========================  ===============  ================  ==================
+RTL, period               Cycles a visit   Engine visits     Reference visits
+========================  ===============  ================  ==================
+1.1, 888.8 ps (run F8)    0.7359           186,765           175,433
+2.0, 888.8 ps             0.7359           186,765           175,433
+1.1, 800 ps               0.7260           202,737           192,882
+2.0, 800 ps               0.7260           202,737           192,882
+========================  ===============  ================  ==================
+
+The testbench paces the ring's traffic in nanoseconds, so the counts move
+with the period but not with the RTL. The module proof against release 1.1
+passes on the committed RTL.
+
+Run P2, ``make signoff`` in the working checkout at commit 502ab3c, rebuilt
+A3's layout (DEF equal byte for byte) and signed both configurations off.
+The closed design failed on the record alone, since ``runs/signoff.csv``
+still holds release 1.1's figures, and passed the 28 other checks and the
+own checks::
+
+  fail period_ns: 0.8, recorded as 0.8888 (within 0.0178)
+  fail power_mw: 64.23, recorded as 60.129 (within 1.2)
+  SIGNOFF FAIL scone_kdt (not signed off): 28 passed; failed: record
+  own checks: PASS
 
 Not done
 --------
