@@ -232,10 +232,10 @@ as the sign-off configuration lists them. The run table is kept in ``runs/``.
        below the recovery's own 15 ps setup margin at 12 endpoints.
      - moderate
      - The recovery figures are marked as the flow's. Both configurations of
-       the design are signed off whole (runs P2, F9 and F10). Endpoints under
+       the design are signed off whole (runs P2, F9 and F11). Endpoints under
        the margin before the swaps keep their slack, as the recovery script
        already does.
-     - Runs P2, F9 and F10
+     - Runs P2, F9 and F11
    * - U4. The memory lead's write row took 348 ps less 88.8 ps as the slack
        before the lead and allowed a lead of about 210 ps. Sign-off reads
        318.1 ps with a 57.8 ps lead (point macros) and 333.0 ps with

@@ -74,7 +74,7 @@ Floorplan and power
 ===================
 
 The outline and the notch are those of the Scone-KDT specification, section
-Floorplan, and the LEF abstract carries them. The abstract of run H4 shows a
+Floorplan, and the LEF abstract carries them. The abstract of run H5 shows a
 macro of 243.972 x 152.550 um with 368 signal pins: 162 on the west edge
 (``req_*``), 102 on the south edge (``res_*``, ``clk``, ``rst_n`` and the scan
 and test pins) and 104 on the north edge (``ring_*``), none on the east edge
@@ -86,9 +86,10 @@ in the abstract before you place the engine.
 
 VDD and VSS leave the block as the M9 straps of its M8 and M9 mesh, 22 shapes
 for VDD and 23 for VSS. Connect the chip's grid to every strap. Fed at those
-pins, the recovered block drops at most 1.38% (9.64 mV) at the workload's
-power (run F8, an estimate because the macros' power is the specification's
-figure), which is its share of the 2% per rail. The chip's
+pins, the recovered block drops at most 10.33 mV at the workload's power
+(run F11, an estimate because the macros' power is the specification's
+figure). That is 1.48% of sign-off's 0.7 V and 1.64% of 0.63 V, inside its
+share of the 2% per rail. The chip's
 own drop to the pins comes on top. The block uses M1 to M7 for signals, and M8
 and M9 for supply only.
 
@@ -98,32 +99,32 @@ Clock insertion delay
 
 The port budgets count from the mean arrival of ``clk`` at the block's
 registers, so balance the chip's tree to that insertion delay and not to the
-clock pin. Sign-off of the recovered block (run F8) measures it at 252.7 ps
-at SS and 149.6 ps at FF, with 38.5 ps of skew between the registers.
-``ring_clk`` reaches its registers after 141.8 ps at SS and 84.2 ps at FF on
-average. Release 1.0.1 had 199.5 and 129.0 ps for ``clk``, and the tree of
-release 1.1 is deeper because it is built from smaller LVT buffers.
+clock pin. Sign-off of the recovered block (run F11) measures it at
+251.1 ps at SS and 149.2 ps at FF, with 41.3 ps of skew between the
+registers. ``ring_clk`` reaches its registers after 142.1 ps at SS and
+85.0 ps at FF on average. Release 1.1 had 252.7 and 149.6 ps for ``clk``, so
+a chip tree balanced for 1.1 needs no change for the 1.25 GHz grade.
 
 The eight SRAMs are clocked by branches of their own that lead the registers,
 so the earliest clock path of the block ends at an SRAM, not at a register.
-The views carry these latencies, derated as the views are timed (run H4):
+The views carry these latencies, derated as the views are timed (run H5):
 
 ==========================  ======================  ======================
 Clock pins, mean arrival    SS                      FF
 ==========================  ======================  ======================
-``clk``, registers          236.8 ps (201.6 to      141.7 ps (120.6 to
-                            277.4)                  165.0)
-``clk``, SRAMs              164.8 ps (128.8 to      104.7 ps (80.7 to
-                            206.2)                  132.9)
-``ring_clk``, registers     125.8 ps (112.1 to      76.9 ps (67.3 to 84.2)
-                            137.2)
+``clk``, registers          236.0 ps (200.7 to      141.5 ps (120.9 to
+                            280.1)                  165.6)
+``clk``, SRAMs              162.0 ps (126.6 to      102.9 ps (79.4 to
+                            202.5)                  130.7)
+``ring_clk``, registers     126.3 ps (112.5 to      77.7 ps (67.7 to 85.7)
+                            138.2)
 ==========================  ======================  ======================
 
-The functional Liberty views hold the ``clk`` tree as a path of 135.6 to
-264.2 ps at SS and 85.0 to 157.2 ps at FF. The SRAM clocks do not reach any
+The functional Liberty views hold the ``clk`` tree as a path of 133.3 to
+266.7 ps at SS and 83.5 to 157.7 ps at FF. The SRAM clocks do not reach any
 port path, so a chip tree balanced to the registers' mean arrival meets the
 port budgets as before. Clock-pin slew inside the block stays under 70 ps at
-SS, 60.8 ps at worst (own checks of run F8).
+SS, 58.8 ps at worst (own checks of run F11).
 
 
 Depth limit
@@ -139,7 +140,7 @@ Hand-off
 ========
 
 ``make handoff`` builds the views into ``build/handoff`` from the recovered
-database. Run H4 built them from the recovered layout of run F8:
+database. Run H5 built them from the recovered layout of run F11:
 
 ===========================  =================================================
 View                         Contents
@@ -198,24 +199,24 @@ arc from it. Because the controls are free, the shift views also hold every
 functional arc, so a capture cycle at the shift clock is timed on them too.
 
 The two modes get separate views because no single view serves both. In a
-view with the test controls free, ``scan_en`` needs 1.14 ns of setup at SS to
+view with the test controls free, ``scan_en`` needs 1.48 ns of setup at SS to
 reach every scan flop and clock gate, more than a functional period, and the
 scan ports carry budgets of the 10 ns shift clock. The functional analysis
 would report both as failures at 1.25 GHz. The model writer produces no
 mode-dependent arcs, so each chip mode reads the views of its own mode.
 
-Read back at the smallest index of their tables (run H4):
+Read back at the smallest index of their tables (run H5):
 
 ====================================  =====================  ===================
 Arc                                   SS                     FF
 ====================================  =====================  ===================
-``res_valid`` clock-to-output (func)  368.1 to 394.4 ps      203.6 to 214.8 ps
-``req_data`` setup, worst bit (func)  61.6 ps                -1.1 ps
-``scan_out`` clock-to-output (shift)  307.8 to 448.5 ps      163.8 to 240.7 ps
-``scan_in`` setup, worst bit          180.7 ps               71.4 ps
-``scan_in`` hold, worst bit           147.8 ps               99.5 ps
-``scan_en`` setup and hold to clk     1,144.4 and 234.8 ps   530.2 and 140.8 ps
-``test_mode`` setup and hold to clk   677.5 and -4.2 ps      305.9 and 24.1 ps
+``res_valid`` clock-to-output (func)  384.0 to 415.4 ps      209.2 to 221.6 ps
+``req_data`` setup, worst bit (func)  86.0 ps                9.3 ps
+``scan_out`` clock-to-output (shift)  315.8 to 516.8 ps      171.0 to 267.8 ps
+``scan_in`` setup, worst bit          194.3 ps               74.6 ps
+``scan_in`` hold, worst bit           138.7 ps               101.7 ps
+``scan_en`` setup and hold to clk     1,484.2 and 203.3 ps   673.4 and 123.6 ps
+``test_mode`` setup and hold to clk   625.6 and 46.1 ps      297.5 and 42.9 ps
 ====================================  =====================  ===================
 
 The read-back fails a shift view in which a scan port or a test control has
@@ -228,9 +229,9 @@ wrapper, and through the routed block with its extracted wires, under the
 same constraints with the port delays counted from the clock ports. It fails
 a view that reads more than 2 ps more slack than the block at any port, or
 leaves untimed a port that the block times, and it is shown failing on the
-FF view taken for the SS one. In run H4 every port timed on both sides agreed
-within 0.8 ps in both modes and at both corners, with one expected exception:
-the shift views read 205.2 ps (SS) and 95.9 ps (FF) less hold slack on
+FF view taken for the SS one. In run H5 every port timed on both sides agreed
+within 0.7 ps in both modes and at both corners, with one expected exception:
+the shift views read 143.4 ps (SS) and 74.1 ps (FF) less hold slack on
 ``rst_n`` than the block, because they keep the hold paths into the first
 synchronizer stages.
 
@@ -239,17 +240,17 @@ from ``rst_n`` (800 ps) and from ``ring_rst_n`` and ``ring_station``
 (10 ns), in shift those between ``clk`` and ``ring_clk``, which reach every
 ``scan_in`` and ``test_mode``. The views' setup arcs already take the block's
 clock insertion off, so a chip constraint of that kind on these pins reads
-up to the insertion more slack than the block has (177.8 ps on ``rst_n`` and
-148.0 ps on ``scan_in`` at SS in run V2 on release 1.0.1, which kept the exceptions as
-written). Count the clock latency in such constraints at the chip. The
+up to the insertion more slack than the block has (207.3 ps on ``rst_n`` and
+203.7 ps on ``scan_in`` at SS, 124.9 and 112.1 ps at FF, in run V3 on release
+2.0, which kept the exceptions as written). Count the clock latency in such constraints at the chip. The
 comparison in ``make handoff`` does so on both sides.
 
 Vt counts
 ---------
 
-Counted in run H4, the closed design of run F8 holds 57,790 cells: 2,713 SLVT
-(4.7%), 55,077 LVT (95.3%) and no RVT. Its recovery swaps 48,119 of them to
-RVT in place and leaves 1,922 SLVT (3.3%), 7,749 LVT (13.4%) and 48,119 RVT
-(83.3%).
+Counted in run H5, the closed design of run F11 holds 58,707 cells: 3,005
+SLVT (5.1%), 55,702 LVT (94.9%) and no RVT. Its recovery swaps 46,381 of them
+to RVT in place and leaves 2,172 SLVT (3.7%), 10,154 LVT (17.3%) and 46,381
+RVT (79.0%).
 The counts by unit are in the generated table "Vt counts", which is committed
 beside the run table.

@@ -760,9 +760,10 @@ out:
 ==========================  =============================================  ==========
 Path                        Slack at 800 ps (run A3)                        Lead
 ==========================  =============================================  ==========
-write (register to memory)  318.1 ps of setup at SS with a lead of 57.8 ps  takes it
-                            (point macros), 333.0 ps with 118.4 ps (node
-                            macros), so about 376 and 451 ps without it
+write (register to memory)  318.1 ps of setup at SS with a lead of         takes it
+                            57.8 ps (point macros), 333.0 ps with
+                            118.4 ps (node macros), so about 376 and
+                            451 ps without it
 read (memory to register)   the lane read registers keep 290.5 ps of        adds to it
                             setup at SS, and their worst paths start at
                             the crossbar's read select, not at a macro
@@ -823,7 +824,8 @@ command                         1,276  10%         3.6%
 front end, insert unit,         5,760  5%          0.6 to 3.0%
 merger, FIFO, ring
 clock tree and repair cells     8,179  15%         7.8%
-core glue, reset synchronizers     22  15%         0%
+core glue and reset                22  15%         0%
+synchronizers
 all cells                      58,707  32%         5.1%
 =============================  ======  ==========  =================
 

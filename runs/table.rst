@@ -58,3 +58,11 @@ run that decided something has a record beside this table.
    A2, "A1 with mode shift timed in the flow as sign-off does", GDS, +10.3, 0, +7.9, 0, 0, , "DEF equal to A1's; the flow times 32,294 shift endpoints, 31,945 before"
    K1, "bench, coverage and mutants on the RTL with the prefix-tree add", function, , , , , , , "PASS; 0.726 cycles per visit; same two surviving mutants as 1.1"
    A3, "A2 with the distance pipeline's add as a Kogge-Stone prefix tree", GDS, +10.1, 0, +8.0, 0, 0, , "sign-off slack +17.1 ps, hold +8.0 ps; SLVT 5.1%; 64.23 mW; IR 1.48%; recovery 79.0% RVT; the design of release 2.0"
+   P2, "make signoff in the working checkout at 502ab3c (A3's design)", sign-off and own checks, "+17.1, +18.4", 0, "+8.0, +7.9", 0, pass, "10,147", "14_release_2_0.rst: FAIL for both on the record alone (1.1's figures recorded); 28 and 29 other checks pass; own checks PASS"
+   F9, "make signoff --record from a clean checkout of 046c5ec, beside the locked limits and testbench", sign-off and own checks, "+17.1, +18.4", 0, "+8.0, +7.9", 0, pass, "10,147", "14_release_2_0.rst: SIGNOFF PASS for scone_kdt (28 checks) and scone_kdt_recovery (29 checks); record written; own checks PASS on both; 51.2 min"
+   V3, "make -k handoff with --keep-latency-exceptions in F9's checkout", views, , , , , , , "view comparison FAIL as expected at every mode and corner: views up to 207.3 ps too kind (rst_n, func SS) and 203.7 ps (scan_in, shift SS)"
+   CI1, "bash .ci/run with an empty home folder in a clean clone of 046c5ec", CI, , , , , , , "PASS in 438 s"
+   F10, "make signoff --release from a clean checkout of c99e0fc, beside the locked limits and testbench", sign-off and own checks, +17.1, 0, +8.0, 0, pass, "10,147", "14_release_2_0.rst: stopped by a full disk (mutants: OSError 28; recovery sign-off could not write its database); 28 other checks of scone_kdt passed; repeated as F11"
+   F11, "make signoff --release from a clean checkout of c99e0fc, beside the locked limits and testbench (release 2.0)", sign-off and own checks, "+17.1, +18.4", 0, "+8.0, +7.9", 0, pass, "10,147", "14_release_2_0.rst: SIGNOFF PASS with the release bars for scone_kdt (29 checks) and scone_kdt_recovery (30 checks), lock and record included; own checks PASS on both; 51.2 min; release 2.0"
+   H5, "make handoff in F11's checkout", views, , , , , , , "every view built, read back and compared; views within 0.7 ps of the block at every port but the shift hold of rst_n (143.4 ps pessimistic); both bad inputs fail"
+   M2, "make release-figures in F11's checkout against F8's build, both layouts of both releases", measurement, , , , , , "10,147", "shortest period 782.9 ps (865.8 in 1.1); standard-cell energy 8.127 pJ a visit (8.246); hold buffers 2,689; register skew 41.5 ps at SS"
