@@ -66,3 +66,4 @@ run that decided something has a record beside this table.
    F11, "make signoff --release from a clean checkout of c99e0fc, beside the locked limits and testbench (release 2.0)", sign-off and own checks, "+17.1, +18.4", 0, "+8.0, +7.9", 0, pass, "10,147", "14_release_2_0.rst: SIGNOFF PASS with the release bars for scone_kdt (29 checks) and scone_kdt_recovery (30 checks), lock and record included; own checks PASS on both; 51.2 min; release 2.0"
    H5, "make handoff in F11's checkout", views, , , , , , , "every view built, read back and compared; views within 0.7 ps of the block at every port but the shift hold of rst_n (143.4 ps pessimistic); both bad inputs fail"
    M2, "make release-figures in F11's checkout against F8's build, both layouts of both releases", measurement, , , , , , "10,147", "shortest period 782.9 ps (865.8 in 1.1); standard-cell energy 8.127 pJ a visit (8.246); hold buffers 2,689; register skew 41.5 ps at SS"
+   CI2, "bash .ci/run with an empty home folder in a clean clone of 22d3de4", CI, , , , , , , "PASS in 408 s"
