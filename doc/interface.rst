@@ -181,7 +181,7 @@ ignored but still answered.
 =======  ==========  ======  ==============  ======================================================
 Address  Name        Access  Reset           Fields
 =======  ==========  ======  ==============  ======================================================
-0x000    ID          RO      0x6B640108      [31:16] 0x6B64, [15:8] version 0x01,
+0x000    ID          RO      0x6B640208      [31:16] 0x6B64, [15:8] version 0x02,
                                              [7:0] ``NUM_CONTEXTS``
 0x001    CONTROL     RW      0x00000081      [0] enable, [7:4] active contexts (reset
                                              ``NUM_CONTEXTS``)
@@ -199,11 +199,13 @@ Address  Name        Access  Reset           Fields
 0x012    QUERIES     RO      0               nearest and radius requests dispatched
 0x013    INSERTS     RO      0               inserts that wrote a node
 0x014    REJECTS     RO      0               rejected inserts and reserved ops
+0x015    NODES       RO      0               [10:0] nodes in the tree (0 to 1,024)
 =======  ==========  ======  ==============  ======================================================
 
-The five counter registers hold the values of the last snapshot. The reset
-values of ID and CONTROL are those of the block as built, with
-``NUM_CONTEXTS`` = 8.
+The five counter registers and NODES hold the values of the last snapshot.
+The reset values of ID and CONTROL are those of the block as built, with
+``NUM_CONTEXTS`` = 8. Releases up to 2.0 read version 0x01 in ID and had no
+NODES register, so 0x015 read 0 there.
 
 With CONTROL enable at 0 nothing is dispatched and ``req_ready`` stays low.
 Requests already accepted wait, and those already dispatched run to their
@@ -226,6 +228,14 @@ on how closely the engine prunes, and it can exceed the count of an exact
 search. The Scone-KDT specification, section Pruning timing, gives the rule.
 The counters are cleared by a core reset, never by a clear, and a snapshot
 takes all five in the same core cycle.
+
+NODES is the count of nodes in the tree, which is also the next node id that
+an insert will take. It counts the inserts that wrote a node since the last
+clear or core reset, so it reads 1,024 (0x400) when the tree is full, and every
+further insert is rejected with status 3. The snapshot takes it in the same
+core cycle as the five counters, so an insert is either in both NODES and
+INSERTS or in neither. Between two snapshots with no clear and no core reset
+between them, NODES grows by exactly as much as INSERTS.
 
 Flits
 =====
@@ -283,8 +293,24 @@ Node read against inserts
   tree, or unknown after power-up), and a scoreboard must not check it.
 
 Snapshot against traffic
-  The counters are taken in one core cycle. Where that cycle falls among the
-  requests around the command is free.
+  The counters and NODES are taken in one core cycle. Where that cycle falls
+  among the requests around the command is free, within these bounds:
+  NODES counts every insert whose result left with status 0 (inserted)
+  before the COMMAND write was answered, and no insert accepted after you
+  read done in STATUS.
+
+Snapshot against an insert in flight
+  An insert counts in NODES and INSERTS from the core cycle after its last
+  write (the parent's node word, or its own node for the first node of a
+  tree), which comes before its result leaves ``res_data``. A snapshot in the
+  cycle that an insert is dispatched, while it descends or in its last write
+  cycle takes the count without it, and one in any later cycle takes the
+  count with it, although its result may still be waiting in the merger.
+
+Snapshot against a clear
+  Commands run one at a time, so a snapshot accepted after a clear runs after
+  the clear's point. It counts only the inserts after that point, from 0. A
+  snapshot accepted before a clear counts the tree as it was before it.
 
 Command while one is busy
   The write is ignored, and COMMAND keeps the last command accepted.
@@ -313,8 +339,9 @@ Core reset alone (``rst_n``)
   and then discarded, and gets no result. A result taken on the last edge
   with ``res_valid`` high counts as delivered. No result appears after the
   reset for a request accepted before it. Afterwards the tree is empty and
-  the counters are zero. The ring registers keep their values, and the core
-  keeps the active-context count it last took from CONTROL. STATUS[0] reads 0
+  the counters are zero. The ring registers keep their values (NODES too,
+  until the next snapshot reads 0), and the core keeps the active-context
+  count it last took from CONTROL. STATUS[0] reads 0
   while the ring sees the core in reset, a command in flight is cancelled
   (busy 0, done 0), and done from a command completed before the reset is
   kept.
@@ -328,6 +355,8 @@ Ring reset alone (``ring_rst_n``)
   already taken completes in the core, with its result dropped. A command
   written after the reset waits until that one has completed, and STATUS
   shows it busy meanwhile. The core keeps its tree, and its traffic runs on.
+  NODES and the counter registers read 0 until the next snapshot, which
+  returns the tree's count as if the ring reset had not happened.
 
 After either reset, the first transfer offered is taken normally. Neither
 reset starts or repeats a command.

@@ -12,7 +12,8 @@ module scone_command
   input  logic [1:0]          cmd_op,
   input  logic [9:0]          cmd_node,
   output logic                cmd_done,
-  output logic [159:0]        cmd_data,
+  output logic [170:0]        cmd_data,
+  input  logic [10:0]         node_count,
 
   // Clear
   output logic                hold,
@@ -117,11 +118,17 @@ module scone_command
 
   always_ff @(posedge data_clk) begin
     if (snapshot)
-      cmd_data <= {rejects_q, inserts_q, queries_q, visits_q, cycles_q};
+      cmd_data[159:0] <= {rejects_q, inserts_q, queries_q, visits_q, cycles_q};
     else if (read_lane1)
-      cmd_data <= {lane_point_word[1], lane_node_word[1]};
+      cmd_data[159:0] <= {lane_point_word[1], lane_node_word[1]};
     else
-      cmd_data <= {lane_point_word[0], lane_node_word[0]};
+      cmd_data[159:0] <= {lane_point_word[0], lane_node_word[0]};
+  end
+
+  // Take the node count with every result
+  // The ring keeps it only from a snapshot, so a node read needs no mux here.
+  always_ff @(posedge data_clk) begin
+    cmd_data[170:160] <= node_count;
   end
 
   // Counters

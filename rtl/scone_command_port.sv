@@ -12,14 +12,14 @@ module scone_command_port (
 
   // To the ring domain
   output logic         result_toggle,
-  output logic [159:0] result_held,
+  output logic [170:0] result_held,
 
   // Core command interface
   output logic         cmd_valid,
   output logic [1:0]   cmd_op,
   output logic [9:0]   cmd_node,
   input  logic         cmd_done,
-  input  logic [159:0] cmd_data
+  input  logic [170:0] cmd_data
 );
 
   logic ring_in_reset;
@@ -94,7 +94,7 @@ module scone_command_port (
   assign send = busy & cmd_done & ~orphan & ~ring_in_reset;
 
   scone_toggle_sender #(
-    .WIDTH (160)
+    .WIDTH (171)
   ) u_result_sender (
     .clk       (clk),
     .reset     (core_reset),

@@ -22,7 +22,7 @@ module scone_core #(
   input  logic [1:0]   cmd_op,
   input  logic [9:0]   cmd_node,
   output logic         cmd_done,
-  output logic [159:0] cmd_data
+  output logic [170:0] cmd_data
 );
 
   // A visit reaches its best-distance update seven cycles after its grant
@@ -108,6 +108,7 @@ module scone_core #(
     .cmd_node        (cmd_node),
     .cmd_done        (cmd_done),
     .cmd_data        (cmd_data),
+    .node_count      (count),
     .hold            (hold),
     .clear_commit    (clear_commit),
     .engine_idle     (engine_idle),

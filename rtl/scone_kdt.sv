@@ -44,7 +44,7 @@ module scone_kdt #(
   logic [1:0]   cmd_op;
   logic [9:0]   cmd_node;
   logic         cmd_done;
-  logic [159:0] cmd_data;
+  logic [170:0] cmd_data;
 
   // Resets
   scone_reset_sync u_core_reset_sync (

@@ -86,6 +86,7 @@ package scone_pkg;
   localparam logic [REG_ADDR_BITS-1:0] REG_QUERIES    = 10'h012;
   localparam logic [REG_ADDR_BITS-1:0] REG_INSERTS    = 10'h013;
   localparam logic [REG_ADDR_BITS-1:0] REG_REJECTS    = 10'h014;
+  localparam logic [REG_ADDR_BITS-1:0] REG_NODES      = 10'h015;
 
   // Ring commands
   typedef enum logic [1:0] {
@@ -97,6 +98,6 @@ package scone_pkg;
 
   // Identification
   localparam logic [15:0] ID_MAGIC = 16'h6B64;
-  localparam logic [7:0] ID_VERSION = 8'h01;
+  localparam logic [7:0] ID_VERSION = 8'h02;
 
 endpackage

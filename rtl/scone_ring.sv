@@ -25,7 +25,7 @@ module scone_ring
   output logic [1:0]              cmd_op,
   output logic [9:0]              cmd_node,
   input  logic                    cmd_done,
-  input  logic [159:0]            cmd_data
+  input  logic [170:0]            cmd_data
 );
 
   logic                     access_valid;
@@ -49,13 +49,13 @@ module scone_ring
   logic                     command_toggle;
   logic [11:0]              command_held;
   logic                     result_toggle;
-  logic [159:0]             result_held;
+  logic [170:0]             result_held;
   logic                     core_in_reset;
   logic                     result_received;
   logic                     complete;
 
   logic [159:0]             node_data;
-  logic [159:0]             snapshot;
+  logic [170:0]             snapshot;
 
   logic                     control_clk;
   logic                     node_addr_clk;
@@ -233,7 +233,7 @@ module scone_ring
     if (ring_reset) begin
       node_data <= '0;
     end else begin
-      node_data <= result_held;
+      node_data <= result_held[159:0];
     end
   end
 
@@ -271,6 +271,7 @@ module scone_ring
       REG_QUERIES:            read_data = snapshot[95:64];
       REG_INSERTS:            read_data = snapshot[127:96];
       REG_REJECTS:            read_data = snapshot[159:128];
+      REG_NODES:              read_data = {21'd0, snapshot[170:160]};
       default:                read_data = 32'd0;
     endcase
   end
