@@ -232,7 +232,7 @@ takes all five in the same core cycle.
 NODES is the count of nodes in the tree, which is also the next node id that
 an insert will take. It counts the inserts that wrote a node since the last
 clear or core reset, so it reads 1,024 (0x400) when the tree is full, and every
-further insert is rejected with status 3. The snapshot takes it in the same
+further insert is rejected with status 1. The snapshot takes it in the same
 core cycle as the five counters, so an insert is either in both NODES and
 INSERTS or in neither. Between two snapshots with no clear and no core reset
 between them, NODES grows by exactly as much as INSERTS.

@@ -115,7 +115,8 @@ Module                          Contents
 ``scone_distance`` (x2)         squared-distance pipeline, distance rounding
 ``scone_merger``,               one slot per context and one for the insert unit,
 ``scone_result_fifo``           16-entry FIFO, output register
-``scone_command``               clear, counter snapshot, node read, counters
+``scone_command``               clear, counter snapshot, node read, counters,
+                                node count with every result
 ``scone_ring`` and crossings    ring station, registers, toggle handshakes,
                                 CONTROL synchronizer
 ==============================  ====================================================
@@ -355,7 +356,7 @@ each through ``scone_sync``:
 * each domain's reset, into the other domain
 * CONTROL (enable and active contexts) as quasi-static levels
 * the command toggle from the ring, with the held command and node id
-* the done toggle from the core, with the held 160-bit command data
+* the done toggle from the core, with the held 171-bit command data
 
 Held words have no reset and load only with their toggle. In each receiver
 the last-seen toggle follows the synchronized toggle while either its own
@@ -365,6 +366,13 @@ by a reset always arrives after that reset is seen, even when the two
 synchronizers resolve a cycle apart. Leaving reset never starts or replays a
 command. At most one command is outstanding, and a new one reaches the core
 only after the previous one has completed.
+
+The command data holds a node read's two words or the five counters in bits
+159:0, and the node count in bits 170:160. The command unit loads the count
+from the front end's ``count_q`` in the same core cycle as the rest of the
+word, for every command, so no mux sits in front of those 11 flops. The ring
+keeps bits 170:160 only from a snapshot, as NODES, and drops them from a node
+read. Release 2.0 had a 160-bit word and no NODES register.
 
 The ring side follows these rules:
 
@@ -860,6 +868,110 @@ and kept 11.1 ps of setup at SS and 7.9 ps of hold at FF in the flow's timing
 swaps that it took back lay on paths into the distance lanes' stage registers
 and into the descent loop's ``drop_q``, which keep less than the 15 ps setup
 margin at 800 ps.
+
+
+Functional ECO of release 2.1
+=============================
+
+Release 2.1 adds the NODES register (Scone-KDT interface, section Registers)
+and ID version 0x02. The shipped layout of 2.1 is an ECO on the shipped layout
+of release 2.0, so that the chip's timing, abstract, power and test work on
+2.0 stay valid wherever the change does not reach. The RTL of 2.1 still runs
+through the whole flow in CI, but that fresh layout is not what is shipped.
+
+Start database
+~~~~~~~~~~~~~~
+
+The start is the recovered layout of release 2.0, the database that its GDS
+came from. ``make eco-start`` extracts commit c99e0fc into
+``build/release_2_0`` and runs that commit's own ``make layout-recovery``
+there, with its own RTL, constraints and scripts. The flow is deterministic,
+so the rebuilt database (``build/layout_recovery/10_final.odb`` in that
+folder) has the SHA-256 digest
+4cd28577bab8836a96e9e57db291ea60178bf1056c1f4f68d9a8a04f3c365189 on every
+rebuild. The ECO stage refuses a start with another digest.
+
+What changes
+~~~~~~~~~~~~
+
+The new RTL is synthesized with the script of 2.0. Registers keep their names
+in both netlists, so the patch is found register by register:
+
+* 33 new registers, all DFFHQN in the new netlist: ``cmd_data[170:160]`` in
+  the command unit, ``held_data[170:160]`` in the core's result sender, and
+  ``snapshot[170:160]`` in the ring.
+* 11 registers whose next state changes: bits 10:0 of the ring station's
+  answer register ``ring_out_data``, which now read NODES at 0x015. Bits 9:8
+  also carry the new version of ID.
+
+``scripts/eco_patch.py`` collects the fan-in cone of each of these registers
+in the new netlist, down to registers, ports and macros, and writes it as a
+patch. The ECO stage creates the cone's cells under new names (``eco_cell_N``
+on nets ``eco_net_N``) and ties each leaf to the start's net: a register's
+output net, or a port's net behind its input buffer. It then moves the D
+input of each changed register to its new cone and removes every gate that
+is left driving nothing, which is the old read-mux logic of those bits. No
+other register changes its next state. Sign-off's equivalence check proves
+the final netlist against the new synthesis, and its ``rtl`` check against
+the RTL, so a register left out of the patch would fail there.
+
+Clock gates and scan
+~~~~~~~~~~~~~~~~~~~~
+
+Each new register stays behind the clock gate that the RTL gives it, and no
+gate is added:
+
+==========================  ====================================  ========
+New registers               Clock gate                            Clock
+==========================  ====================================  ========
+``cmd_data[170:160]``       ``u_core.u_command.u_data_gate``      ``clk``
+``held_data[170:160]``      ``u_result_sender.u_held_gate``       ``clk``
+``snapshot[170:160]``       ``u_ring.u_snapshot_gate``            ``ring_clk``
+==========================  ====================================  ========
+
+Each new register is placed as the scan twin of its flop (SDFH), takes the
+clock leaf and scan-enable net of its nearest register on the same gate's
+branch, and enters that register's chain just ahead of it. The chain then
+stays on one clock branch, so the new hop adds no skew to its hold check.
+The core-domain registers join the core chains where their neighbours lie,
+and the ring registers join chain 15. The new chain lengths are given in the
+Scone-KDT integration notes.
+
+Placement and routing
+~~~~~~~~~~~~~~~~~~~~~
+
+The stage takes out the fill, places each new cell at the mean place of the
+pins that it connects to, and legalizes the new cells with every start cell
+locked. No start cell moves. Each net whose terminals changed loses its
+wires and is routed again with incremental global routing and detailed
+routing. Every other wire stays, although the router may move a neighbour to
+clear a conflict. The fill is then put back, with the same names and places
+wherever no new cell stands.
+
+Timing repair and Vt
+~~~~~~~~~~~~~~~~~~~~
+
+The new paths are repaired on extracted wires. The new loads on ``count_q``
+slow the insert unit's reject path, which ends at the clock gate of the
+REJECTS counter, so setup is repaired up to 11 ps, the start's own worst
+setup slack in the flow. Hold is repaired with the flow's 4 ps margin, and
+the clock pins of the new and changed registers and of their chain neighbours
+get 5 ps of extra hold uncertainty during the repair. That covers the flow's
+optimism against sign-off at FF measured on release 2.0 (up to 5.0 ps). New
+cells then go to RVT wherever every path through them keeps the recovery's
+margins (15 ps of setup and 5 ps of hold), and the others keep the flavor of
+the synthesis or the repair.
+
+What the frozen check keeps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's frozen check compares the ECO layout with the start's DEF and
+keeps the ports, the pins and their order, the outline, the placement of
+every start cell and the clock tree. The removed gates and the new registers
+are listed as exceptions (a removed cell counts as a placement change, and a
+new flop as a new sink of the tree). The netlist, the logic and the wires
+are not kept, because the change adds and removes cells and reroutes their
+nets.
 
 
 Verification plan
