@@ -650,6 +650,10 @@ package scone_kdt_bench_pkg;
       end
     endtask
 
+    // Release 2.1 register values
+    localparam logic [31:0] EXPECTED_ID = 32'h6B64_0208;
+    localparam logic [9:0] NODES_REGISTER = 10'h015;
+
     // Cycles, visits, queries, inserts, rejects
     task snapshot(output logic [31:0] counters [5]);
       command(CMD_SNAPSHOT, "snapshot");
@@ -696,8 +700,65 @@ package scone_kdt_bench_pkg;
       check(counters[2] == 32'(expect_queries), $sformatf("%s: QUERIES %0d, expected %0d", what, counters[2], expect_queries));
       check(counters[3] == 32'(expect_inserts), $sformatf("%s: INSERTS %0d, expected %0d", what, counters[3], expect_inserts));
       check(counters[4] == 32'(expect_rejects), $sformatf("%s: REJECTS %0d, expected %0d", what, counters[4], expect_rejects));
+      check_nodes(what);
       $display("[%0t ps] %s: cycles %0d visits %0d queries %0d inserts %0d rejects %0d", $time, what,
                counters[0], counters[1], counters[2], counters[3], counters[4]);
+    endtask
+
+    // NODES after a snapshot taken with no insert in flight
+    task check_nodes(string what);
+      logic [31:0] nodes;
+      ring_read(NODES_REGISTER, nodes);
+      check(nodes === 32'(reference.count), $sformatf("%s: NODES %h, expected %0d nodes", what, nodes, reference.count));
+    endtask
+
+    // Snapshot a full tree, which must read 0x400 with bits [31:11] at 0
+    task check_full_nodes(string what);
+      logic [31:0] nodes;
+      command(CMD_SNAPSHOT, what);
+      ring_read(NODES_REGISTER, nodes);
+      check(nodes[31:11] === 21'h0, $sformatf("%s: NODES %h, bits [31:11] not 0", what, nodes));
+      check(nodes[10:0] === 11'h400, $sformatf("%s: NODES %h, expected 400 for 1,024 nodes", what, nodes));
+    endtask
+
+    // Inserts taken into the reference with status 0 whose result has not
+    // come back yet
+    function int inserts_unanswered();
+      int unanswered;
+      unanswered = 0;
+      foreach (pending[tag])
+        if (pending[tag].op == OP_INSERT &&
+            expect_pool[pending[tag].start][RES_DIST_LSB +: DIST_BITS] == STATUS_INSERTED)
+          unanswered++;
+      return unanswered;
+    endfunction
+
+    // Snapshot while inserts may be in flight. NODES must lie between the
+    // inserts answered before the command is posted and those taken by the
+    // time done is read. With no clear or core reset since the last
+    // snapshot, NODES must also rise by exactly as much as INSERTS.
+    task snapshot_in_flight(string what, bit same_tree, logic [31:0] last_nodes, logic [31:0] last_inserts,
+                            output logic [31:0] nodes, output logic [31:0] inserts);
+      logic [31:0] counters [5];
+      logic [31:0] status;
+      int reads;
+      int answered;
+      int accepted;
+
+      answered = reference.count - inserts_unanswered();
+      ring_write(REG_COMMAND, 32'(CMD_SNAPSHOT));
+      command_wait(200, status, reads);
+      accepted = reference.count;
+      check(status[2:0] == 3'b101, $sformatf("%s: STATUS %h after %0d reads", what, status, reads));
+      ring_read_five(REG_CYCLES, counters);
+      ring_read(NODES_REGISTER, nodes);
+      inserts = counters[3];
+      check(nodes >= 32'(answered) && nodes <= 32'(accepted),
+            $sformatf("%s: NODES %h, expected %0d to %0d nodes", what, nodes, answered, accepted));
+      if (same_tree)
+        check(nodes - last_nodes == inserts - last_inserts,
+              $sformatf("%s: NODES rose by %0d and INSERTS by %0d since the last snapshot", what,
+                        nodes - last_nodes, inserts - last_inserts));
     endtask
 
     // ------------------------------------------------------------------
@@ -877,7 +938,7 @@ package scone_kdt_bench_pkg;
       int reads;
 
       ring_read_when_up(REG_ID, id);
-      check(id[31:8] == {ID_MAGIC, ID_VERSION}, $sformatf("ID %h", id));
+      check(id === EXPECTED_ID, $sformatf("ID %h, expected %h", id, EXPECTED_ID));
       num_contexts = int'(id[7:0]);
       check(num_contexts >= 4 && num_contexts <= 8, $sformatf("NUM_CONTEXTS %0d outside 4 to 8", num_contexts));
       reads = 0;
@@ -1385,6 +1446,7 @@ package scone_kdt_bench_pkg;
       snapshot(counts_after);
       check(longint'(counts_after[1] - counts_before[1]) == insert_visits - visits_before,
             $sformatf("chain visits %0d, expected %0d", counts_after[1] - counts_before[1], insert_visits - visits_before));
+      check_nodes("chain");
       check_node(31);
       check_node(30);
 
@@ -1459,6 +1521,7 @@ package scone_kdt_bench_pkg;
         push_op(OP_NEAREST, point, 0);
       end
       wait_quiet(60000, "full tree");
+      check_full_nodes("full tree");
       check_counters("full tree");
 
       // A rejected insert alone, with res_ready held high
@@ -1515,6 +1578,8 @@ package scone_kdt_bench_pkg;
         push_op(OP_RADIUS, point, longint'(NO_POINT) - 1);
       end
       wait_quiet(200000, "radius over the full tree");
+      check_full_nodes("full tree after rejected inserts");
+      check_counters("full tree after rejected inserts");
       set_contexts(6, 1);
       for (int i = 0; i < 6; i++)
         check_node(random_below(MAX_NODES));
@@ -1539,6 +1604,8 @@ package scone_kdt_bench_pkg;
       int sweep_alt;
       int sweep_primary;
       int tag;
+      logic [31:0] nodes;
+      logic [31:0] inserts;
 
       // Build a tree, then keep queries and inserts flowing
       ready_mode = READY_RANDOM;
@@ -1585,8 +1652,15 @@ package scone_kdt_bench_pkg;
 
             // Everything accepted from here on is dispatched after the clear
             reference.clear();
+
+            // Only queries are in flight yet, so the tree must count 0 nodes
+            snapshot_in_flight($sformatf("snapshot after clear %0d", round), 0, nodes, inserts, nodes, inserts);
             alt_empty_window = 0;
             core_cycles(800);
+
+            // Count the inserts after the clear with more still flowing
+            snapshot_in_flight($sformatf("snapshot under traffic after clear %0d", round), 1, nodes, inserts,
+                               nodes, inserts);
             stop_traffic = 1;
           end
         join
@@ -1890,6 +1964,8 @@ package scone_kdt_bench_pkg;
         check(words[i] === 32'h0, $sformatf("%s: NODE_DATA%0d reads %h, expected 0", what, i, words[i]));
         check(counters[i] === 32'h0, $sformatf("%s: counter %0d reads %h, expected 0", what, i, counters[i]));
       end
+      ring_read(NODES_REGISTER, data);
+      check(data === 32'h0, $sformatf("%s: NODES reads %h, expected 0", what, data));
     endtask
 
     // Both resets with test_mode high, where they follow their pins. The
@@ -1903,6 +1979,7 @@ package scone_kdt_bench_pkg;
       logic [31:0] status;
       logic [47:0] response;
       bit dropped;
+      logic [31:0] kept_nodes;
 
       wait_quiet(4000, "before test mode");
       ready_mode = READY_ALWAYS;
@@ -1912,6 +1989,8 @@ package scone_kdt_bench_pkg;
       core_cycles(20);
       build_small_tree(5);
       check_node(1);
+      check_counters("before core reset in test mode");
+      kept_nodes = 32'(reference.count);
       core_cycles(4);
       check(pins.req_ready === 1'b1, "req_ready low on an idle engine in test mode");
 
@@ -1927,6 +2006,7 @@ package scone_kdt_bench_pkg;
         reads++;
       end while (status[0] !== 1'b1 && reads < 10);
       check(status[0] === 1'b1, "STATUS[0] still low after a core reset in test mode");
+      ring_expect(NODES_REGISTER, kept_nodes, "NODES across core reset in test mode");
       check_counters("after core reset in test mode");
       ring_expect(REG_CONTROL, 32'h61, "CONTROL across core reset in test mode");
 
@@ -1982,6 +2062,9 @@ package scone_kdt_bench_pkg;
       int command_id;
       bit dropped;
       logic [47:0] response;
+      logic [31:0] nodes;
+      logic [31:0] inserts;
+      logic [31:0] kept_nodes;
 
       // Core reset alone in mid-traffic, ring registers kept
       ready_mode = READY_RANDOM;
@@ -2015,6 +2098,7 @@ package scone_kdt_bench_pkg;
       check_first_access("core reset alone");
       ring_expect(REG_CONTROL, 32'h51, "CONTROL across core reset");
       ring_expect(REG_NODE_ADDR, 32'h155, "NODE_ADDR across core reset");
+      ring_expect(NODES_REGISTER, 32'h0, "NODES across core reset, no snapshot yet");
       ring_read(REG_STATUS, status);
       check(status == 32'h1, $sformatf("STATUS %h after core reset", status));
       check_counters("after core reset");
@@ -2022,11 +2106,14 @@ package scone_kdt_bench_pkg;
 
       // Ring reset alone in mid-traffic, core tree and traffic kept
       build_small_tree(40);
+      ring_read(REG_CYCLES + 10'd3, inserts);
+      ring_read(NODES_REGISTER, nodes);
       traffic_stop = 0;
       fork
         keep_traffic(1);
         begin
           core_cycles(200);
+          snapshot_in_flight("snapshot before ring reset", 1, nodes, inserts, nodes, inserts);
           ring_reset_pulse(8);
 
           // Offer a flit in every ring cycle from the release on
@@ -2046,6 +2133,7 @@ package scone_kdt_bench_pkg;
       join
       wait_quiet(40000, "traffic across ring reset");
       set_contexts(6, 1);
+      ring_expect(NODES_REGISTER, 32'h0, "NODES after ring reset, before the next snapshot");
       check_counters("after ring reset");
       for (int n = 0; n < 4; n++)
         check_node(n);
@@ -2077,6 +2165,7 @@ package scone_kdt_bench_pkg;
       cancelled = 0;
       ready_mode = READY_ALWAYS;
       request_gap_percent = 0;
+      kept_nodes = 32'h0;
       for (int offset = sweep_parity(); offset < 64; offset += 2) begin
         build_small_tree(3);
         if (offset % 4 < 2)
@@ -2123,7 +2212,12 @@ package scone_kdt_bench_pkg;
         push_op(OP_NEAREST, point, 0);
         push_op(OP_INSERT, point, 0);
         wait_quiet(4000, "core reset sweep check");
+
+        // NODES keeps the last snapshot's count across the core reset
+        ring_expect(NODES_REGISTER, kept_nodes, $sformatf("core reset sweep %0d: NODES before the next snapshot", offset));
         command(CMD_SNAPSHOT, "snapshot after core reset sweep point");
+        check_nodes($sformatf("core reset sweep %0d", offset));
+        kept_nodes = 32'(reference.count);
       end
       $display("[%0t ps] core reset sweep: %0d commands completed, %0d cancelled", $time, completed, cancelled);
       check(completed > 0 && cancelled > 0, "core reset sweep did not cover both outcomes");
@@ -2213,6 +2307,11 @@ package scone_kdt_bench_pkg;
       int reads;
       logic [31:0] expected_word;
       logic [127:0] expected_low;
+      logic [31:0] nodes;
+      logic [31:0] inserts;
+      int count_before;
+      int with_insert;
+      int without_insert;
 
       // Identification and CONTROL
       ring_expect(REG_CONTROL, {24'h0, 4'(num_contexts < 6 ? num_contexts : 6), 4'h1}, "CONTROL after set");
@@ -2222,7 +2321,7 @@ package scone_kdt_bench_pkg;
       ring_expect(REG_CONTROL, 32'h0000_0000, "CONTROL other bits");
       ring_write(REG_ID, 32'h0);
       ring_read(REG_ID, data);
-      check(data[31:8] == {ID_MAGIC, ID_VERSION} && int'(data[7:0]) == num_contexts, "ID written");
+      check(data === EXPECTED_ID, $sformatf("ID written: reads %h, expected %h", data, EXPECTED_ID));
 
       // Disabled engine takes no request
       for (int d = 0; d < DIMS; d++)
@@ -2253,7 +2352,7 @@ package scone_kdt_bench_pkg;
       ring_write(REG_NODE_ADDR, 32'hFFFF_FFFF);
       ring_expect(REG_NODE_ADDR, 32'h0000_03FF, "NODE_ADDR all ones");
       ring_write(REG_NODE_ADDR, 32'h0000_0000);
-      unmapped = '{10'h005, 10'h006, 10'h007, 10'h00D, 10'h00F, 10'h015, 10'h080, 10'h3FF};
+      unmapped = '{10'h005, 10'h006, 10'h007, 10'h00D, 10'h00F, 10'h016, 10'h080, 10'h3FF};
       foreach (unmapped[i]) begin
         ring_write(unmapped[i], 32'hA5A5_0000 | 32'(i));
         ring_expect(unmapped[i], 32'h0, "unmapped register");
@@ -2263,8 +2362,10 @@ package scone_kdt_bench_pkg;
       ring_expect(REG_STATUS, data, "STATUS written");
       ring_write(REG_NODE_DATA0, 32'h1234_5678);
       ring_write(REG_CYCLES, 32'h1234_5678);
+      ring_write(NODES_REGISTER, 32'h1234_5678);
       ring_expect(REG_NODE_DATA0, 32'h0, "NODE_DATA0 written before any node read");
       ring_expect(REG_CYCLES, 32'h0, "CYCLES written before any snapshot");
+      ring_expect(NODES_REGISTER, 32'h0, "NODES written before any snapshot");
       ring_expect(REG_COMMAND, 32'h0, "COMMAND before any command");
 
       // Every node word of a small tree
@@ -2337,6 +2438,39 @@ package scone_kdt_bench_pkg;
             $sformatf("CYCLES rose by %0d in %0d core cycles", second[0] - first[0], expected_cycles));
       check_counters("ring counters");
 
+      // Snapshot against an insert offered 0 to 79 core cycles after a
+      // fixed ring edge, the command posted four ring cycles after that edge
+      ring_read(REG_CYCLES + 10'd3, inserts);
+      ring_read(NODES_REGISTER, nodes);
+      with_insert = 0;
+      without_insert = 0;
+      for (int offset = 0; offset < 80; offset++) begin
+        count_before = reference.count;
+        random_point(POINTS_SMALL, point);
+        @(negedge pins.ring_clk);
+        #1;
+        fork
+          begin
+            ring_cycles(4);
+            snapshot_in_flight($sformatf("snapshot against an insert offered at cycle %0d", offset), 1, nodes, inserts,
+                               nodes, inserts);
+          end
+          begin
+            core_cycles(offset);
+            push_op(OP_INSERT, point, 0);
+          end
+        join
+        wait_quiet(4000, "insert against a snapshot");
+        if (nodes == 32'(count_before))
+          without_insert++;
+        else
+          with_insert++;
+      end
+      $display("[%0t ps] snapshot against an insert: %0d snapshots with it, %0d without", $time, with_insert,
+               without_insert);
+      check(with_insert > 0 && without_insert > 0, "snapshot against an insert did not cover both sides");
+      check_counters("after snapshots against inserts");
+
       // Flits for other stations and responses pass unchanged, back to back
       for (int i = 0; i < 300; i++) begin
         flit = {16'(random32()), random32()};
@@ -2405,6 +2539,7 @@ package scone_kdt_bench_pkg;
       $display("FIGURE engine_visits %0d", engine_visits);
       $display("FIGURE reference_visits %0d", phase_visits);
       check(cycles_per_visit <= 0.8, $sformatf("cycles_per_visit %0.4f above 0.8", cycles_per_visit));
+      check_full_nodes("workload");
       check_counters("workload");
     endtask
 
