@@ -40,9 +40,11 @@ equiv-synth: $(SYNTH_NETLIST)
 equiv-layout: $(EQUIV_LAYOUT_NETLIST)
 	EQUIV_SCAN=1 $(EQUIV_JOB) layout $(EQUIV_LAYOUT_NETLIST)
 
-# Modules changed since an earlier release, each proved equal to that release's module
-EQUIV_EARLIER ?= 0a16699
-EQUIV_MODULES ?= scone_distance
+# Modules that an earlier release shares, each proved equal to that release's module. The default
+# is every module but those that release 2.1 changes for the NODES register.
+EQUIV_EARLIER ?= c99e0fc
+EQUIV_CHANGED ?= scone_pkg scone_kdt scone_core scone_command scone_command_port scone_ring
+EQUIV_MODULES ?= $(filter-out $(EQUIV_CHANGED),$(basename $(notdir $(wildcard rtl/*.sv))))
 
 equiv-modules:
 	@for module in $(EQUIV_MODULES); do tools/equiv_module.sh $$module $(EQUIV_EARLIER) || exit 1; done
