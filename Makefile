@@ -48,8 +48,10 @@ RECOVERY_CONFIG := signoff/scone_kdt_recovery.toml
 RECOVERY_OWN := OWN_DIR=build/ownchecks_recovery OWN_NETLIST=$(RECOVERY_DIR)/scone_kdt.v \
 	OWN_DEF=$(RECOVERY_DIR)/scone_kdt.def OWN_SPEF=$(RECOVERY_DIR)/scone_kdt.spef OWN_RVT="$(OWN_RVT_RECOVERED)"
 ECO_CONFIG := signoff/scone_kdt_eco.toml
+# The ECO's 22 new core registers may all join one chain
 ECO_OWN := OWN_DIR=build/ownchecks_eco OWN_NETLIST=$(ECO_DIR)/scone_kdt.v \
-	OWN_DEF=$(ECO_DIR)/scone_kdt.def OWN_SPEF=$(ECO_DIR)/scone_kdt.spef OWN_RVT="$(OWN_RVT_RECOVERED)"
+	OWN_DEF=$(ECO_DIR)/scone_kdt.def OWN_SPEF=$(ECO_DIR)/scone_kdt.spef OWN_RVT="$(OWN_RVT_RECOVERED)" \
+	OWN_SCAN_SPREAD=23
 
 signoff: layout-final layout-recovery layout-eco
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/scone_kdt $(SIGNOFF_FLAGS) || status=$$?; \

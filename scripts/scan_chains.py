@@ -187,6 +187,8 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--header", help="write chain lengths and inversions as a SystemVerilog include")
     parser.add_argument("--report", help="write each chain's flops in shift order")
+    parser.add_argument("--max-spread", type=int, default=1,
+                        help="largest difference in length between two core chains")
     options = parser.parse_args()
 
     print(f"scan chains: reading {options.netlist}")
@@ -244,7 +246,7 @@ def main():
 
     # Balance of the core chains
     core_lengths = [len(chain["flops"]) for chain in chains if chain["index"] < CORE_CHAINS]
-    if len(core_lengths) == CORE_CHAINS and max(core_lengths) - min(core_lengths) > 1:
+    if len(core_lengths) == CORE_CHAINS and max(core_lengths) - min(core_lengths) > options.max_spread:
         problems.append(f"core chains unbalanced: {min(core_lengths)} to {max(core_lengths)} flops")
 
     print(f"{'chain':>5} {'clock':>9} {'length':>7} {'inversions':>11} {'inverts':>8} {'path cells':>11}")
