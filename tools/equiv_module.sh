@@ -26,6 +26,8 @@ for vt in LVT SLVT RVT; do
   libraries+=("$lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz")
   libraries+=("$lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib")
 done
+# Memory views last, since they are in ns and pF, so that the wrappers see the macros as cells
+libraries+=("$lib_dir/fakeram7_256x32.lib" "$lib_dir/fakeram_256x128.lib")
 lib_words=()
 for lib in "${libraries[@]}"; do
   lib_words+=(--lib "$lib")
@@ -57,6 +59,9 @@ gatesyn --top "$module" "${lib_words[@]}" --same-polarity --threads 4 --stages "
 echo "equiv $module: current module synthesized"
 
 quoted=$(printf "'%s', " "${libraries[@]}")
+
+# Name the module's clock inputs
+clocks=$( (grep -ohE 'input +logic +[a-z_]*clk\b' "rtl/$module.sv" || true) | awk '{printf "%s\x27%s\x27", sep, $3; sep=", "}')
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/earlier.v', 'in/earlier.v.boxes']
@@ -67,7 +72,7 @@ liberty_files: [${quoted%, }]
 mode: replace
 golden_x: $golden_x
 coarse_cells: true
-clock: ['clk']
+clock: [$clocks]
 hints: ['in/stages']
 budget_wall_s: $budget
 threads: 4

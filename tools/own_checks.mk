@@ -24,6 +24,9 @@ OWN_MAX_SLVT := 32
 OWN_RVT := --max-rvt 0
 OWN_RVT_RECOVERED := --min-rvt 30
 
+# Core chains are cut to equal length at layout, and an ECO adds its registers to the nearest chain
+OWN_SCAN_SPREAD ?= 1
+
 OWN_CORNERS := ss tt ff
 OWN_MODES := func shift
 
@@ -62,7 +65,7 @@ own-scan: $(OWN_CELLS)
 	$(call own_require,$(OWN_NETLIST))
 	@mkdir -p $(OWN_DIR)/scan
 	$(PYTHON) scripts/scan_chains.py $(OWN_NETLIST) --header $(OWN_DIR)/scan/scan_chains.svh \
-		--report $(OWN_DIR)/scan/scan_chains.txt
+		--report $(OWN_DIR)/scan/scan_chains.txt --max-spread $(OWN_SCAN_SPREAD)
 	@printf '%s\n' $(OWN_CELLS) $(OWN_MACRO_MODELS) $(OWN_NETLIST) tests/scan/scan_shift_tb.sv > $(OWN_DIR)/scan/files.f
 	$(call own_sim,-f $(OWN_DIR)/scan/files.f --top scan_shift_tb +incdir+$(OWN_DIR)/scan,$(OWN_DIR)/scan/shift.log,SCAN SHIFT)
 
