@@ -48,15 +48,23 @@ foreach net [$block getNets] {
   }
 }
 
-# Take out the fill
-set fill_count 0
-foreach inst [$block getInsts] {
-  if {[string match FILLER_* [$inst getName]]} {
-    odb::dbInst_destroy $inst
-    incr fill_count
+# Note what each port connects to, which the ECO must keep
+array set start_port_terms {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getNet] ne "NULL" && [[$bterm getNet] getSigType] ni {POWER GROUND}} {
+    set start_port_terms([$bterm getName]) [net_terms [$bterm getNet]]
   }
 }
-puts "eco: removed $fill_count fill cells"
+
+# Take out the fill, noting each cell so that it can go back where no new cell stands
+set start_fill {}
+foreach inst [$block getInsts] {
+  if {[string match FILLER_* [$inst getName]]} {
+    lappend start_fill [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    odb::dbInst_destroy $inst
+  }
+}
+puts "eco: removed [llength $start_fill] fill cells"
 
 global_route -start_incremental
 
@@ -288,6 +296,21 @@ foreach pin $new_clock_pins {
     error "eco: a clock pin of a new or changed register is not in the timing graph"
   }
 }
+# Keep the ports' nets and buffers as they are, so that the views of 2.0 keep their pin loads
+set port_objects {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  lappend port_objects $net
+  foreach iterm [$net getITerms] {
+    lappend port_objects [$iterm getInst]
+  }
+}
+foreach object $port_objects {
+  $object setDoNotTouch 1
+}
 set_clock_uncertainty -setup $eco_setup_uncertainty $new_clock_pins
 set_clock_uncertainty -hold [expr {$eco_hold_uncertainty + $eco_hold_optimism}] $new_clock_pins
 repair_design_rules
@@ -297,6 +320,9 @@ repair_shift_hold
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_hold
 unset_clock_uncertainty -setup -hold $new_clock_pins
+foreach object $port_objects {
+  $object setDoNotTouch 0
+}
 set repair_added {}
 foreach inst [$block getInsts] {
   if {![info exists start_status([$inst getName])] && [$inst getPlacementStatus] in {NONE PLACED}} {
@@ -317,7 +343,42 @@ foreach inst [$block getInsts] {
 }
 route_changes eco_repair_route
 
-# Fill the rows again
+# Put the start's fill back, and fill only the gaps around the change
+# Refilled from scratch, the rows took the RVT flavor of their recovered
+# neighbours, which would change the implants far from the change.
+set new_boxes {}
+foreach inst [$block getInsts] {
+  if {![info exists start_status([$inst getName])]} {
+    set box [$inst getBBox]
+    dict lappend new_boxes [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+set restored 0
+foreach fill $start_fill {
+  lassign $fill name master location orient
+  set master [$db findMaster $master]
+  lassign $location x y
+  set right [expr {$x + [$master getWidth]}]
+  set blocked 0
+  if {[dict exists $new_boxes $y]} {
+    foreach span [dict get $new_boxes $y] {
+      if {[lindex $span 0] < $right && $x < [lindex $span 1]} {
+        set blocked 1
+        break
+      }
+    }
+  }
+  if {$blocked} {
+    continue
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  $inst setSourceType DIST
+  incr restored
+}
+puts "eco: put back $restored of [llength $start_fill] fill cells"
 set fillers {}
 foreach flavor $vt_flavors {
   foreach cell $filler_cells {
@@ -346,6 +407,14 @@ proc worst_slacks {inst} {
   }
   return [list $setup $hold]
 }
+proc no_rvt {base} {
+  foreach pattern $::recovery_no_rvt_masters {
+    if {[string match $pattern $base]} {
+      return 1
+    }
+  }
+  return 0
+}
 set swapped 0
 foreach inst [$block getInsts] {
   if {[info exists start_status([$inst getName])]} {
@@ -354,7 +423,7 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} $master -> base flavor]
       || [regexp {^(FILLER|DECAP|TAP)} $master]
-      || [lsearch -glob $recovery_no_rvt_masters $base] >= 0} {
+      || [no_rvt $base]} {
     continue
   }
   set cell [sta::find_instance [$inst getName]]
@@ -367,6 +436,24 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: $swapped new cells swapped to RVT"
+
+# Check that every port still meets the same buffer or cell
+set port_changes 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getNet] ne "NULL" && [[$bterm getNet] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set terms [expr {[$bterm getNet] eq "NULL" ? "" : [net_terms [$bterm getNet]]}]
+  set before [expr {[info exists start_port_terms([$bterm getName])] ? $start_port_terms([$bterm getName]) : ""}]
+  if {$terms ne $before} {
+    puts "eco: port [$bterm getName] connects to [llength $terms] pins, not to [lrange $before 0 3] as in the start"
+    incr port_changes
+  }
+}
+if {$port_changes > 0} {
+  error "eco: $port_changes ports changed their connections"
+}
+puts "eco: every port keeps its connections"
 
 # Write the lists for the run record and the frozen table
 set report [open $layout_dir/reports/eco_changes.txt w]

@@ -252,6 +252,15 @@ proc same_shapes {old new} {
   return $same_shapes($old,$new)
 }
 
+proc matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Collect the candidates
 # Clock tree cells stay, so the tree's latency and skew keep what the port
 # budgets and hold repair were built on. Synchronizer flops stay too, since a
@@ -556,7 +565,7 @@ for {set sweep 1} {$sweep <= $recovery_sweeps} {incr sweep} {
           if {$from ne $flavor || [info exists refused($name,$to)]} {
             continue
           }
-          if {$to eq "R" && [lsearch -glob $recovery_no_rvt_masters $base_of($name)] >= 0} {
+          if {$to eq "R" && [matches_any $base_of($name) $recovery_no_rvt_masters]} {
             continue
           }
           set growth [expr {$growth_share * $delay}]

@@ -102,7 +102,7 @@ def main():
         if len(loads) == 1:
             cell, pin = loads[0]
             master, pins = start.cells[cell]
-            if master.startswith("BUF") and pin == "A":
+            if master.startswith(("BUF", "HB")) and pin == "A":
                 return pins["Y"]
         return port
 
