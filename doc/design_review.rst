@@ -11,7 +11,9 @@ branches, clock transition limit, hold margin and scan order), worked on a
 candidate layout of that plan. Rows U1 to U7 come from a review of the
 1.25 GHz grade of release 2.0 (stage budget, failing classes and their fixes,
 memory lead, SLVT budget and recovery, static drop), worked on release 1.1's
-layout timed at 800 ps and on the candidate layout of run A3. Every fix is
+layout timed at 800 ps and on the candidate layout of run A3. Rows W1 to W6
+come from a review of the NODES register and the plan of the functional ECO
+of release 2.1, worked on the RTL and on a trial ECO layout (run G2). Every fix is
 part of the Scone-KDT specification. A later change to the architecture is
 reviewed the same way and added here. Bench runs are named with their seeds
 as the sign-off configuration lists them. The run table is kept in ``runs/``.
@@ -264,3 +266,60 @@ as the sign-off configuration lists them. The run table is kept in ``runs/``.
      - A row for the core glue and reset synchronizers is added, and the
        target is rounded up.
      - ``scripts/vt_counts.py`` on the release layout
+   * - W1. On the trial ECO layout chain 6 held 1,032 flops and the other core
+       chains 1,009 or 1,010, because all 22 new core registers sit beside
+       siblings on chain 6. The project's scan check failed ("core chains
+       unbalanced: 1009 to 1032"), so the shift simulation could not run, and
+       the documents still gave 1,009 or 1,010 and 405 flops.
+     - major
+     - The new registers keep their nearest sibling's chain. The scan check
+       takes the largest allowed spread of the core chains, 1 for the layouts
+       that the flow cuts and 23 for the ECO layout. The specification and the
+       integration notes give every chain's length in both layouts.
+     - The ECO layout's own checks: scan shift through all 16 chains
+   * - W2. Eight ``ring_in_data`` ports whose only load in the start is a hold
+       buffer (HB1xp67) were tied straight to new cone cells, one port gained
+       a hold buffer on its own net, and hold repair resized the input buffer
+       of ``ring_in_data[10]``. Pin loads and input arcs then differ from
+       release 2.0's views.
+     - moderate
+     - The patch ties a cone behind a port's single buffer or hold buffer. The
+       ports' nets and the cells on them are closed to repair, and the stage
+       fails if any port's connections change.
+     - Sign-off's electrical check (port buffers), which failed on the trial
+       layout; the stage's port check, seen failing on the old patch (run G4);
+       the view comparison with release 2.0
+   * - W3. The stage refilled the rows from scratch, and the fill took the RVT
+       flavor of its recovered neighbours: 61,112 RVT fill cells against none
+       in the start, so the implants changed over most of the die.
+     - moderate
+     - The start's fill goes back with its own name, master and place wherever
+       no new cell stands, and only the gaps are filled.
+     - ``scripts/eco_cost.py`` counts the fill kept as it was (run G5)
+   * - W4. The list search that keeps XOR2, XNOR2 and HAxp5 out of RVT had its
+       arguments reversed and excluded nothing. Four new XNOR2x2 cells went to
+       RVT, and the leakage recovery has the same fault, so release 2.0's
+       recovered layout holds 314 RVT XOR2 and XNOR2 cells.
+     - moderate
+     - Both scripts match each pattern against the cell's base name. The RTL's
+       own layout is recovered again with the fix. Release 2.0's layout, and
+       the ECO built on it, keep their cells: sign-off times each corner in a
+       session of its own, where the FF view's arcs are read as written, and
+       its hold at FF passed (runs F11 and the ECO's sign-off).
+     - The ECO stage's log (229 new cells to RVT, none of them XOR2, XNOR2 or
+       HAxp5); sign-off's hold at FF
+   * - W5. The interface said that NODES keeps its value after a core reset
+       "until the next snapshot reads 0" (three inserts after the reset read
+       3) and called NODES the next node id (none is taken at 1,024). The
+       specification said the count is loaded for every command (a clear
+       loads no data). The hand-off still took the RTL's own recovered layout.
+     - minor
+     - The sentences are corrected, and ``make handoff`` takes the ECO layout.
+     - The block testbench's NODES checks (run T1); ``make handoff``
+   * - W6. The 5 ps of hold optimism was said to be measured on release 2.0,
+       but it comes from run A1, release 1.1's RTL laid out at 800 ps.
+     - minor
+     - The specification cites run A1, and the run record compares the flow's
+       hold with sign-off's on the ECO's own endpoints.
+     - Hold comparison on the ECO layout (run record "Release 2.1: the NODES
+       register as a functional ECO")

@@ -229,8 +229,8 @@ search. The Scone-KDT specification, section Pruning timing, gives the rule.
 The counters are cleared by a core reset, never by a clear, and a snapshot
 takes all five in the same core cycle.
 
-NODES is the count of nodes in the tree, which is also the next node id that
-an insert will take. It counts the inserts that wrote a node since the last
+NODES is the count of nodes in the tree. Below 1,024 it is also the id that
+the next inserted node will take. It counts the inserts that wrote a node since the last
 clear or core reset, so it reads 1,024 (0x400) when the tree is full, and every
 further insert is rejected with status 1. The snapshot takes it in the same
 core cycle as the five counters, so an insert is either in both NODES and
@@ -340,8 +340,8 @@ Core reset alone (``rst_n``)
   with ``res_valid`` high counts as delivered. No result appears after the
   reset for a request accepted before it. Afterwards the tree is empty and
   the counters are zero. The ring registers keep their values (NODES too,
-  until the next snapshot reads 0), and the core keeps the active-context
-  count it last took from CONTROL. STATUS[0] reads 0
+  until the next snapshot, which counts the nodes inserted after the reset),
+  and the core keeps the active-context count it last took from CONTROL. STATUS[0] reads 0
   while the ring sees the core in reset, a command in flight is cancelled
   (busy 0, done 0), and done from a command completed before the reset is
   kept.

@@ -370,7 +370,8 @@ only after the previous one has completed.
 The command data holds a node read's two words or the five counters in bits
 159:0, and the node count in bits 170:160. The command unit loads the count
 from the front end's ``count_q`` in the same core cycle as the rest of the
-word, for every command, so no mux sits in front of those 11 flops. The ring
+word, with every snapshot and node read (a clear loads no data), so no mux
+sits in front of those 11 flops. The ring
 keeps bits 170:160 only from a snapshot, as NODES, and drops them from a node
 read. Release 2.0 had a 160-bit word and no NODES register.
 
@@ -492,14 +493,17 @@ Every flop but the 22 synchronizer stages is swapped for its scan twin after
 the power grid is built (ASAP7's SDFH, same Vt and drive, with only a QN output, so each
 flop inverts the shifted bit). The chains are stitched by location after a
 first global placement. The core-domain flops are sorted from west to east and
-cut into 15 stripes of equal count, chains 0 to 14 of 1,009 or 1,010 flops at
-``NUM_CONTEXTS`` = 8. Within a stripe the flops are grouped by clock branch:
+cut into 15 stripes of equal count, chains 0 to 14 of 1,011 flops each at
+``NUM_CONTEXTS`` = 8 (1,009 or 1,010 in release 2.0, whose RTL had 33 flops
+fewer). Within a stripe the flops are grouped by clock branch:
 those behind one clock gate, and those of the free clock in each 20 um
 square. The groups are taken in serpentine order (north along the west half
 of the stripe, south along the east half), and so are the flops within each
 group. A hop between two branches carries their skew into its hold check, up
 to 25 ps, and took a hold buffer on most hops when the chains followed
-location alone. Chain 15 holds the 405 ring-domain flops in the same order.
+location alone. Chain 15 holds the 416 ring-domain flops (405 in release 2.0) in the same
+order. These are the lengths of the RTL's own layout, and the shipped ECO
+layout's are given in section Functional ECO of release 2.1.
 No chain mixes clocks, and each chain ends in a buffer at its ``scan_out``
 pin.
 
@@ -933,9 +937,15 @@ Each new register is placed as the scan twin of its flop (SDFH), takes the
 clock leaf and scan-enable net of its nearest register on the same gate's
 branch, and enters that register's chain just ahead of it. The chain then
 stays on one clock branch, so the new hop adds no skew to its hold check.
-The core-domain registers join the core chains where their neighbours lie,
-and the ring registers join chain 15. The new chain lengths are given in the
-Scone-KDT integration notes.
+The core-domain registers join the core chain of their nearest sibling, and
+the ring registers join chain 15. All 22 new core registers lie beside
+siblings on chain 6, which grows from 1,010 to 1,032 flops, so a full scan
+load takes 1,032 shift cycles instead of 1,010 (2.2% more). Chain 15 grows
+from 405 to 416 flops and its output no longer inverts the shifted bit. The
+project's scan check allows the ECO layout a spread of 23 flops between core
+chains, where the chains that layout cuts may differ by one. Spreading the
+new registers over other chains would have taken each one away from its
+nearest sibling. The Scone-KDT integration notes give every chain's length.
 
 Placement and routing
 ~~~~~~~~~~~~~~~~~~~~~
@@ -957,7 +967,10 @@ REJECTS counter, so setup is repaired up to 11 ps, the start's own worst
 setup slack in the flow. Hold is repaired with the flow's 4 ps margin, and
 the clock pins of the new and changed registers and of their chain neighbours
 get 5 ps of extra hold uncertainty during the repair. That covers the flow's
-optimism against sign-off at FF measured on release 2.0 (up to 5.0 ps). New
+optimism against sign-off at FF, which reached 5.0 ps on register pins near
+the margin in the hold correlation of run A1 (release 1.1's RTL laid out at
+800 ps). The run record of the ECO gives the same comparison on the ECO's
+own endpoints. New
 cells then go to RVT wherever every path through them keeps the recovery's
 margins (15 ps of setup and 5 ps of hold), and the others keep the flavor of
 the synthesis or the repair.

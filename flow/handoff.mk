@@ -1,7 +1,9 @@
 # Hand-off views of scone_kdt
 
-HANDOFF_SOURCE_DIR ?= build/layout_recovery
-HANDOFF_CLOSED_DEF ?= build/layout/scone_kdt.def
+# The shipped layout of release 2.1 is the functional ECO on release 2.0's, and its Vt counts
+# before recovery are those of release 2.0's closed layout.
+HANDOFF_SOURCE_DIR ?= $(ECO_DIR)
+HANDOFF_CLOSED_DEF ?= $(ECO_BASE_DIR)/build/layout/scone_kdt.def
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_MODES := func shift

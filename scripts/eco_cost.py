@@ -14,7 +14,7 @@ def unit_of(name):
     if name.startswith("hold"):
         return "hold buffers"
     parts = name.split(".")
-    if parts[0] == "u_core" and len(parts) > 2:
+    if parts[0] in ("u_core", "u_ring") and len(parts) > 2:
         return re.sub(r"\[\d+\]", "[*]", ".".join(parts[:2]))
     return parts[0] if len(parts) > 1 else "top"
 
@@ -53,6 +53,20 @@ def read_wires(path):
     if not wires:
         sys.exit(f"eco cost: no routed nets in {path}")
     return wires
+
+
+def read_fill(path):
+    """Master and place of every fill cell, from the COMPONENTS section."""
+    fill = {}
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("END COMPONENTS"):
+                break
+            match = re.match(r"\s*- (FILLER_\S+) (\S+) .*?\( (\d+) (\d+) \) (\S+)", line)
+            if match:
+                name, master, x, y, orient = match.groups()
+                fill[name] = (master, x, y, orient)
+    return fill
 
 
 def main():
@@ -113,6 +127,15 @@ def main():
             for layer in set(before) | set(after):
                 changed_length[layer] += after.get(layer, 0)
 
+    # Fill kept as it was
+    start_fill = read_fill(options.start)
+    final_fill = read_fill(options.final)
+    if not start_fill:
+        sys.exit(f"eco cost: no fill cells in {options.start}")
+    kept_fill = sum(1 for name, entry in final_fill.items() if start_fill.get(name) == entry)
+    flavors = Counter(master.rsplit("_", 1)[-1] for master, *_ in final_fill.values())
+    start_flavors = Counter(master.rsplit("_", 1)[-1] for master, *_ in start_fill.values())
+
     lines = ["Cells added and removed by the ECO, by unit", ""]
     lines.append(f"{'unit':32s} {'added':>6s} {'flops':>6s} {'removed':>8s}")
     for unit in sorted(set(added) | set(removed)):
@@ -132,6 +155,11 @@ def main():
     lines.append(f"{'all':6s} {all_start:12.1f} {all_final:12.1f} {all_final - all_start:10.1f} {all_changed:13.1f}")
     lines.append(f"nets whose wires differ: {changed_nets}, holding {all_changed:.1f} um "
                  f"({100.0 * all_changed / all_final:.2f}% of the final wire)")
+    lines.append("")
+    lines.append(f"fill cells: {len(start_fill)} in the start, {len(final_fill)} in the ECO layout, "
+                 f"{kept_fill} kept with their name, master and place")
+    lines.append("fill flavors, start: " + ", ".join(f"{k} {v}" for k, v in sorted(start_flavors.items()))
+                 + "; ECO: " + ", ".join(f"{k} {v}" for k, v in sorted(flavors.items())))
     with open(options.output, "w") as output:
         output.write("\n".join(lines) + "\n")
     print("\n".join(lines))
