@@ -14,7 +14,7 @@ ECO_ENV := $(LAYOUT_ENV) LAYOUT_DIR=$(abspath $(ECO_DIR)) ECO_START=$(abspath $(
 # that carry NODES (address 0x015), among them bits 9:8 of ID's version
 ECO_CHANGED := 'u_ring\.u_station\.ring_out_data\\\[([0-9]|10)\\\]\$$_DFF_P_'
 
-.PHONY: eco-start layout-eco eco-except-check
+.PHONY: eco-start layout-eco eco-except-check eco-picture eco-cost
 
 eco-start: $(ECO_START)
 layout-eco: $(ECO_DIR)/scone_kdt.gds eco-except-check
@@ -69,3 +69,17 @@ $(ECO_DIR)/scone_kdt.gds: $(ECO_DIR)/scone_kdt.def $(ECO_DIR)/klayout.lyt
 		-rd out_file=$(abspath $@) -rd tech_file=$(abspath $(ECO_DIR)/klayout.lyt) \
 		-r $(FLOW_HOME)/util/def2stream.py > $(ECO_DIR)/logs/gds.log 2>&1 \
 		|| { tail -20 $(ECO_DIR)/logs/gds.log; exit 1; }
+
+# Picture of the ECO layout with its new cells ringed, for the run record (committed, made by this rule)
+eco-picture: $(ECO_DIR)/scone_kdt.def scripts/layout_picture.tcl
+	awk '$$1 == "added" {print $$2}' $(ECO_DIR)/reports/eco_changes.txt > $(ECO_DIR)/reports/eco_added.txt
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(abspath $(ECO_DIR)/scone_kdt.def) \
+		PICTURE_IMAGE=$(abspath $(ECO_DIR))/eco_full.png PICTURE_SIGNALS=0 \
+		PICTURE_HIGHLIGHT=$(abspath $(ECO_DIR))/reports/eco_added.txt \
+		$(OPENROAD) -no_init -exit scripts/layout_picture.tcl > $(ECO_DIR)/logs/picture_eco.log 2>&1
+	convert $(ECO_DIR)/eco_full.png -resize 800x -colors 64 doc/images/scone_kdt_eco_layout.png
+
+# What the ECO changed against its start, cell by cell and wire by wire
+eco-cost: $(ECO_DIR)/scone_kdt.def scripts/eco_cost.py
+	$(PYTHON) scripts/eco_cost.py --start $(ECO_BASE_LAYOUT)/scone_kdt.def --final $(ECO_DIR)/scone_kdt.def \
+		--changes $(ECO_DIR)/reports/eco_changes.txt --patch $(ECO_DIR)/patch.tcl --output $(ECO_DIR)/reports/eco_cost.txt

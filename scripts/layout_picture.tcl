@@ -21,9 +21,46 @@ set signal_option {}
 if {[info exists ::env(PICTURE_SIGNALS)] && $::env(PICTURE_SIGNALS) == 0} {
   set signal_option [list -display_option {Nets/Signal false} -display_option {Nets/Clock false}]
 }
+# Mark the cells named in PICTURE_HIGHLIGHT, one name a line, such as an ECO's new cells
+if {[info exists ::env(PICTURE_HIGHLIGHT)] && $::env(PICTURE_HIGHLIGHT) ne ""} {
+  set names [open $::env(PICTURE_HIGHLIGHT)]
+  set marked 0
+  set marked_insts {}
+  foreach name [split [read $names] \n] {
+    if {$name eq ""} {
+      continue
+    }
+    if {[[ord::get_db_block] findInst $name] eq "NULL"} {
+      error "Picture: no instance $name to mark"
+    }
+    lappend marked_insts [[ord::get_db_block] findInst $name]
+    incr marked
+  }
+  close $names
+  puts "Picture: marked $marked cells"
+}
+
 set die [[ord::get_db_block] getDieArea]
 set width [expr {[$die dx] / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
 save_image -resolution [expr {$width / 1600.0}] \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Instances/Physical/* false} -display_option {Misc/Scale\ bar true} {*}$signal_option $image_file
+
+# Ring each marked cell, since one cell is smaller than a pixel of the picture
+# The image holds the die centred, at the resolution given, with a margin around it.
+if {[info exists marked_insts] && [llength $marked_insts] > 0} {
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set resolution [expr {$width / 1600.0}]
+  lassign [exec identify -format {%w %h} $image_file] image_width image_height
+  set margin_x [expr {($image_width - [$die dx] / double($units) / $resolution) / 2.0}]
+  set margin_y [expr {($image_height - [$die dy] / double($units) / $resolution) / 2.0}]
+  set draw {}
+  foreach inst $marked_insts {
+    set box [$inst getBBox]
+    set x [expr {$margin_x + (([$box xMin] + [$box xMax]) / 2.0 - [$die xMin]) / $units / $resolution}]
+    set y [expr {$margin_y + ([$die yMax] - ([$box yMin] + [$box yMax]) / 2.0) / $units / $resolution}]
+    append draw [format "circle %.0f,%.0f %.0f,%.0f " $x $y [expr {$x + 6}] $y]
+  }
+  exec convert $image_file -fill none -stroke red -strokewidth 3 -draw $draw $image_file
+}
 puts "Picture: wrote $image_file"
