@@ -143,8 +143,11 @@ cell-figures: scripts/cell_groups.tcl scripts/cell_figures.py
 		--max-hold-buffers $(FIGURES_MAX_HOLD_BUFFERS) --power-cut $(FIGURES_POWER_CUT)
 
 # Flow hold slack against sign-off's at every endpoint, both modes, SS and FF
+# CORRELATION_REGISTERS names a file of registers whose endpoints alone are compared.
+CORRELATION_REGISTERS ?=
 hold-correlation: scripts/hold_correlation.py scripts/hold_correlation.tcl
 	$(PYTHON) scripts/hold_correlation.py --signoff $(CORRELATION_SIGNOFF) --work $(CORRELATION_DIR) \
+		$(if $(CORRELATION_REGISTERS),--registers $(CORRELATION_REGISTERS)) \
 		--output $(CORRELATION_DIR)/hold_correlation.rst \
 		-- env $(LAYOUT_ENV) $(LAYOUT_TOOL) scripts/hold_correlation.tcl
 

@@ -470,6 +470,19 @@ foreach line $stitched {
 }
 close $report
 
+# List the registers whose timing the ECO made, for the hold comparison with sign-off
+set report [open $layout_dir/reports/eco_endpoints.txt w]
+foreach entry $new_flops {
+  puts $report [string map {\\ ""} [[lindex $entry 0] getName]]
+}
+foreach flop $eco_changed_flops {
+  puts $report [string map {\\ ""} [lindex $flop 0]]
+}
+foreach sibling $stitch_siblings {
+  puts $report [string map {\\ ""} [$sibling getName]]
+}
+close $report
+
 # Write the views
 extract_wires $design_top
 report_stage eco_final

@@ -53,6 +53,8 @@ def main():
     parser.add_argument("--signoff", required=True, type=Path, help="sign-off output folder")
     parser.add_argument("--work", required=True, type=Path, help="folder for the flow's list")
     parser.add_argument("--near", type=float, default=30.0, help="sign-off slack below which an endpoint counts as near (ps)")
+    parser.add_argument("--registers", type=Path,
+                        help="compare only endpoints on these registers, one instance name a line")
     parser.add_argument("--output", required=True, type=Path)
     parser.add_argument("flow", nargs="+", help="command that writes the flow's list, after --")
     options = parser.parse_args()
@@ -87,8 +89,18 @@ def main():
         print("correlation: FAIL")
         return 1
 
+    # Pick the listed registers' endpoints
+    registers = None
+    if options.registers:
+        registers = {line.strip() for line in options.registers.read_text().splitlines() if line.strip()}
+        if not registers:
+            print(f"correlation: {options.registers} lists no register")
+            print("correlation: FAIL")
+            return 1
+
     # Compare endpoint by endpoint
-    header = ["mode", "corner", "endpoints", "near", "mean", "sd", "0.1%", "50%", "99.9%", "max", "max near"]
+    header = ["mode", "corner", "endpoints", "near", "mean", "sd", "0.1%", "50%", "99.9%", "max", "max near",
+              "sign-off min"]
     rows = []
     failed = False
     worst_near = None
@@ -98,6 +110,9 @@ def main():
             ours = flow.get((mode, corner), {})
             common = sorted(set(theirs) & set(ours))
             missing = sorted(set(theirs) - set(ours))
+            if registers is not None:
+                common = [pin for pin in common if pin.rsplit("/", 1)[0] in registers]
+                missing = [pin for pin in missing if pin.rsplit("/", 1)[0] in registers]
             if not common:
                 print(f"correlation: no common endpoints in mode {mode} at {tag}")
                 failed = True
@@ -113,7 +128,7 @@ def main():
             rows.append([mode, tag, len(common), len(near), f"{statistics.mean(differences):+.2f}",
                          f"{statistics.pstdev(differences):.2f}", f"{quantile(differences, 0.001):+.1f}",
                          f"{quantile(differences, 0.5):+.1f}", f"{quantile(differences, 0.999):+.1f}",
-                         f"{max(differences):+.1f}", f"{worst:+.1f}"])
+                         f"{max(differences):+.1f}", f"{worst:+.1f}", f"{min(theirs[pin] for pin in common):+.1f}"])
             print(f"correlation: mode {mode} at {tag}: {len(common)} endpoints, flow - sign-off "
                   f"{min(differences):+.1f} to {max(differences):+.1f} ps, mean {statistics.mean(differences):+.2f}, "
                   f"{len(near)} near endpoints up to {worst:+.1f} ps")
@@ -123,11 +138,14 @@ def main():
 
     widths = [max(len(str(row[column])) for row in [header] + rows) for column in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
-    title = "Hold slack, flow - sign-off, every endpoint (ps)"
+    title = "Hold slack, flow - sign-off, " + ("endpoints of the listed registers" if registers else "every endpoint") + " (ps)"
     lines = [title, "~" * len(title), "", rule, "  ".join(f"{text:<{width}}" for text, width in zip(header, widths)), rule]
     lines += ["  ".join(f"{str(text):<{width}}" for text, width in zip(row, widths)) for row in rows]
-    lines += [rule, "", f"Near endpoints have sign-off hold slack under {options.near:.0f} ps. The flow reads them at most "
-              f"{worst_near[0]:+.1f} ps above sign-off (mode {worst_near[1]} at {worst_near[2]}).", ""]
+    if worst_near is None:
+        lines += [rule, "", f"No endpoint has sign-off hold slack under {options.near:.0f} ps.", ""]
+    else:
+        lines += [rule, "", f"Near endpoints have sign-off hold slack under {options.near:.0f} ps. The flow reads them at most "
+                  f"{worst_near[0]:+.1f} ps above sign-off (mode {worst_near[1]} at {worst_near[2]}).", ""]
     options.output.write_text("\n".join(lines))
     print(f"correlation: tables written to {options.output}")
     print("correlation: PASS")
