@@ -43,7 +43,7 @@ endef
 HANDOFF_VIEW_CHECKS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/view_check_$(mode)_%.txt))
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_MODES:%=$(HANDOFF_WORK)/sdc_check_%.txt) $(HANDOFF_WORK)/bad_views.txt \
-		$(HANDOFF_VIEW_CHECKS) $(HANDOFF_WORK)/bad_view_check.txt
+		$(HANDOFF_VIEW_CHECKS) $(HANDOFF_WORK)/bad_view_check.txt $(HANDOFF_WORK)/release_views.txt
 	@cat $(HANDOFF_VIEW_CHECKS)
 	@echo "handoff: views of $(HANDOFF_SOURCE_DIR) in $(HANDOFF_DIR)"
 
@@ -157,3 +157,17 @@ $(HANDOFF_WORK)/bad_view_check.txt: scripts/view_check.py $(HANDOFF_WORK)/port_s
 	@grep -q '^FAIL: func FF view for SS: setup of ' $@.log || { echo "view check failed for another reason:"; tail -5 $@.log; exit 1; }
 	grep -E '^(FAIL|view check)' $@.log | tail -4 > $@
 	@echo "handoff: view check fails on the FF view taken for the SS one, as it must"
+
+# Compare the views with those of release 2.0, built by that release's own flow
+# The abstract and the pins must stay as they were; every table that moves is listed.
+HANDOFF_EARLIER_DIR ?= $(ECO_BASE_DIR)/build/handoff
+$(HANDOFF_EARLIER_DIR)/views.txt: $(ECO_START)
+	@echo "handoff: views of release 2.0 (log in $(ECO_BASE_DIR)/handoff.log)"
+	MAKEFLAGS= $(MAKE) -C $(ECO_BASE_DIR) handoff > $(ECO_BASE_DIR)/handoff.log 2>&1 \
+		|| { tail -20 $(ECO_BASE_DIR)/handoff.log; exit 1; }
+
+$(HANDOFF_WORK)/release_views.txt: scripts/compare_views.py $(HANDOFF_EARLIER_DIR)/views.txt $(HANDOFF_DIR)/views.txt
+	@mkdir -p $(HANDOFF_WORK)
+	$(PYTHON) scripts/compare_views.py --earlier $(HANDOFF_EARLIER_DIR) --later $(HANDOFF_DIR) \
+		--views $(notdir $(HANDOFF_LIBS)) --output $@.new
+	mv $@.new $@
