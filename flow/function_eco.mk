@@ -82,4 +82,6 @@ eco-picture: $(ECO_DIR)/scone_kdt.def scripts/layout_picture.tcl
 # What the ECO changed against its start, cell by cell and wire by wire
 eco-cost: $(ECO_DIR)/scone_kdt.def scripts/eco_cost.py
 	$(PYTHON) scripts/eco_cost.py --start $(ECO_BASE_LAYOUT)/scone_kdt.def --final $(ECO_DIR)/scone_kdt.def \
-		--changes $(ECO_DIR)/reports/eco_changes.txt --patch $(ECO_DIR)/patch.tcl --output $(ECO_DIR)/reports/eco_cost.txt
+		--changes $(ECO_DIR)/reports/eco_changes.txt --patch $(ECO_DIR)/patch.tcl \
+		--signoff build/signoff/scone_kdt_eco --registers $(ECO_DIR)/reports/eco_endpoints.txt \
+		--output $(ECO_DIR)/reports/eco_cost.txt

@@ -2,6 +2,7 @@
 """What a functional ECO changed: cells by unit, and routed wire by layer."""
 
 import argparse
+import os
 import re
 import sys
 from collections import Counter, defaultdict
@@ -75,6 +76,8 @@ def main():
     parser.add_argument("--final", required=True, help="DEF of the ECO layout")
     parser.add_argument("--changes", required=True, help="reports/eco_changes.txt of the ECO stage")
     parser.add_argument("--patch", required=True, help="patch.tcl of the ECO stage")
+    parser.add_argument("--signoff", help="sign-off output folder of the ECO layout")
+    parser.add_argument("--registers", help="registers whose paths the ECO made, one instance name a line")
     parser.add_argument("--output", required=True)
     options = parser.parse_args()
 
@@ -160,6 +163,33 @@ def main():
                  f"{kept_fill} kept with their name, master and place")
     lines.append("fill flavors, start: " + ", ".join(f"{k} {v}" for k, v in sorted(start_flavors.items()))
                  + "; ECO: " + ", ".join(f"{k} {v}" for k, v in sorted(flavors.items())))
+    # Worst sign-off slack on the paths that start or end at the ECO's registers
+    if options.signoff and options.registers:
+        registers = {line.strip() for line in open(options.registers) if line.strip()}
+        lines.append("")
+        lines.append("Worst sign-off slack on paths from or to the new and changed registers, ps")
+        lines.append("")
+        for mode in ("func", "shift"):
+            for corner in ("SS", "TT", "FF"):
+                path = os.path.join(options.signoff, "timing", mode, corner, "sta.tsv")
+                if not os.path.exists(path):
+                    continue
+                worst = {"max": None, "min": None}
+                with open(path) as handle:
+                    for line in handle:
+                        fields = line.rstrip("\n").split("\t")
+                        if fields[0] != "slack" or len(fields) != 7:
+                            continue
+                        ends = {fields[5].rsplit("/", 1)[0], fields[6].rsplit("/", 1)[0]}
+                        if ends & registers:
+                            value = float(fields[4]) * 1000.0
+                            if worst[fields[1]] is None or value < worst[fields[1]][0]:
+                                worst[fields[1]] = (value, fields[5])
+                if worst["max"] is None and worst["min"] is None:
+                    sys.exit(f"eco cost: {path} has no path of the listed registers")
+                for kind, label in (("max", "setup"), ("min", "hold")):
+                    if worst[kind] is not None:
+                        lines.append(f"{mode} {corner} {label}: {worst[kind][0]:+.1f} at {worst[kind][1]}")
     with open(options.output, "w") as output:
         output.write("\n".join(lines) + "\n")
     print("\n".join(lines))

@@ -122,16 +122,17 @@ def main():
                       f"first {missing[0]}")
             differences = [ours[pin] - theirs[pin] for pin in common]
             near = [ours[pin] - theirs[pin] for pin in common if theirs[pin] < options.near]
-            worst = max(near) if near else float("nan")
+            worst = max(near) if near else None
             if near and (worst_near is None or worst > worst_near[0]):
                 worst_near = (worst, mode, tag)
             rows.append([mode, tag, len(common), len(near), f"{statistics.mean(differences):+.2f}",
                          f"{statistics.pstdev(differences):.2f}", f"{quantile(differences, 0.001):+.1f}",
                          f"{quantile(differences, 0.5):+.1f}", f"{quantile(differences, 0.999):+.1f}",
-                         f"{max(differences):+.1f}", f"{worst:+.1f}", f"{min(theirs[pin] for pin in common):+.1f}"])
+                         f"{max(differences):+.1f}", "none" if worst is None else f"{worst:+.1f}",
+                         f"{min(theirs[pin] for pin in common):+.1f}"])
             print(f"correlation: mode {mode} at {tag}: {len(common)} endpoints, flow - sign-off "
                   f"{min(differences):+.1f} to {max(differences):+.1f} ps, mean {statistics.mean(differences):+.2f}, "
-                  f"{len(near)} near endpoints up to {worst:+.1f} ps")
+                  f"{len(near)} near endpoints" + ("" if worst is None else f" up to {worst:+.1f} ps"))
     if failed:
         print("correlation: FAIL")
         return 1
