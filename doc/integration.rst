@@ -35,14 +35,49 @@ reset without disturbing its core's tree or traffic, but CONTROL returns to
 its reset value.
 
 
+Release 2.1
+===========
+
+Release 2.1 adds one read-only register, NODES at ring address 0x015, which
+gives the count of nodes in the tree (0 to 1,024) at the last counter
+snapshot, taken in the same core cycle as the five counters. Your driver can
+read it after a snapshot to see how full each engine's tree is before it
+sends inserts. ID reads version 0x02, so its reset value is 0x6B640208. The
+Scone-KDT interface, section Registers, gives the register and its rules
+against inserts, clears and resets. Every other register, command and port
+behaves as in release 2.0, cycle for cycle.
+
+The shipped layout of 2.1 is a functional ECO on the shipped layout of 2.0
+(Scone-KDT specification, section Functional ECO of release 2.1). No start
+cell moved, the clock tree keeps its cells, and the outline, pins, pin order
+and port connections are those of 2.0. The chip therefore need not redo its
+floorplan, pin planning, power grid or the block's placement in it. The LEF
+abstract is unchanged, and ``make handoff`` compares every view with 2.0's.
+Redo what reads the block's netlist or timing: the scan test program (two
+chains changed, below), the chip's timing with the new views (the ring
+inputs' arcs moved, section Timing views), and power and drop with the new
+netlist, although both moved by less than the figures' precision.
+
 Scan
 ====
 
-Each copy has 16 chains from ``scan_in`` to ``scan_out``. Chains 0 to 14 shift
-on ``clk`` and hold 1,009 or 1,010 flops each, and chain 15 shifts on
-``ring_clk`` and holds 405, both clocks at 10 ns. A full load therefore takes
-1,010 shift cycles. The scan flops have inverting outputs, and a bit leaving a
-chain has been inverted once per flop.
+Each copy has 16 chains from ``scan_in`` to ``scan_out``, both clocks at
+10 ns in shift:
+
+==========  ============  ============  ============
+Chains      Clock         Flops in 2.1  Flops in 2.0
+==========  ============  ============  ============
+0 to 5, 7   ``clk``       1,010         1,010
+6           ``clk``       1,032         1,010
+8 to 14     ``clk``       1,009         1,009
+15          ``ring_clk``  416           405
+==========  ============  ============  ============
+
+A full load therefore takes 1,032 shift cycles (1,010 in 2.0). The scan
+flops have inverting outputs, and a bit leaving a chain has been inverted
+once per flop, so chain 15 no longer inverts the shifted bit in 2.1.
+``scripts/scan_chains.py`` lists every chain's flops in shift order from the
+hand-off netlist.
 In shift, drive ``scan_en`` and ``test_mode`` to 1. In function, tie both to
 0. ``scan_en`` reaches every clock gate in the block and needs a buffer tree
 at the chip.

@@ -884,7 +884,7 @@ of release 2.0, so that the chip's timing, abstract, power and test work on
 through the whole flow in CI, but that fresh layout is not what is shipped.
 
 Start database
-~~~~~~~~~~~~~~
+--------------
 
 The start is the recovered layout of release 2.0, the database that its GDS
 came from. ``make eco-start`` extracts commit c99e0fc into
@@ -896,7 +896,7 @@ folder) has the SHA-256 digest
 rebuild. The ECO stage refuses a start with another digest.
 
 What changes
-~~~~~~~~~~~~
+------------
 
 The new RTL is synthesized with the script of 2.0. Registers keep their names
 in both netlists, so the patch is found register by register:
@@ -920,7 +920,7 @@ the final netlist against the new synthesis, and its ``rtl`` check against
 the RTL, so a register left out of the patch would fail there.
 
 Clock gates and scan
-~~~~~~~~~~~~~~~~~~~~
+--------------------
 
 Each new register stays behind the clock gate that the RTL gives it, and no
 gate is added:
@@ -948,7 +948,7 @@ new registers over other chains would have taken each one away from its
 nearest sibling. The Scone-KDT integration notes give every chain's length.
 
 Placement and routing
-~~~~~~~~~~~~~~~~~~~~~
+---------------------
 
 The stage takes out the fill, places each new cell at the mean place of the
 pins that it connects to, and legalizes the new cells with every start cell
@@ -959,7 +959,7 @@ clear a conflict. The fill is then put back, with the same names and places
 wherever no new cell stands.
 
 Timing repair and Vt
-~~~~~~~~~~~~~~~~~~~~
+--------------------
 
 The new paths are repaired on extracted wires. The new loads on ``count_q``
 slow the insert unit's reject path, which ends at the clock gate of the
@@ -976,7 +976,7 @@ margins (15 ps of setup and 5 ps of hold), and the others keep the flavor of
 the synthesis or the repair.
 
 What the frozen check keeps
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+---------------------------
 
 Sign-off's frozen check compares the ECO layout with the start's DEF and
 keeps the ports, the pins and their order, the outline, the placement of
