@@ -176,8 +176,11 @@ On the paths from or to the new and changed registers and their chain
 neighbours, sign-off's worst setup slack is +88.8 ps (func SS) and its worst
 hold slack +16.0 ps (func and shift FF, at ``snapshot[160]/SI``). The worst
 setup of the whole layout moved from 19.0 to 17.2 ps on the path from the
-insert unit's ``new_node_q[1]`` to context 2's ``in_flight_q[0]``, an old path
-that passes nets the ECO rerouted. The hold comparison on the 114 endpoints
+insert unit's ``new_node_q[1]`` to context 2's ``in_flight_q[0]``, an old path.
+Sign-off's reports of both layouts agree on every stage of it to 0.2 ps up to
+``remap5538``, whose output net ``u_core._2720_`` (40.8 um on M7) then loses
+1.2 ps and its load 0.5 ps more. That net's wires are the same in both DEFs,
+so the loss comes from the coupling of a new or rerouted neighbour. The hold comparison on the 114 endpoints
 of those registers (run C2, ``make hold-correlation`` with
 ``CORRELATION_REGISTERS``) found the flow at most 5.2 ps kinder than
 sign-off at FF, and at most 2.8 ps on the 38 endpoints under 30 ps. The 4 ps
@@ -189,5 +192,6 @@ What was not done
 The patch copies every cone whole from the new netlist down to registers and
 ports. Where the new synthesis built the ring's reset logic differently, the
 copy holds its own three reset-bypass cells for the snapshot flops, beside
-the start's. Sign-off's crossings check passed with them. The worst setup
-path's 1.8 ps loss was not traced net by net.
+the start's. Sign-off's crossings check passed with them. The neighbour that
+couples into ``u_core._2720_`` was not named, and the ECO's routes were not
+steered away from the old critical nets.

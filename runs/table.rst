@@ -67,3 +67,13 @@ run that decided something has a record beside this table.
    H5, "make handoff in F11's checkout", views, , , , , , , "every view built, read back and compared; views within 0.7 ps of the block at every port but the shift hold of rst_n (143.4 ps pessimistic); both bad inputs fail"
    M2, "make release-figures in F11's checkout against F8's build, both layouts of both releases", measurement, , , , , , "10,147", "shortest period 782.9 ps (865.8 in 1.1); standard-cell energy 8.127 pJ a visit (8.246); hold buffers 2,689; register skew 41.5 ps at SS"
    CI2, "bash .ci/run with an empty home folder in a clean clone of 22d3de4", CI, , , , , , , "PASS in 408 s"
+   T1, "block testbench with the NODES checks, on the 2.1 RTL, and sign-off's function checks", function, , , , , , , "15_release_2_1.rst: 13 runs pass; nine broken RTL copies fail; lines 99.10%, branches 97.93%, mutants 29/30 and 19/20 (2.0's two survivors)"
+   Q1, "make equiv-modules against c99e0fc", equivalence, , , , , , , "21 unchanged modules EQUIVALENT; two earlier attempts stopped on the script (memory views, a module without a clock)"
+   G1, "first ECO stage: cones copied, setup repaired to 0 ps", GDS, +0.8, 0, +7.9, 0, 0, , "15_release_2_1.rst: the new count_q loads slowed the reject path to -9.5 ps before repair (start 11.1 ps)"
+   G2, "G1 with setup repaired to the start's 11.1 ps and 5 ps more hold on new endpoints", GDS, +11.1, 0, +7.9, 0, 0, , "flow figures as in the start; 24 cells added by repair"
+   P3, "sign-off of G2's layout in the working checkout, stopped", sign-off, , , , , pass, , "frozen, slack, equiv, rtl, lvs, crossings pass; electrical FAIL: 7 ring_in_data ports meet logic without a buffer"
+   G4, "the stage with the port check, on the old patch", ECO stage, , , , , , , "FAIL as it must: 8 ports changed their connections"
+   G5, "ECO stage as released: ports, fill and the XOR rule kept", GDS, +11.1, 0, +7.9, 0, 0, "10,168", "233 cells added, 88 removed; 90,497 of 90,781 fill cells kept; 30 s; DEF 70b6c48b"
+   G6, "the stage pointed at release 2.0's closed layout", ECO stage, , , , , , , "refused: digest f623fd1c, not the shipped layout's 4cd28577"
+   P4, "sign-off of G5's layout in the working checkout", sign-off and own checks, +17.2, 0, +7.9, 0, pass, "10,168", "29 checks pass, record ERROR (no row yet); own checks PASS; frozen: 233 added, 88 removed, 5 resized, 0 moved, 589 nets rerouted"
+   C2, "flow hold against P4's sign-off on the 114 endpoints of the ECO's registers", measurement, , , , , , , "flow at most 5.2 ps kinder at FF, 2.8 ps on endpoints under 30 ps; sign-off's worst there +16.0 ps"
