@@ -1088,6 +1088,17 @@ phase to its last result over the reference's visits in it (insert descents
 included), against at most 0.8. It also prints the engine's visit count from
 the ring counters, and gives the activity for power.
 
+From release 2.1 every run that changes the tree also checks NODES. A snapshot
+with no insert in flight must read the reference model's node count, and
+between two snapshots with no clear or core reset NODES must grow by exactly
+as much as INSERTS. A snapshot that races inserts must lie within the bounds
+of the Scone-KDT interface (section Where requests meet). The insert and
+workload runs read 0x400 on the full tree, the clear run reads 0 after each
+clear, and the reset and ring runs check what each reset alone does to NODES.
+The ring run also moves an insert one core cycle at a time past a fixed
+snapshot and checks that both sides were seen. ID is checked against the
+literal 0x6B640208.
+
 Merger unit testbench
 ~~~~~~~~~~~~~~~~~~~~~
 
