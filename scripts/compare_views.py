@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Hand-off views of one release against an earlier release's."""
+"""Hand-off views of one release against an earlier release's.
+
+The abstract's size and pins must be equal; its obstructions, which follow the block's own
+wires and cells, and the Liberty tables are listed where they differ."""
 
 import argparse
 import sys
@@ -41,9 +44,18 @@ def compare_lef(earlier, later):
             differences.append(f"pin {name} is new")
         elif earlier_pins[name] != later_pins[name]:
             differences.append(f"pin {name} differs in direction, use or shapes")
-    if earlier[2] != later[2]:
-        differences.append("obstructions differ")
     return differences
+
+
+def compare_obstructions(earlier, later):
+    """Obstruction rectangles gone and new, layer by layer."""
+    changes = []
+    for layer in sorted(set(earlier[2]) | set(later[2])):
+        before = set(earlier[2].get(layer, []))
+        after = set(later[2].get(layer, []))
+        if before != after:
+            changes.append(f"{layer} {len(before - after)} gone, {len(after - before)} new of {len(after)}")
+    return changes
 
 
 def main():
@@ -71,7 +83,12 @@ def main():
         failed = True
         lines += [f"FAIL: abstract: {difference}" for difference in lef_differences]
     else:
-        lines.append(f"abstract: size, {len(later_lef[1])} pins with their shapes, and obstructions unchanged")
+        lines.append(f"abstract: size and {len(later_lef[1])} pins with their shapes unchanged")
+    obstruction_changes = compare_obstructions(earlier_lef, later_lef)
+    if obstruction_changes:
+        lines.append("abstract: obstructions differ on " + "; ".join(obstruction_changes))
+    else:
+        lines.append("abstract: obstructions unchanged")
 
     # Compare each timing view, pin by pin and arc by arc
     for view in options.views:
@@ -115,6 +132,14 @@ def main():
                     changed.append((name, " ".join(key), f"changes by up to {shift:+.2f}", worst))
         lines.append(f"{view}: {len(later_pins)} pins, {arcs} tables, {len(changed)} differ by more than "
                      f"{options.tolerance} ps or fF")
+        buses = {}
+        for name, _, _, worst in changed:
+            bus = name.split("[")[0]
+            count, largest = buses.get(bus, (0, 0.0))
+            buses[bus] = (count + 1, max(largest, worst or 0.0))
+        if buses:
+            lines.append("  by port: " + ", ".join(f"{bus} {count} (up to {largest:.1f})"
+                                                   for bus, (count, largest) in sorted(buses.items())))
         for name, what, text, _ in sorted(changed, key=lambda item: -(item[3] or 0.0))[:40]:
             lines.append(f"  {name}: {what}: {text}")
         if len(changed) > 40:
