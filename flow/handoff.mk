@@ -93,7 +93,7 @@ $(HANDOFF_DIR)/scone_kdt_%.lib $(HANDOFF_WORK)/insertion_%.txt: flow/handoff_vie
 # would have make rebuild the closed layout from its stage files.
 $(HANDOFF_DIR)/vt_counts.rst: scripts/vt_counts.py $(HANDOFF_SOURCE_DEF)
 	@mkdir -p $(HANDOFF_DIR)
-	$(PYTHON) scripts/vt_counts.py closed=$(HANDOFF_CLOSED_DEF) recovered=$(HANDOFF_SOURCE_DEF) --output $@
+	$(PYTHON) scripts/vt_counts.py closed=$(HANDOFF_CLOSED_DEF) shipped=$(HANDOFF_SOURCE_DEF) --output $@
 
 # Read the views back
 # A report is kept only when its check passes, so that a failed check is
