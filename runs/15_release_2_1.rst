@@ -195,3 +195,24 @@ copy holds its own three reset-bypass cells for the snapshot flops, beside
 the start's. Sign-off's crossings check passed with them. The neighbour that
 couples into ``u_core._2720_`` was not named, and the ECO's routes were not
 steered away from the old critical nets.
+
+Release runs
+------------
+
+Run F13, ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
+commit b473b68 placed beside the locked limits and testbench, rebuilt every
+layout from committed files in 80 minutes: the RTL's own closed and
+recovered layouts, release 2.0's recovered layout from commit c99e0fc (digest
+4cd28577... again) and the ECO on it (DEF 70b6c48b... again, figures equal to
+run P4's). Each configuration passed, with its own checks::
+
+  SIGNOFF PASS scone_kdt: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  own checks: PASS
+  SIGNOFF PASS scone_kdt_recovery: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  own checks: PASS
+  SIGNOFF PASS scone_kdt_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  own checks: PASS
+
+The RTL's own layout, which is not shipped, closed with +13.8 ps of setup and
++8.9 ps of hold (64.38 mW), and its recovery with +15.3 and +7.8 ps at 78.4%
+RVT. Commit 71ae66a holds F13's record.

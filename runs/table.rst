@@ -77,3 +77,5 @@ run that decided something has a record beside this table.
    G6, "the stage pointed at release 2.0's closed layout", ECO stage, , , , , , , "refused: digest f623fd1c, not the shipped layout's 4cd28577"
    P4, "sign-off of G5's layout in the working checkout", sign-off and own checks, +17.2, 0, +7.9, 0, pass, "10,168", "29 checks pass, record ERROR (no row yet); own checks PASS; frozen: 233 added, 88 removed, 5 resized, 0 moved, 589 nets rerouted"
    C2, "flow hold against P4's sign-off on the 114 endpoints of the ECO's registers", measurement, , , , , , , "flow at most 5.2 ps kinder at FF, 2.8 ps on endpoints under 30 ps; sign-off's worst there +16.0 ps"
+   F13, "make signoff --record from a clean checkout of b473b68, beside the locked limits and testbench", sign-off and own checks, "+13.8, +15.3, +17.2", 0, "+8.9, +7.8, +7.9", 0, pass, "10,166; 10,168", "15_release_2_1.rst: SIGNOFF PASS for scone_kdt (28 checks), scone_kdt_recovery (29) and scone_kdt_eco (29); record written; own checks PASS on all three; ECO DEF and figures equal to P4's; 80 min"
+   CI3, "bash .ci/run with an empty home folder in a clean clone of 9ae09be", CI, , , , , , , "PASS in 398 s"
