@@ -912,7 +912,10 @@ in both netlists, so the patch is found register by register:
 in the new netlist, down to registers, ports and macros, and writes it as a
 patch. The ECO stage creates the cone's cells under new names (``eco_cell_N``
 on nets ``eco_net_N``) and ties each leaf to the start's net: a register's
-output net, or a port's net behind its input buffer. It then moves the D
+output net, or a port's net behind its single input buffer or hold buffer.
+The ports' nets and the cells on them are closed to the repairs, and the
+stage fails if any port's connections differ from the start's, so the pin
+loads of release 2.0's views still hold. It then moves the D
 input of each changed register to its new cone and removes every gate that
 is left driving nothing, which is the old read-mux logic of those bits. No
 other register changes its next state. Sign-off's equivalence check proves
