@@ -282,8 +282,8 @@ unchanged). The timing arcs of the request, result and reset pins of
 ``clk`` are unchanged to 0.5 ps. The ring pins moved: the setup of the
 address bits ``ring_in_data[41:32]`` grew by up to 148 ps at SS (70 ps at
 FF) and that of ``ring_station`` by up to 126 ps, because the answer's low
-bits now pass the new NODES decode, and ``ring_out_data`` moved by at most
-2.9 ps at SS (15 ps at FF). All of them stay inside the ring's 4.5 ns
+bits now pass the new NODES decode. ``ring_rst_n`` moved by up to 31 ps and
+``ring_out_data`` by at most 2.9 ps at SS (15 ps at FF). All of them stay inside the ring's 4.5 ns
 budgets, which sign-off checked on the block. In the shift views
 ``scan_en`` and ``test_mode`` moved by up to 93 and 48 ps, since the new
 flops joined their trees. Time the ring and the test modes again with the

@@ -216,3 +216,36 @@ run P4's). Each configuration passed, with its own checks::
 The RTL's own layout, which is not shipped, closed with +13.8 ps of setup and
 +8.9 ps of hold (64.38 mW), and its recovery with +15.3 and +7.8 ps at 78.4%
 RVT. Commit 71ae66a holds F13's record.
+
+Run F14, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
+commit 71ae66a, rebuilt everything again in 85 minutes (release 2.0's
+database digest 4cd28577... and the ECO's DEF 70b6c48b... once more) and
+passed with the release bars, lock and record judged::
+
+  SIGNOFF PASS scone_kdt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  own checks: PASS
+  SIGNOFF PASS scone_kdt_recovery: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  own checks: PASS
+  SIGNOFF PASS scone_kdt_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  own checks: PASS
+
+Release 2.1 is commit 71ae66a.
+
+Run H6, ``make handoff`` in F14's checkout, built every view from the ECO
+layout in 92 s. The read-back passed, and failed as it must on the shift
+view without ``scan_en`` arcs. Every port agreed with the block within 1.1 ps
+but the shift hold of ``rst_n`` (143.5 ps pessimistic at SS, as in 2.0). The
+comparison with release 2.0's views, built by 2.0's flow in its rebuilt
+checkout, passed::
+
+  abstract: size and 370 pins with their shapes unchanged
+  abstract: obstructions differ on ... M2 18 gone, 21 new of 204; M3 273 gone, 228 new of 3751; ...
+  scone_kdt_func_SS.lib: 368 pins, 1360 tables, 313 differ by more than 0.5 ps or fF
+    by port: ring_clk 7 (up to 38.2), ring_in_data 187 (up to 147.6), ring_in_valid 4 (up to 1.7),
+    ring_out_data 101 (up to 2.9), ring_out_valid 2 (up to 1.4), ring_rst_n 2 (up to 30.9),
+    ring_station 8 (up to 126.3), scan_out 2 (up to 0.6)
+  compare views: PASS
+
+Only ring pins and, in the shift views, the test controls moved. The
+comparison failed as it must on a copy of the abstract without the pin
+``ring_station[3]`` ("FAIL: abstract: pin ring_station[3] is gone").

@@ -79,3 +79,5 @@ run that decided something has a record beside this table.
    C2, "flow hold against P4's sign-off on the 114 endpoints of the ECO's registers", measurement, , , , , , , "flow at most 5.2 ps kinder at FF, 2.8 ps on endpoints under 30 ps; sign-off's worst there +16.0 ps"
    F13, "make signoff --record from a clean checkout of b473b68, beside the locked limits and testbench", sign-off and own checks, "+13.8, +15.3, +17.2", 0, "+8.9, +7.8, +7.9", 0, pass, "10,166; 10,168", "15_release_2_1.rst: SIGNOFF PASS for scone_kdt (28 checks), scone_kdt_recovery (29) and scone_kdt_eco (29); record written; own checks PASS on all three; ECO DEF and figures equal to P4's; 80 min"
    CI3, "bash .ci/run with an empty home folder in a clean clone of 9ae09be", CI, , , , , , , "PASS in 398 s"
+   F14, "make signoff --release from a clean checkout of 71ae66a, beside the locked limits and testbench (release 2.1)", sign-off and own checks, "+13.8, +15.3, +17.2", 0, "+8.9, +7.8, +7.9", 0, pass, "10,166; 10,168", "15_release_2_1.rst: SIGNOFF PASS with the release bars for scone_kdt (29 checks), scone_kdt_recovery (30) and scone_kdt_eco (30), lock and record included; own checks PASS on all three; 85 min; release 2.1"
+   H6, "make handoff in F14's checkout", views, , , , , , , "views of the ECO layout built, read back and compared with the block (within 1.1 ps but rst_n's shift hold) and with release 2.0's views (size and pins equal; only ring pins and test controls moved)"
