@@ -81,3 +81,4 @@ run that decided something has a record beside this table.
    CI3, "bash .ci/run with an empty home folder in a clean clone of 9ae09be", CI, , , , , , , "PASS in 398 s"
    F14, "make signoff --release from a clean checkout of 71ae66a, beside the locked limits and testbench (release 2.1)", sign-off and own checks, "+13.8, +15.3, +17.2", 0, "+8.9, +7.8, +7.9", 0, pass, "10,166; 10,168", "15_release_2_1.rst: SIGNOFF PASS with the release bars for scone_kdt (29 checks), scone_kdt_recovery (30) and scone_kdt_eco (30), lock and record included; own checks PASS on all three; 85 min; release 2.1"
    H6, "make handoff in F14's checkout", views, , , , , , , "views of the ECO layout built, read back and compared with the block (within 1.1 ps but rst_n's shift hold) and with release 2.0's views (size and pins equal; only ring pins and test controls moved)"
+   CI4, "bash .ci/run with an empty home folder in a clean clone of 77dd9b2", CI, , , , , , , "PASS in 392 s"
