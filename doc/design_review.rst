@@ -315,7 +315,7 @@ as the sign-off configuration lists them. The run table is kept in ``runs/``.
        loads no data). The hand-off still took the RTL's own recovered layout.
      - minor
      - The sentences are corrected, and ``make handoff`` takes the ECO layout.
-     - The block testbench's NODES checks (run T1); ``make handoff``
+     - The block testbench's NODES checks (run K3); ``make handoff``
    * - W6. The 5 ps of hold optimism was said to be measured on release 2.0,
        but it comes from run A1, release 1.1's RTL laid out at 800 ps.
      - minor

@@ -33,7 +33,7 @@ in mid-traffic, and against the interface's bounds where a snapshot races
 inserts. A new sweep in the ring run moves an insert one core cycle at a time
 past a fixed snapshot (29 snapshots took it, 51 did not). ID is checked
 against 0x6B640208, and 0x016 replaces 0x015 among the unmapped addresses.
-``git diff c99e0fc -- tb/`` shows only these changes. Run T1: 13 bench runs
+``git diff c99e0fc -- tb/`` shows only these changes. Run K3: 13 bench runs
 pass on the RTL. Nine broken copies of the RTL each fail, for example::
 
   random traffic: NODES 0000016c, expected 182 nodes            (NODES one bit off)

@@ -67,7 +67,7 @@ run that decided something has a record beside this table.
    H5, "make handoff in F11's checkout", views, , , , , , , "every view built, read back and compared; views within 0.7 ps of the block at every port but the shift hold of rst_n (143.4 ps pessimistic); both bad inputs fail"
    M2, "make release-figures in F11's checkout against F8's build, both layouts of both releases", measurement, , , , , , "10,147", "shortest period 782.9 ps (865.8 in 1.1); standard-cell energy 8.127 pJ a visit (8.246); hold buffers 2,689; register skew 41.5 ps at SS"
    CI2, "bash .ci/run with an empty home folder in a clean clone of 22d3de4", CI, , , , , , , "PASS in 408 s"
-   T1, "block testbench with the NODES checks, on the 2.1 RTL, and sign-off's function checks", function, , , , , , , "15_release_2_1.rst: 13 runs pass; nine broken RTL copies fail; lines 99.10%, branches 97.93%, mutants 29/30 and 19/20 (2.0's two survivors)"
+   K3, "block testbench with the NODES checks, on the 2.1 RTL, and sign-off's function checks", function, , , , , , , "15_release_2_1.rst: 13 runs pass; nine broken RTL copies fail; lines 99.10%, branches 97.93%, mutants 29/30 and 19/20 (2.0's two survivors)"
    Q1, "make equiv-modules against c99e0fc", equivalence, , , , , , , "21 unchanged modules EQUIVALENT; two earlier attempts stopped on the script (memory views, a module without a clock)"
    G1, "first ECO stage: cones copied, setup repaired to 0 ps", GDS, +0.8, 0, +7.9, 0, 0, , "15_release_2_1.rst: the new count_q loads slowed the reject path to -9.5 ps before repair (start 11.1 ps)"
    G2, "G1 with setup repaired to the start's 11.1 ps and 5 ps more hold on new endpoints", GDS, +11.1, 0, +7.9, 0, 0, , "flow figures as in the start; 24 cells added by repair"
