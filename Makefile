@@ -8,6 +8,7 @@ PYTHON ?= python3
 
 all: layout
 
+include eco/release_2_3.mk
 include tools/tools.mk
 include flow/flow.mk
 include flow/recovery.mk

@@ -176,18 +176,21 @@ Registers
 
 Registers are 32 bits wide at ring word addresses. Bits not listed read 0.
 Unmapped addresses read 0. Writes to them and to read-only registers are
-ignored but still answered.
+ignored but still answered, and they set STATUS[3] (ignored), as the
+section Ignored writes below gives.
 
 =======  ==========  ======  ==============  ======================================================
 Address  Name        Access  Reset           Fields
 =======  ==========  ======  ==============  ======================================================
-0x000    ID          RO      0x6B640208      [31:16] 0x6B64, [15:8] version 0x02,
+0x000    ID          RO      0x6B640308      [31:16] 0x6B64, [15:8] version 0x03,
                                              [7:0] ``NUM_CONTEXTS``
 0x001    CONTROL     RW      0x00000081      [0] enable, [7:4] active contexts (reset
                                              ``NUM_CONTEXTS``)
 0x002    COMMAND     RW      0               [1:0] 1 clear, 2 counter snapshot, 3 node read.
                                              Reads the last command accepted
-0x003    STATUS      RO      busy 0, done 0  [0] core out of reset, [1] busy, [2] done
+0x003    STATUS      RO,     busy 0, done 0  [0] core out of reset, [1] busy, [2] done,
+                     bit 3   ignored 0       [3] ignored: a write was not performed.
+                     W1C                     Writing 1 to bit 3 clears it
 0x004    NODE_ADDR   RW      0               [9:0] node id for the node read
 0x008    NODE_DATA0  RO      0               node word of the last node read
 0x009    NODE_DATA1  RO      0               point word [31:0], coordinate 0 in [15:0]
@@ -205,7 +208,9 @@ Address  Name        Access  Reset           Fields
 The five counter registers and NODES hold the values of the last snapshot.
 The reset values of ID and CONTROL are those of the block as built, with
 ``NUM_CONTEXTS`` = 8. Releases up to 2.0 read version 0x01 in ID and had no
-NODES register, so 0x015 read 0 there.
+NODES register, so 0x015 read 0 there. Releases 2.1 and 2.2 read version 0x02
+in ID and STATUS[3] at 0 always, so software that finds version 0x02 or lower
+must not rely on STATUS[3].
 
 With CONTROL enable at 0 nothing is dispatched and ``req_ready`` stays low.
 Requests already accepted wait, and those already dispatched run to their
@@ -216,7 +221,8 @@ so before the next ring cycle.
 
 A COMMAND write of 1, 2 or 3 starts that command, sets busy and clears done,
 unless busy is 1 or STATUS[0] is 0. Such a write, and a write of 0, is
-ignored but still answered, so read STATUS before you write a command. When
+ignored but still answered and sets STATUS[3], so read STATUS before you
+write a command, or read STATUS[3] after it. When
 the command completes, busy clears, done sets, and a node read or snapshot
 loads its registers. A clear loads neither.
 
@@ -236,6 +242,27 @@ further insert is rejected with status 1. The snapshot takes it in the same
 core cycle as the five counters, so an insert is either in both NODES and
 INSERTS or in neither. Between two snapshots with no clear and no core reset
 between them, NODES grows by exactly as much as INSERTS.
+
+Ignored writes
+--------------
+
+STATUS[3] (ignored) is a sticky flag in the ring's clock domain. A write
+flit to this station that is not performed sets it: one to ID, to a
+NODE_DATA, counter or NODES register, to an unmapped address, or one to
+COMMAND that starts no command (value 0, busy at 1, or STATUS[0] at 0).
+
+* A write to CONTROL or NODE_ADDR, a COMMAND write that starts a command, and
+  every write to STATUS are performed and leave the flag as it is. So do
+  reads, and flits for other stations.
+* A write to STATUS with bit 3 at 1 clears the flag (write one to clear). Bits
+  [2:0] of STATUS stay read-only, and a STATUS write with bit 3 at 0 changes
+  nothing.
+* A ring reset clears the flag. A core reset alone leaves it.
+
+A write is judged against the registers as a read flit in its place would
+see them, and its effect on the flag shows in the next flit's answer. Every
+write is still answered with its data unchanged, whether it is performed or
+not, and the answer does not tell which.
 
 Flits
 =====
@@ -313,7 +340,32 @@ Snapshot against a clear
   snapshot accepted before a clear counts the tree as it was before it.
 
 Command while one is busy
-  The write is ignored, and COMMAND keeps the last command accepted.
+  The write is ignored and sets STATUS[3], and COMMAND keeps the last
+  command accepted.
+
+COMMAND write in the ring cycle in which busy clears
+  busy clears at the ring edge after the core's result is seen. A COMMAND
+  write that arrives in that cycle still sees busy at 1, as a STATUS read in
+  its place would: it is ignored and sets STATUS[3]. A COMMAND write in the
+  next cycle starts its command.
+
+COMMAND write around a core reset
+  STATUS[0] follows the core's reset through a two-stage synchronizer, so it
+  reads 0 from about two ring cycles after the core logic enters reset until
+  about two ring cycles after it leaves. A COMMAND write while STATUS[0]
+  would read 0 is ignored and sets STATUS[3], and the first one after it
+  reads 1 again starts its command. The flag set in the reset stays after it.
+
+Write in the first ring cycle after a ring reset
+  Both the ports and the registers leave the ring reset at the same edge. A
+  write in the first cycle after it is handled like any other: performed, or
+  not performed and setting STATUS[3], which the reset had cleared.
+
+Ring reset in mid-flit
+  A flit is either answered or dropped. A dropped write is neither performed
+  nor counted in STATUS[3]. A write answered on the last edge before the
+  port closes is performed, or sets STATUS[3], and the reset then clears the
+  flag, so STATUS[3] reads 0 after every ring reset.
 
 
 Resets
@@ -344,13 +396,14 @@ Core reset alone (``rst_n``)
   and the core keeps the active-context count it last took from CONTROL. STATUS[0] reads 0
   while the ring sees the core in reset, a command in flight is cancelled
   (busy 0, done 0), and done from a command completed before the reset is
-  kept.
+  kept. STATUS[3] keeps its value, and a COMMAND write while STATUS[0] reads 0
+  sets it.
 
 Ring reset alone (``ring_rst_n``)
   ``ring_out_valid`` stays low and arriving flits are dropped, from the cycle
   before the ring logic is reset until the reset ends. A flit is either
   forwarded once or dropped, and a dropped write is not performed. The
-  registers return to their reset values, and the core sees CONTROL at its
+  registers return to their reset values (STATUS[3] to 0), and the core sees CONTROL at its
   reset value. A command not yet taken by the core is never taken. One
   already taken completes in the core, with its result dropped. A command
   written after the reset waits until that one has completed, and STATUS

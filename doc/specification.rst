@@ -381,6 +381,9 @@ The ring side follows these rules:
   (STATUS[0] = 0) or a command is busy. The core can leave reset before the
   ring sees it, and would otherwise take a command that the ring had already
   cancelled.
+* From release 2.3 a write that is not performed sets STATUS[3], which only
+  a STATUS write with bit 3 at 1 or a ring reset clears (section Metal-only
+  ECO of release 2.3).
 * A flit that arrives while only the ring's port reset is asserted is dropped,
   and a write in it is not performed, so a write takes effect only when its
   answer also leaves.
@@ -503,7 +506,7 @@ group. A hop between two branches carries their skew into its hold check, up
 to 25 ps, and took a hold buffer on most hops when the chains followed
 location alone. Chain 15 holds the 416 ring-domain flops (405 in release 2.0) in the same
 order. These are the lengths of the RTL's own layout, which release 2.2
-ships. Release 2.1's shipped ECO layout had the lengths given in section
+ships. Release 2.3's flag register joins chain 15, which then holds 417. Release 2.1's shipped ECO layout had the lengths given in section
 Functional ECO of release 2.1. The spare flops stay off the chains until a
 metal-only change uses one (section Spare cells). No chain mixes clocks, and each chain ends in a buffer at its ``scan_out``
 pin.
@@ -1229,6 +1232,137 @@ checks with a core chain spread of two. ``tests/cases/metal_eco_trial.txt`` is
 the trial change of the run record "Release 2.2: spare cells and the
 metal-only ECO stage".
 
+Metal-only ECO of release 2.3
+=============================
+
+Release 2.3 adds the ignored-write flag STATUS[3] and reads version 0x03 in
+ID (Scone-KDT interface, sections Registers and Ignored writes). The chip keeps
+release 2.2's base masks, so the change is made in metal alone on 2.2's
+shipped layout with the spares and the stage of section Spare cells. The
+RTL and testbench of the repository stay as release 2.2's. The change of
+function is ``eco/release_2_3_rtl.patch`` on a copy of ``rtl/`` and
+``eco/release_2_3_tb.patch`` on a copy of ``tb/``, which ``make
+release-2-3-sources`` applies in ``build/release_2_3``. The layout change is
+the list ``eco/release_2_3_changes.txt``, which ``make layout-2-3`` applies
+with the metal-only stage to the database of digest d4ced05b, in
+``build/layout_2_3``.
+
+Logic
+-----
+
+The patch changes ``scone_ring`` and the version constant of ``scone_pkg``.
+With W the station's write strobe (``access_valid & access_write``):
+
+.. code-block:: systemverilog
+
+   assign write_status = W & (access_addr == REG_STATUS);
+   assign refused = W & ~write_control & ~write_node_addr & ~write_status & ~accept;
+
+   always_ff @(posedge ring_clk)
+     if (ring_reset)                           ignored <= 1'b0;
+     else if (refused)                         ignored <= 1'b1;
+     else if (write_status & access_data[3])   ignored <= 1'b0;
+
+STATUS reads ``{28'd0, ignored, done, busy, ~core_in_reset}``, and ID reads
+``{16'h6B64, 8'h03, 8'(NUM_CONTEXTS)}``. A STATUS write is never refused, so
+a set and a clear never meet in one cycle. The flag adds one register and no
+clock gate, and changes the next state of two registers of the ring output
+word (bits 3 and 8).
+
+The base netlist already holds most of the decode. The clock enables of
+CONTROL, NODE_ADDR and COMMAND are ``write_control | ring_reset``,
+``write_node_addr | ring_reset`` and ``accept | ring_reset``, the address
+decode gives ``addr[9:4] != 0`` and ``addr[3:0] != 3`` as two nets, and the
+station gives W, its complement, the read select of the answer (addressed
+and not a write) and ``addr != 0``. The change list builds on those nets:
+
+.. code-block:: text
+
+   status_address = NOR2(addr[9:4] != 0, addr[3:0] != 3)
+   status_write_n = NAND2(W, status_address)           status_write = INV(status_write_n)
+   clear_n        = NAND2(status_write, data[3])
+   held           = NOR2(ignored_QN, ring_reset)       flag and no ring reset
+   not_control    = NOR2(~W, CONTROL enable)
+   not_taken      = NOR2(NODE_ADDR enable, COMMAND enable)
+   refused        = INV(NAND2(not_control, not_taken))
+   next           = AO22(held, clear_n, refused, status_write_n)  -> ignored D
+   flag_read      = NOR2(NAND2(read select, status_address), ignored_QN)
+   answer bit 3   = AO22(old D, old D, flag_read, flag_read)
+   answer bit 8   = AO22(old D, old D, NOR2(~read select, addr != 0), same)
+
+Without a ring reset, the three enables are exactly the writes that are
+performed, so ``refused & status_write_n`` is the patch's ``refused``. During
+a ring reset every enable is 1, so ``refused`` and ``held`` are 0 and the
+flag clears. The old D inputs of the two answer bits are 0 in the case that
+the new term covers (bit 3 of STATUS and bit 8 of ID were 0), so the OR adds
+exactly the new value. The register keeps the flag's true value, so that the
+equivalence check matches it with the RTL's ``ignored``, and its QN is the
+flag's complement.
+
+Spares
+------
+
+The change takes 16 spares, 11 from the west ring cluster (``spare_c0``) and
+5 from the east one (``spare_c1``), each the free spare nearest ``done`` for
+the flag and nearest the answer register for the read path:
+
+==========  ===============  =====================================================
+Cell        Spares           Labels in the change list
+==========  ===============  =====================================================
+SDFHx1      c0: 1            ignored
+NOR2x1      c0: 3, c1: 3     status_address, held, not_control, not_taken,
+                             flag_read, id_read
+NAND2x1     c0: 3, c1: 1     status_write_n, clear_n, refused_n, status_read_n
+INVx1       c0: 2            status_write, refused
+AO22x1      c0: 2, c1: 1     next, answer_bit3, answer_bit8
+==========  ===============  =====================================================
+
+The two ring clusters hold 64 spares (32 each). The run record of release
+2.3 lists those that stay free.
+
+Clock and scan
+--------------
+
+The flag register is a spare flop beside ``done``, which sits on a leaf of the
+free ring clock (``clknet_leaf_6_ring_clk``). The flag must be clocked on
+every ring edge at which a write arrives, to set it on a write to any
+address and to clear it, so no gated branch serves. A register behind the
+CONTROL, NODE_ADDR or COMMAND gate is clocked only by its own write, and one
+behind the output gate only while a flit arrives, which would miss the ring
+reset. The flop takes ``done``'s scan enable and enters chain 15 just ahead
+of it, so chain 15 grows from 416 to 417 flops and its output inverts the
+shifted bit. The hop into the flop and out to ``done`` stays on one clock
+leaf.
+
+Timing
+------
+
+The ring clock has 10 ns, so no setup path of the change is near its limit.
+The new hold paths are:
+
+* from the ring inputs (address, station, write and response bits, data bit
+  3) through the station's decode and the new gates into the flag register
+* from the flag register into itself, and in mode ``shift`` into ``done``'s
+  SI
+* from the ring inputs and the flag register through the new AO22 into the
+  answer registers of bits 3 and 8, which already had a hold delay cell that
+  stays in front of the old D input
+
+The ring inputs arrive at the ring edge plus the input delay of their
+budget, and every new path passes at least three gates. The stage's hold
+repair covers every endpoint of the change to 10 ps in both modes at SS and
+FF, and the run record gives the slacks.
+
+Sign-off
+--------
+
+``signoff/scone_kdt_metal_eco.toml`` judges the change at the locked limits,
+with the patched RTL and testbench through ``build/release_2_3/design.json``
+(written by ``scripts/eco_design.py``) and the patched RTL's own synthesis
+for the equivalence check. Its frozen check keeps the base layers, the ports,
+the pins, the pin order and the outline against 2.2's shipped layout. The
+project's own checks run on the changed layout as on the shipped one.
+
 Verification plan
 =================
 
@@ -1385,7 +1519,8 @@ recovery ECO, at the same locked limits. The first keeps the ports, pins,
 pin order and outline of release 2.1's shipped layout. The second freezes ports, logic,
 clock tree, placement, pins and every wiring layer against the closed layout.
 ``signoff/scone_kdt_metal_trial.toml`` judges the trial of the metal-only ECO
-stage (section Spare cells). The project's own checks (``make own-checks``) add a scan
+stage (section Spare cells), and ``signoff/scone_kdt_metal_eco.toml`` the
+change of release 2.3. The project's own checks (``make own-checks``) add a scan
 shift through every chain, a four-state simulation of the RTL and the final
 netlist in which no control output is unknown after reset, the utilization of
 the L and the Vt shares, and the clock insertion delay, skew and slew of the

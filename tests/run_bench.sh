@@ -13,6 +13,9 @@ threads=${BENCH_THREADS:-4}
 # hand-made mutant
 rtl=${BENCH_RTL:-rtl}
 
+# BENCH_TB=DIR takes the testbench from another copy, such as a patched one
+tb=${BENCH_TB:-tb}
+
 # RANDOM_START=N starts every flop, memory and variable from random values
 # (seed N) instead of zeros
 build_options=()
@@ -37,6 +40,13 @@ runs=(
   "+test=ring +seed=7"
   "+test=workload +seed=8"
 )
+
+# BENCH_EXTRA_RUNS adds runs, one to a line, such as those of a patched testbench
+if [ -n "${BENCH_EXTRA_RUNS:-}" ]; then
+  while IFS= read -r run; do
+    [ -n "$run" ] && runs+=("$run")
+  done <<< "$BENCH_EXTRA_RUNS"
+fi
 
 # Runs that break the station strap rule at the ports. Each must stop on
 # its own half of the testbench's strap check and on nothing else.
@@ -71,7 +81,7 @@ sources=("$rtl/scone_pkg.sv")
 for file in "$rtl"/*.sv; do
   [ "$file" = "$rtl/scone_pkg.sv" ] || sources+=("$file")
 done
-sources+=(tb/models/*.v tb/scone_kdt_ref.sv tb/scone_kdt_pins.sv tb/scone_kdt_bench.sv tb/scone_kdt_tb.sv)
+sources+=("$tb"/models/*.v "$tb/scone_kdt_ref.sv" "$tb/scone_kdt_pins.sv" "$tb/scone_kdt_bench.sv" "$tb/scone_kdt_tb.sv")
 
 echo "building testbench in $build"
 mkdir -p "$build"
