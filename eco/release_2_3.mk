@@ -21,7 +21,7 @@ define ECO_2_3_RUNS
 endef
 export ECO_2_3_RUNS
 
-.PHONY: release-2-3-sources bench-2-3 signoff-2-3-function layout-2-3 signoff-2-3
+.PHONY: release-2-3-sources bench-2-3 signoff-2-3-function layout-2-3 picture-2-3 cost-2-3
 
 release-2-3-sources: $(ECO_2_3_RTL)/.patched $(ECO_2_3_TB)/.patched $(ECO_2_3_DESIGN)
 
@@ -54,6 +54,24 @@ signoff-2-3-function: release-2-3-sources
 	signoff run $(ECO_2_3_CONFIG) -j $(THREADS) --out build/signoff/release_2_3_function \
 		--only design,bench,coverage,mutants
 
-# The change on release 2.2's shipped layout, by the metal-only stage
-layout-2-3: $(ECO_2_3_CHANGES)
-	$(MAKE) --no-print-directory layout-metal-eco METAL_ECO_CHANGES=$(ECO_2_3_CHANGES) METAL_ECO_DIR=$(ECO_2_3_LAYOUT)
+# The change on release 2.2's shipped layout, by the metal-only stage (flow/metal_eco.mk)
+layout-2-3: layout-metal-eco
+
+# Picture of the changed layout with each spare that the change uses ringed, for the README
+# (committed, made by this rule)
+picture-2-3: $(ECO_2_3_LAYOUT)/scone_kdt.def scripts/layout_picture.tcl
+	@mkdir -p $(ECO_2_3_LAYOUT)/reports
+	awk '$$1 == "used" {print $$2}' $(ECO_2_3_LAYOUT)/reports/metal_eco_changes.txt > $(ECO_2_3_LAYOUT)/reports/used_spares.txt
+	@test -s $(ECO_2_3_LAYOUT)/reports/used_spares.txt || { echo "picture-2-3: no used spare listed"; exit 1; }
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(abspath $(ECO_2_3_LAYOUT)/scone_kdt.def) \
+		PICTURE_IMAGE=$(abspath $(ECO_2_3_LAYOUT))/used_spares_full.png PICTURE_SIGNALS=0 \
+		PICTURE_HIGHLIGHT=$(abspath $(ECO_2_3_LAYOUT))/reports/used_spares.txt PICTURE_RING_RADIUS=8 \
+		$(OPENROAD) -no_init -exit scripts/layout_picture.tcl > $(ECO_2_3_LAYOUT)/logs/picture.log 2>&1
+	convert $(ECO_2_3_LAYOUT)/used_spares_full.png -resize 800x -colors 64 doc/images/scone_kdt_2_3_layout.png
+
+# Cost of the change: spares by cell and cluster, spares left in the ring clusters, rerouted
+# wire by layer and slack on the changed pins
+cost-2-3: $(ECO_2_3_LAYOUT)/scone_kdt.def scripts/metal_eco_cost.py
+	$(PYTHON) scripts/metal_eco_cost.py --start $(RECOVERY_DIR)/scone_kdt.def --changed $(ECO_2_3_LAYOUT)/scone_kdt.def \
+		--changes $(ECO_2_3_LAYOUT)/reports/metal_eco_changes.txt --clusters 0,1 \
+		--output $(ECO_2_3_LAYOUT)/reports/metal_eco_cost.txt

@@ -1,7 +1,8 @@
 # Hand-off views of scone_kdt
 
-# The shipped layout is the leakage recovery of the layout with spare cells.
-HANDOFF_SOURCE_DIR ?= $(RECOVERY_DIR)
+# The shipped layout is release 2.3's metal-only change on the leakage recovery of the layout
+# with spare cells.
+HANDOFF_SOURCE_DIR ?= $(ECO_2_3_LAYOUT)
 HANDOFF_CLOSED_DEF ?= $(LAYOUT_DIR)/scone_kdt.def
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
@@ -157,14 +158,18 @@ $(HANDOFF_WORK)/bad_view_check.txt: scripts/view_check.py $(HANDOFF_WORK)/port_s
 	grep -E '^(FAIL|view check)' $@.log | tail -4 > $@
 	@echo "handoff: view check fails on the FF view taken for the SS one, as it must"
 
-# Compare the views with those of release 2.1, built from its shipped layout (the functional ECO
-# stage's) by these same rules, which are unchanged since that release
-# The abstract and the pins must stay as they were; every table that moves is listed.
-HANDOFF_EARLIER_DIR ?= build/handoff_2_1
-$(HANDOFF_EARLIER_DIR)/views.txt: $(ECO_DIR)/10_final.odb
-	@echo "handoff: views of release 2.1 (log in $(HANDOFF_EARLIER_DIR).log)"
-	$(MAKE) HANDOFF_SOURCE_DIR=$(ECO_DIR) HANDOFF_DIR=$(HANDOFF_EARLIER_DIR) HANDOFF_EARLIER_DIR=none \
-		HANDOFF_CLOSED_DEF=$(ECO_BASE_DIR)/build/layout/scone_kdt.def $(HANDOFF_EARLIER_DIR)/views.txt \
+# Compare the views with those of release 2.2, built from its shipped layout (the leakage
+# recovery) by these same rules
+# The abstract and the pins must stay as they were; every table that moves is listed. Release
+# 2.1's views come from HANDOFF_EARLIER_SOURCE=$(ECO_DIR) with HANDOFF_EARLIER_CLOSED set to
+# $(ECO_BASE_DIR)/build/layout/scone_kdt.def.
+HANDOFF_EARLIER_DIR ?= build/handoff_2_2
+HANDOFF_EARLIER_SOURCE ?= $(RECOVERY_DIR)
+HANDOFF_EARLIER_CLOSED ?= $(LAYOUT_DIR)/scone_kdt.def
+$(HANDOFF_EARLIER_DIR)/views.txt $(HANDOFF_EARLIER_DIR)/scone_kdt.gds &: $(HANDOFF_EARLIER_SOURCE)/10_final.odb
+	@echo "handoff: views of $(HANDOFF_EARLIER_SOURCE) (log in $(HANDOFF_EARLIER_DIR).log)"
+	$(MAKE) HANDOFF_SOURCE_DIR=$(HANDOFF_EARLIER_SOURCE) HANDOFF_DIR=$(HANDOFF_EARLIER_DIR) HANDOFF_EARLIER_DIR=none \
+		HANDOFF_CLOSED_DEF=$(HANDOFF_EARLIER_CLOSED) $(HANDOFF_EARLIER_DIR)/views.txt $(HANDOFF_EARLIER_DIR)/scone_kdt.gds \
 		> $(HANDOFF_EARLIER_DIR).log 2>&1 || { tail -20 $(HANDOFF_EARLIER_DIR).log; exit 1; }
 
 $(HANDOFF_WORK)/release_views.txt: scripts/compare_views.py $(HANDOFF_EARLIER_DIR)/views.txt $(HANDOFF_DIR)/views.txt

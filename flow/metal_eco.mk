@@ -1,8 +1,11 @@
 # Metal-only ECO on the shipped layout of release 2.2
 
+# The change list of release 2.3 is the default, and the stage's trial runs with its own list
 METAL_ECO_START ?= $(RECOVERY_DIR)/10_final.odb
-METAL_ECO_CHANGES ?= tests/cases/metal_eco_trial.txt
-METAL_ECO_DIR ?= build/layout_metal_trial
+METAL_ECO_CHANGES ?= $(ECO_2_3_CHANGES)
+METAL_ECO_DIR ?= $(ECO_2_3_LAYOUT)
+METAL_TRIAL_CHANGES := tests/cases/metal_eco_trial.txt
+METAL_TRIAL_DIR := build/layout_metal_trial
 METAL_ECO_SCRIPTS := flow/metal_eco.tcl flow/metal_eco_settings.tcl $(LAYOUT_COMMON)
 METAL_ECO_ENV := $(LAYOUT_ENV) LAYOUT_DIR=$(abspath $(METAL_ECO_DIR)) METAL_ECO_START=$(abspath $(METAL_ECO_START)) \
 	METAL_ECO_CHANGES=$(abspath $(METAL_ECO_CHANGES))
@@ -46,11 +49,15 @@ $(METAL_ECO_DIR)/scone_kdt.gds: $(METAL_ECO_DIR)/scone_kdt.def $(METAL_ECO_DIR)/
 # Sign-off of the trial change, on a scratch build that is not shipped, and the project's own
 # checks on it. The project group is left out: the trial has no row in the record, and its
 # goals are the shipped layout's. The trial adds one flop to one core chain.
-METAL_TRIAL_OWN = OWN_DIR=build/ownchecks_metal_trial OWN_NETLIST=$(METAL_ECO_DIR)/scone_kdt.v \
-	OWN_DEF=$(METAL_ECO_DIR)/scone_kdt.def OWN_SPEF=$(METAL_ECO_DIR)/scone_kdt.spef OWN_RVT="$(OWN_RVT_RECOVERED)" \
+METAL_TRIAL_OWN = OWN_DIR=build/ownchecks_metal_trial OWN_NETLIST=$(METAL_TRIAL_DIR)/scone_kdt.v \
+	OWN_DEF=$(METAL_TRIAL_DIR)/scone_kdt.def OWN_SPEF=$(METAL_TRIAL_DIR)/scone_kdt.spef OWN_RVT="$(OWN_RVT_RECOVERED)" \
 	OWN_SCAN_SPREAD=2
 
-signoff-metal-trial: layout-metal-eco
+.PHONY: layout-metal-trial
+layout-metal-trial:
+	$(MAKE) --no-print-directory layout-metal-eco METAL_ECO_CHANGES=$(METAL_TRIAL_CHANGES) METAL_ECO_DIR=$(METAL_TRIAL_DIR)
+
+signoff-metal-trial: layout-metal-trial
 	signoff run $(METAL_TRIAL_CONFIG) -j $(THREADS) --out build/signoff/scone_kdt_metal_trial \
 		--only function,logic,timing,layout,decks || status=$$?; \
 	$(MAKE) own-checks $(METAL_TRIAL_OWN) || status=$$?; \

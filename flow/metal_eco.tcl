@@ -412,11 +412,30 @@ proc fix_hold {misses} {
   }
 }
 
+# Give the setup slack at SS and the hold slack at FF through each changed pin
+proc change_slacks {word} {
+  global changed_pins
+  set lines {}
+  foreach iterm $changed_pins {
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq "" || $pin eq "NULL"} {
+      continue
+    }
+    set setup [lindex [find_timing_paths -through $pin -path_delay max -corner ss] 0]
+    set hold [lindex [find_timing_paths -through $pin -path_delay min -corner ff] 0]
+    lappend lines [format "%s %s setup %s hold %s" $word [get_full_name $pin] \
+      [expr {$setup eq "" ? "none" : [format %.1f [get_property $setup slack]]}] \
+      [expr {$hold eq "" ? "none" : [format %.1f [get_property $hold slack]]}]]
+  }
+  return $lines
+}
+
 global_route -start_incremental
 global_connect
 route_changes metal_eco_route
 extract_wires metal_eco_first
 report_stage metal_eco_first
+set first_slacks [change_slacks first]
 
 # Repair hold with spare delay cells, a round at a time on extracted wires
 set hold_fixes {}
@@ -520,16 +539,8 @@ foreach line $stitched {
 foreach line $hold_fixes {
   puts $report "hold $line"
 }
-foreach iterm $changed_pins {
-  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  if {$pin eq "" || $pin eq "NULL"} {
-    continue
-  }
-  set setup [lindex [find_timing_paths -through $pin -path_delay max -corner ss] 0]
-  set hold [lindex [find_timing_paths -through $pin -path_delay min -corner ff] 0]
-  puts $report [format "slack %s setup %s hold %s" [get_full_name $pin] \
-    [expr {$setup eq "" ? "none" : [format %.1f [get_property $setup slack]]}] \
-    [expr {$hold eq "" ? "none" : [format %.1f [get_property $hold slack]]}]]
+foreach line [concat $first_slacks [change_slacks slack]] {
+  puts $report $line
 }
 puts $report [format "wire %.1f um before, %.1f um after" [microns $start_wire] [microns $final_wire]]
 close $report
