@@ -6,6 +6,7 @@ OWN_SEED ?= 1
 OWN_NETLIST ?= $(LAYOUT_DIR)/scone_kdt.v
 OWN_DEF ?= $(LAYOUT_DIR)/scone_kdt.def
 OWN_SPEF ?= $(LAYOUT_DIR)/scone_kdt.spef
+OWN_DESIGN ?= design.json
 OWN_CELLS := $(OWN_DIR)/cells.v
 OWN_KIT = $(FLOW_HOME)/platforms/asap7
 OWN_LEF = $(foreach flavor,L SL R,$(OWN_KIT)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
@@ -73,7 +74,7 @@ own-scan: $(OWN_CELLS)
 own-reset-x: $(OWN_CELLS)
 	$(call own_require,$(OWN_NETLIST))
 	@mkdir -p $(OWN_DIR)/xprop
-	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $(OWN_DIR)/xprop/rtl.f
+	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("$(OWN_DESIGN)"))["files"]))' > $(OWN_DIR)/xprop/rtl.f
 	@printf '%s\n' $(OWN_CELLS) $(OWN_MACRO_MODELS) tests/xprop/reset_x_tb.sv >> $(OWN_DIR)/xprop/rtl.f
 	@printf '%s\n' $(OWN_CELLS) $(OWN_MACRO_MODELS) $(OWN_NETLIST) tests/xprop/reset_x_tb.sv > $(OWN_DIR)/xprop/netlist.f
 	$(call own_sim,-f $(OWN_DIR)/xprop/rtl.f --top reset_x_tb +test_mode=0,$(OWN_DIR)/xprop/rtl_func.log,RESET X)
@@ -128,7 +129,7 @@ own-checks-bad: $(OWN_CELLS)
 	$(PYTHON) scripts/bad_inputs.py flip-inversion --chain 15 $(OWN_DIR)/scan/scan_chains.svh $(OWN_BAD)/flip/scan_chains.svh
 	$(call own_expect_fail,scan_shift_inversion,$(OWN_SIM) -f $(OWN_DIR)/scan/files.f --top scan_shift_tb +incdir+$(OWN_BAD)/flip)
 	$(PYTHON) scripts/bad_inputs.py drop-reset --register res_valid rtl/scone_result_fifo.sv $(OWN_BAD)/scone_result_fifo.sv
-	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' \
+	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("$(OWN_DESIGN)"))["files"]))' \
 		| sed 's#^rtl/scone_result_fifo.sv$$#$(OWN_BAD)/scone_result_fifo.sv#' > $(OWN_BAD)/rtl_reset.f
 	@printf '%s\n' $(OWN_CELLS) $(OWN_MACRO_MODELS) tests/xprop/reset_x_tb.sv >> $(OWN_BAD)/rtl_reset.f
 	$(call own_expect_fail,reset_x_rtl,$(OWN_SIM) -f $(OWN_BAD)/rtl_reset.f --top reset_x_tb)
