@@ -49,26 +49,23 @@ connect next/B2 status_write_n/Y
 connect ignored/D next/Y
 
 # Answer STATUS[3] on a read of STATUS
+# Each answer bit ORs its new term into the old D input, which is 0 whenever the term is 1.
 spare status_read_n NAND2x1 near u_ring.u_station.ring_out_data[3]$_DFF_P_
 connect status_read_n/A remap5365/Y
 connect status_read_n/B status_address/Y
-spare flag_read NOR2x1 near u_ring.u_station.ring_out_data[3]$_DFF_P_
-connect flag_read/A status_read_n/Y
-connect flag_read/B ignored/QN
-spare answer_bit3 AO22x1 near u_ring.u_station.ring_out_data[3]$_DFF_P_
-connect answer_bit3/A1 u_ring.u_station.ring_out_data[3]$_DFF_P_/D
-connect answer_bit3/A2 u_ring.u_station.ring_out_data[3]$_DFF_P_/D
-connect answer_bit3/B1 flag_read/Y
-connect answer_bit3/B2 flag_read/Y
+spare old_bit3_n INVx1 near u_ring.u_station.ring_out_data[3]$_DFF_P_
+connect old_bit3_n/A u_ring.u_station.ring_out_data[3]$_DFF_P_/D
+spare answer_bit3 OAI21x1 near u_ring.u_station.ring_out_data[3]$_DFF_P_
+connect answer_bit3/A1 status_read_n/Y
+connect answer_bit3/A2 ignored/QN
+connect answer_bit3/B old_bit3_n/Y
 move u_ring.u_station.ring_out_data[3]$_DFF_P_/D answer_bit3/Y
 
 # Answer ID bit 8 (version 0x03) on a read of ID
-spare id_read NOR2x1 near u_ring.u_station.ring_out_data[8]$_DFF_P_
-connect id_read/A u_ring.u_station._158_/Y
-connect id_read/B u_ring._1058_/Y
-spare answer_bit8 AO22x1 near u_ring.u_station.ring_out_data[8]$_DFF_P_
-connect answer_bit8/A1 u_ring.u_station.ring_out_data[8]$_DFF_P_/D
-connect answer_bit8/A2 u_ring.u_station.ring_out_data[8]$_DFF_P_/D
-connect answer_bit8/B1 id_read/Y
-connect answer_bit8/B2 id_read/Y
+spare old_bit8_n INVx1 near u_ring.u_station.ring_out_data[8]$_DFF_P_
+connect old_bit8_n/A u_ring.u_station.ring_out_data[8]$_DFF_P_/D
+spare answer_bit8 OAI21x1 near u_ring.u_station.ring_out_data[8]$_DFF_P_
+connect answer_bit8/A1 u_ring.u_station._158_/Y
+connect answer_bit8/A2 u_ring._1058_/Y
+connect answer_bit8/B old_bit8_n/Y
 move u_ring.u_station.ring_out_data[8]$_DFF_P_/D answer_bit8/Y

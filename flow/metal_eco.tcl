@@ -365,6 +365,14 @@ proc hold_misses {} {
       set_propagated_clock [all_clocks]
     }
     foreach corner {ss ff} {
+      # A changed endpoint without a path would pass unseen, so it stops the stage
+      foreach end $ends {
+        set kind [lindex [split [get_full_name $end] /] end]
+        if {($mode eq "func") == ($kind eq "D")
+            && [find_timing_paths -path_delay min -corner $corner -to $end] eq ""} {
+          error "metal eco: no hold path to [get_full_name $end] in mode $mode at $corner"
+        }
+      }
       set paths [concat \
         [find_timing_paths -path_delay min -corner $corner -slack_max $metal_eco_hold_margin -through $pins \
           -group_path_count 10000 -endpoint_path_count 1 -unique_paths_to_endpoint] \
