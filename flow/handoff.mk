@@ -43,7 +43,8 @@ endef
 HANDOFF_VIEW_CHECKS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/view_check_$(mode)_%.txt))
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_MODES:%=$(HANDOFF_WORK)/sdc_check_%.txt) $(HANDOFF_WORK)/bad_views.txt \
-		$(HANDOFF_VIEW_CHECKS) $(HANDOFF_WORK)/bad_view_check.txt $(HANDOFF_WORK)/release_views.txt
+		$(HANDOFF_VIEW_CHECKS) $(HANDOFF_WORK)/bad_view_check.txt $(HANDOFF_WORK)/release_views.txt \
+		$(HANDOFF_WORK)/gds_layers.txt
 	@cat $(HANDOFF_VIEW_CHECKS)
 	@echo "handoff: views of $(HANDOFF_SOURCE_DIR) in $(HANDOFF_DIR)"
 
@@ -175,5 +176,18 @@ $(HANDOFF_EARLIER_DIR)/views.txt $(HANDOFF_EARLIER_DIR)/scone_kdt.gds &: $(HANDO
 $(HANDOFF_WORK)/release_views.txt: scripts/compare_views.py $(HANDOFF_EARLIER_DIR)/views.txt $(HANDOFF_DIR)/views.txt
 	@mkdir -p $(HANDOFF_WORK)
 	$(PYTHON) scripts/compare_views.py --earlier $(HANDOFF_EARLIER_DIR) --later $(HANDOFF_DIR) \
-		--views $(notdir $(HANDOFF_LIBS)) --output $@.new
+		--views $(notdir $(HANDOFF_LIBS)) --limit 200 --output $@.new
 	mv $@.new $@
+
+# Compare the GDS with the earlier release's layer by layer
+# A metal-only change must leave every base layer as it was, so any difference on one stops the
+# hand-off. The report lists every layer with its shapes, area and XOR area.
+HANDOFF_BASE_LAYERS ?= well,fin,Gate,GCut,Active,Nselect,Pselect,LIG,LISD,V0,SDT,SLVT,LVT,BOUNDARY
+$(HANDOFF_WORK)/gds_layers.txt: scripts/compare_gds.py $(HANDOFF_EARLIER_DIR)/scone_kdt.gds $(HANDOFF_DIR)/scone_kdt.gds
+	@mkdir -p $(HANDOFF_WORK)
+	@echo "handoff: GDS layers against $(HANDOFF_EARLIER_DIR) (log in $(HANDOFF_WORK)/gds_layers.log)"
+	@$(PYTHON_EXE) scripts/compare_gds.py $(HANDOFF_EARLIER_DIR)/scone_kdt.gds $(HANDOFF_DIR)/scone_kdt.gds --top scone_kdt \
+		--expect-same $(HANDOFF_BASE_LAYERS) --threads 4 --report $@.new > $(HANDOFF_WORK)/gds_layers.log 2>&1 \
+		|| { tail -5 $(HANDOFF_WORK)/gds_layers.log; exit 1; }
+	mv $@.new $@
+	@grep -E '^layers (that differ|the same):' $@

@@ -64,6 +64,7 @@ def main():
     parser.add_argument("--later", required=True, type=Path, help="hand-off folder of this release")
     parser.add_argument("--views", nargs="+", required=True, help="Liberty views to compare, by file name")
     parser.add_argument("--tolerance", type=float, default=0.5, help="largest table change reported as equal (ps or fF)")
+    parser.add_argument("--limit", type=int, default=40, help="changed tables listed per view, largest first")
     parser.add_argument("--output", required=True, type=Path)
     options = parser.parse_args()
 
@@ -128,7 +129,7 @@ def main():
                     continue
                 worst = max((abs(a - b) for a, b in zip(before, after)), default=0.0)
                 if worst > options.tolerance:
-                    shift = max((a - b for a, b in zip(before, after)), key=abs)
+                    shift = max((b - a for a, b in zip(before, after)), key=abs)
                     changed.append((name, " ".join(key), f"changes by up to {shift:+.2f}", worst))
         lines.append(f"{view}: {len(later_pins)} pins, {arcs} tables, {len(changed)} differ by more than "
                      f"{options.tolerance} ps or fF")
@@ -140,10 +141,10 @@ def main():
         if buses:
             lines.append("  by port: " + ", ".join(f"{bus} {count} (up to {largest:.1f})"
                                                    for bus, (count, largest) in sorted(buses.items())))
-        for name, what, text, _ in sorted(changed, key=lambda item: -(item[3] or 0.0))[:40]:
+        for name, what, text, _ in sorted(changed, key=lambda item: -(item[3] or 0.0))[:options.limit]:
             lines.append(f"  {name}: {what}: {text}")
-        if len(changed) > 40:
-            lines.append(f"  and {len(changed) - 40} more")
+        if len(changed) > options.limit:
+            lines.append(f"  and {len(changed) - options.limit} more")
 
     lines.append("compare views: " + ("FAIL" if failed else "PASS"))
     options.output.write_text("\n".join(lines) + "\n")
