@@ -38,7 +38,7 @@ signoff-early: $(LAYOUT_DIR)/5_place.def
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/early --early $(LAYOUT_DIR)/5_place.def
 
 # Every landing
-ci: model-test bench-merger signoff-function layout-ci equiv-layout signoff-early
+ci: model-test bench-merger signoff-function bench-2-3 layout-ci equiv-layout signoff-early
 
 # Whole sign-off from a clean checkout: release 2.2's closed design with its spare cells and its
 # leakage recovery, and release 2.3's metal-only change on that recovery, which is the shipped
