@@ -15,7 +15,10 @@ layout timed at 800 ps and on the candidate layout of run A3. Rows W1 to W6
 come from a review of the NODES register and the plan of the functional ECO
 of release 2.1, worked on the RTL and on a trial ECO layout (run G2). Rows Y1
 to Y8 come from a review of the spare-cell plan and the metal-only ECO stage of
-release 2.2, worked on the first layout with spares (run N1). Every fix is
+release 2.2, worked on the first layout with spares (run N1). Rows Z1 to Z7
+come from a review of release 2.3's ignored-write flag as a metal-only change,
+worked on the RTL patch and the first changed layout (run J1), and row Z8
+from the writing of its testbench. Every fix is
 part of the Scone-KDT specification. A later change to the architecture is
 reviewed the same way and added here. Bench runs are named with their seeds
 as the sign-off configuration lists them. The run table is kept in ``runs/``.
@@ -401,3 +404,75 @@ as the sign-off configuration lists them. The run table is kept in ``runs/``.
        sign-off's power by instance, the runs of release 2.2 are named N1
        onwards, and the plan says what the radius bounds.
      - Spare report of run N5 and its sign-off
+   * - Z1. In a standalone timer run with the shift constraints, which hold
+       ``scan_en`` at 1 by case analysis, no rising clock edge passed a clock
+       gate. Only 304 of the 15,689 SI pins had a hold path, and the new
+       flop's SI had none, so the stage's shift hold check would be empty
+       behind every gate.
+     - major
+     - Not seen in the timer that the flow and the stage use. In mode shift
+       at FF it times every chained SI pin (15,582 of 15,582) through the
+       gates, the flag's SI hop at 20.7 ps and the answer registers' hops at
+       24.5 ps and up. The stage now stops when a changed D input (mode
+       func) or SI input (mode shift) has no hold path at a corner. The
+       constraints stay as they are, since the base layout was built with
+       them.
+     - Run J3 (a flop fed by a tie cell, refused with "no hold path"); the
+       shift check of run J2 (15,582 SI pins timed)
+   * - Z2. The plan said that the new flop's chain hop stays on one clock
+       leaf. The hop into it comes from the answer register of bit 0 behind
+       the station's output gate, on another branch.
+     - minor
+     - The plan says that the hop into a spare flop is the register's old
+       hop across the same branches, and only the hop out stays on one
+       branch.
+     - Run J2: hop into the flag 20.7 ps at FF in mode shift, 31.2 ps into
+       ``done``
+   * - Z3. The plan said that every new hold path passes at least three gates.
+       Data bit 3 reaches the flag through its input buffer, ``clear_n`` and
+       ``next``, two new gates.
+     - minor
+     - The plan names that path, and the run record gives its slack.
+     - Run J2: 18.7 ps at FF, the change's worst hold
+   * - Z4. The answer bits took NOR2 and AO22, which left the two ring
+       clusters with no NOR2, two NAND2 and one AO22 free, too few for a
+       later ring fix of the size that the spare plan promises.
+     - moderate
+     - Each answer bit is OAI21 of its term with the inverted old D input.
+       The ring clusters keep 48 of 64 spares, with two NOR2, two NAND2 and
+       three AO22.
+     - Run J2, ``make cost-2-3``
+   * - Z5. The interface said to read STATUS[3] after a COMMAND write. The
+       flag is sticky, so the read means nothing unless the flag was cleared
+       first, and a command taken just as the core enters reset is cancelled
+       with the flag at 0.
+     - minor
+     - The interface says to write 0x8 to STATUS, then COMMAND, then read
+       STATUS, and that a taken command can still be cancelled by a core
+       reset.
+     - ``+test=ignored +seed=9`` and ``+seed=19``: the core reset sweep
+       accepts either outcome only together with the matching COMMAND value
+   * - Z6. The integration notes still gave ID version 0x02 and chain 15 at
+       416 flops without inversion.
+     - minor
+     - The notes have a release 2.3 section and a 2.3 column in the chain
+       table (chain 15 at 417 flops, inverting).
+     - The own scan check of the changed layout (chain 15 traced at 417
+       flops)
+   * - Z7. The plan's commit named a testbench patch that was not yet in the
+       repository, so a clean checkout of it could not build the patched
+       copies.
+     - minor
+     - The testbench patch is committed, and the release runs start from
+       clean checkouts.
+     - Runs F17 and F18
+   * - Z8. The interface's list of writes that leave the flag included every
+       STATUS write, against the clear in the next item. It did not say
+       whether a response flit or bits above [1:0] of a COMMAND write count,
+       or tie the first cycle after a ring reset to a flit.
+     - minor
+     - Section Ignored writes says that a STATUS write never sets the flag
+       and clears it with bit 3 at 1, that only answered writes count, that
+       COMMAND bits [31:2] are ignored, and that the first answered flit
+       after a ring reset is handled like any other.
+     - ``+test=ignored +seed=9`` and ``+seed=19``

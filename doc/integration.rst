@@ -35,6 +35,45 @@ reset without disturbing its core's tree or traffic, but CONTROL returns to
 its reset value.
 
 
+Release 2.3
+===========
+
+Release 2.3 adds the ignored-write flag STATUS[3] and reads version 0x03 in
+ID, so its reset value is 0x6B640308. A ring write to a read-only or unmapped
+register, or a COMMAND write that starts no command, sets the flag, and
+writing 0x8 to STATUS clears it. A ring reset clears it too, and a core reset
+leaves it. The Scone-KDT interface, sections Registers and Ignored writes,
+gives the rules and the cases where events meet. Your driver can tell the
+releases apart by the ID version: at 0x02 or lower, STATUS[3] always reads 0
+and must not be relied on. Every other register, command and port behaves as
+in release 2.2, cycle for cycle.
+
+The change is made in metal alone on release 2.2's shipped layout
+(Scone-KDT specification, section Metal-only ECO of release 2.3). It joins
+16 spare cells of the two ring clusters by new wires: one spare flop for the
+flag and 15 gates. No cell was added, removed, resized or moved, and the
+abstract, pins, pin order, outline and port connections are those of 2.2.
+The chip orders again only the masks of the layers that differ from 2.2's
+GDS:
+
+=========================================  ===================================
+Layers                                     Against release 2.2 (run H8)
+=========================================  ===================================
+M2, M3, M4, M5, M6, M7                     differ (new and rerouted wires)
+V1, V2, V3, V4, V5, V6                     differ (new and moved vias)
+well, fin, Gate, GCut, Active, Nselect,    same
+Pselect, LIG, LISD, V0, SDT, SLVT, LVT,
+BOUNDARY
+M1, V7, M8, V8, M9                         same
+=========================================  ===================================
+
+``make handoff`` stops if a base layer differs. Keep the block's place, pin
+planning, power grid connection and the base masks. Redo the chip's timing
+with the new views and SPEF (only the ring ports' arcs moved, section
+Timing views), the scan test program for chain 15 (below), and the chip's
+DRC and LVS with the new GDS. Power and drop moved by less than the
+figures' precision.
+
 Release 2.2
 ===========
 
@@ -91,19 +130,20 @@ Scan
 Each copy has 16 chains from ``scan_in`` to ``scan_out``, both clocks at
 10 ns in shift:
 
-==========  ============  ============  ============  ============
-Chains      Clock         Flops in 2.2  Flops in 2.1  Flops in 2.0
-==========  ============  ============  ============  ============
-0 to 5, 7   ``clk``       1,011         1,010         1,010
-6           ``clk``       1,011         1,032         1,010
-8 to 14     ``clk``       1,011         1,009         1,009
-15          ``ring_clk``  416           416           405
-==========  ============  ============  ============  ============
+==========  ============  ============  ============  ============  ============
+Chains      Clock         Flops in 2.3  Flops in 2.2  Flops in 2.1  Flops in 2.0
+==========  ============  ============  ============  ============  ============
+0 to 5, 7   ``clk``       1,011         1,011         1,010         1,010
+6           ``clk``       1,011         1,011         1,032         1,010
+8 to 14     ``clk``       1,011         1,011         1,009         1,009
+15          ``ring_clk``  417           416           416           405
+==========  ============  ============  ============  ============  ============
 
 A full load therefore takes 1,011 shift cycles (1,032 in 2.1, 1,010 in 2.0).
 The scan flops have inverting outputs, and a bit leaving a chain has been
-inverted once per flop, so in 2.2 every core chain inverts the shifted bit
-and chain 15 does not. The 108 spare flops are on no chain until a
+inverted once per flop, so every core chain inverts the shifted bit. Chain 15
+does not in 2.2 and does in 2.3, whose flag register joins it as the 392nd flop from ``scan_in``,
+just ahead of ``done``. The other 107 spare flops are on no chain until a
 metal-only change uses one, which then adds one flop to the chain of the
 register beside it and flips that chain's inversion.
 ``scripts/scan_chains.py`` lists every chain's flops in shift order from the

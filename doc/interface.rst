@@ -221,8 +221,10 @@ so before the next ring cycle.
 
 A COMMAND write of 1, 2 or 3 starts that command, sets busy and clears done,
 unless busy is 1 or STATUS[0] is 0. Such a write, and a write of 0, is
-ignored but still answered and sets STATUS[3], so read STATUS before you
-write a command, or read STATUS[3] after it. When
+ignored but still answered and sets STATUS[3]. To see whether a command was
+taken, write 0x8 to STATUS to clear the flag, write COMMAND, and read STATUS:
+bit 3 at 1 means the write was ignored. A command that was taken can still be
+cancelled by a core reset (see Resets). When
 the command completes, busy clears, done sets, and a node read or snapshot
 loads its registers. A clear loads neither.
 
@@ -247,16 +249,18 @@ Ignored writes
 --------------
 
 STATUS[3] (ignored) is a sticky flag in the ring's clock domain. A write
-flit to this station that is not performed sets it: one to ID, to a
-NODE_DATA, counter or NODES register, to an unmapped address, or one to
-COMMAND that starts no command (value 0, busy at 1, or STATUS[0] at 0).
+that this station answers (response bit 0, its own station) and does not
+perform sets it: one to ID, to a NODE_DATA, counter or NODES register, to an
+unmapped address, or one to COMMAND that starts no command (bits [1:0] at 0,
+busy at 1, or STATUS[0] at 0). Bits [31:2] of a COMMAND write are ignored.
 
-* A write to CONTROL or NODE_ADDR, a COMMAND write that starts a command, and
-  every write to STATUS are performed and leave the flag as it is. So do
-  reads, and flits for other stations.
-* A write to STATUS with bit 3 at 1 clears the flag (write one to clear). Bits
-  [2:0] of STATUS stay read-only, and a STATUS write with bit 3 at 0 changes
-  nothing.
+* A write to CONTROL or NODE_ADDR and a COMMAND write that starts a command
+  are performed and leave the flag as it is.
+* A write to STATUS never sets the flag. With bit 3 at 1 it clears the flag
+  (write one to clear), and with bit 3 at 0 it changes nothing. Bits [2:0] of
+  STATUS stay read-only.
+* Reads, whatever their address, flits for other stations and flits with the
+  response bit set never change the flag.
 * A ring reset clears the flag. A core reset alone leaves it.
 
 A write is judged against the registers as a read flit in its place would
@@ -357,9 +361,10 @@ COMMAND write around a core reset
   reads 1 again starts its command. The flag set in the reset stays after it.
 
 Write in the first ring cycle after a ring reset
-  Both the ports and the registers leave the ring reset at the same edge. A
-  write in the first cycle after it is handled like any other: performed, or
-  not performed and setting STATUS[3], which the reset had cleared.
+  Both the ports and the registers leave the ring reset at the same edge,
+  and the first flit that the station answers after it is handled like any
+  other. A write in it is performed, or is not performed and sets STATUS[3],
+  which the reset had cleared.
 
 Ring reset in mid-flit
   A flit is either answered or dropped. A dropped write is neither performed

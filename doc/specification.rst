@@ -1147,8 +1147,10 @@ within about 1 ps of them. Its transition must stay under the 70 ps clock
 limit at SS, which the project's clock-tree check reads at every clock pin of
 the changed layout. The spare takes that register's scan enable, and enters
 its chain just ahead of it: the spare's SI takes the register's SI net, and
-the register's SI the spare's QN. The chain stays on one clock branch, grows
-by one flop, and its output inverts the other way (SDFH has only QN). The
+the register's SI the spare's QN. The hop into the spare is the register's
+old hop, across the same branches, and the hop out stays on the register's
+branch. The chain grows by one flop, and its output inverts the other way
+(SDFH has only QN). The
 chain table of the integration notes changes with it. A new register on a
 spare clock gate takes the gate's output instead (``clock`` in the change
 list), and its chain hop then crosses from one branch to another, which the
@@ -1183,8 +1185,9 @@ Metal-only ECO stage
 --------------------
 
 ``make layout-metal-eco`` applies a change list to the shipped database of
-release 2.2 (``build/layout_recovery/10_final.odb``) in
-``build/layout_metal_trial``. The stage refuses a start whose SHA-256 digest
+release 2.2 (``build/layout_recovery/10_final.odb``): release 2.3's list in
+``build/layout_2_3`` by default, and the trial list in
+``build/layout_metal_trial`` with ``make layout-metal-trial``. The stage refuses a start whose SHA-256 digest
 differs from the one in ``flow/metal_eco_settings.tcl``. A change list has
 one change a line, and names cells as synthesis named them or as the base
 layout has them:
@@ -1215,7 +1218,9 @@ SS and FF on extracted wires, and puts a free spare delay cell (HB3xp67 for a
 miss of more than half the margin, else HB1xp67, then BUFx2) in front of every
 endpoint whose hold path runs through the change with less than 10 ps, the
 flow's 4 ps margin and the 5.2 ps of optimism that release 2.1's ECO measured
-on its own endpoints. It routes again, up to three rounds. Paths that the
+on its own endpoints. It routes again, up to three rounds. A changed D input
+without a hold path in mode ``func``, or SI input without one in mode
+``shift``, stops the stage. Paths that the
 change does not reach keep their slack, since the base is closed to the
 smaller margin. The stage fails on any routing violation, on an antenna
 violation, on setup through a changed pin under 15 ps (or under the slack
@@ -1286,39 +1291,43 @@ and not a write) and ``addr != 0``. The change list builds on those nets:
    not_taken      = NOR2(NODE_ADDR enable, COMMAND enable)
    refused        = INV(NAND2(not_control, not_taken))
    next           = AO22(held, clear_n, refused, status_write_n)  -> ignored D
-   flag_read      = NOR2(NAND2(read select, status_address), ignored_QN)
-   answer bit 3   = AO22(old D, old D, flag_read, flag_read)
-   answer bit 8   = AO22(old D, old D, NOR2(~read select, addr != 0), same)
+   status_read_n  = NAND2(read select, status_address)
+   answer bit 3   = OAI21(status_read_n, ignored_QN, INV(old D))
+   answer bit 8   = OAI21(~read select, addr != 0, INV(old D))
 
 Without a ring reset, the three enables are exactly the writes that are
 performed, so ``refused & status_write_n`` is the patch's ``refused``. During
 a ring reset every enable is 1, so ``refused`` and ``held`` are 0 and the
-flag clears. The old D inputs of the two answer bits are 0 in the case that
-the new term covers (bit 3 of STATUS and bit 8 of ID were 0), so the OR adds
-exactly the new value. The register keeps the flag's true value, so that the
+flag clears. Each answer bit is the OR of its old D input and the new term
+(``OAI21(A1, A2, INV(old))`` is ``old | ~A1 & ~A2``). The old D input is 0
+in the case that the new term covers (bit 3 of STATUS and bit 8 of ID were
+0), so the OR adds exactly the new value. The register keeps the flag's true value, so that the
 equivalence check matches it with the RTL's ``ignored``, and its QN is the
 flag's complement.
 
 Spares
 ------
 
-The change takes 16 spares, 11 from the west ring cluster (``spare_c0``) and
-5 from the east one (``spare_c1``), each the free spare nearest ``done`` for
-the flag and nearest the answer register for the read path:
+The change takes 16 spares, 14 from the west ring cluster (``spare_c0``) and
+2 from the east one (``spare_c1``). Each is the free spare of its cell
+nearest ``done`` for the flag, or nearest the answer register for the read
+path, so a cell that c0 has run out of comes from c1:
 
 ==========  ===============  =====================================================
 Cell        Spares           Labels in the change list
 ==========  ===============  =====================================================
 SDFHx1      c0: 1            ignored
-NOR2x1      c0: 3, c1: 3     status_address, held, not_control, not_taken,
-                             flag_read, id_read
+NOR2x1      c0: 3, c1: 1     status_address, held, not_control, not_taken
 NAND2x1     c0: 3, c1: 1     status_write_n, clear_n, refused_n, status_read_n
-INVx1       c0: 2            status_write, refused
-AO22x1      c0: 2, c1: 1     next, answer_bit3, answer_bit8
+INVx1       c0: 4            status_write, refused, old_bit3_n, old_bit8_n
+AO22x1      c0: 1            next
+OAI21x1     c0: 1, c1: 1     answer_bit3, answer_bit8
 ==========  ===============  =====================================================
 
-The two ring clusters hold 64 spares (32 each). The run record of release
-2.3 lists those that stay free.
+The two ring clusters hold 64 spares (32 each), and 48 stay free, among them
+two NAND2, two NOR2 and three AO22 in c1 and c0 (``make cost-2-3``). The
+answer bits take OAI21 and an inverter rather than NOR2 and AO22, to keep
+those for a later fix.
 
 Clock and scan
 --------------
@@ -1331,8 +1340,10 @@ CONTROL, NODE_ADDR or COMMAND gate is clocked only by its own write, and one
 behind the output gate only while a flit arrives, which would miss the ring
 reset. The flop takes ``done``'s scan enable and enters chain 15 just ahead
 of it, so chain 15 grows from 416 to 417 flops and its output inverts the
-shifted bit. The hop into the flop and out to ``done`` stays on one clock
-leaf.
+shifted bit. The hop out to ``done`` stays on one clock leaf. The hop into the
+flop is the one that entered ``done`` before, from the answer register of bit
+0 behind the station's output clock gate, so it crosses the same two branches
+as in release 2.2.
 
 Timing
 ------
@@ -1348,10 +1359,11 @@ The new hold paths are:
   answer registers of bits 3 and 8, which already had a hold delay cell that
   stays in front of the old D input
 
-The ring inputs arrive at the ring edge plus the input delay of their
-budget, and every new path passes at least three gates. The stage's hold
-repair covers every endpoint of the change to 10 ps in both modes at SS and
-FF, and the run record gives the slacks.
+The shortest is from data bit 3 through its input buffer, ``clear_n`` and
+``next``, two new gates. The stage's hold repair covers every endpoint of the
+change to 10 ps in both modes at SS and FF, and it stops when a changed D
+input (mode ``func``) or SI input (mode ``shift``) has no hold path at a
+corner. The run record of release 2.3 gives the slacks.
 
 Sign-off
 --------
@@ -1474,6 +1486,34 @@ clear, and the reset and ring runs check what each reset alone does to NODES.
 The ring run also moves an insert one core cycle at a time past a fixed
 snapshot and checks that both sides were seen. ID is checked against the
 literal 0x6B640208.
+
+Release 2.3's testbench is ``eco/release_2_3_tb.patch`` on a copy of the
+testbench, written from the Scone-KDT interface by someone other than the
+author of the RTL patch and the change list. It checks ID against
+0x6B640308, and a model of the flag checks STATUS[3] in every STATUS answer
+of every run. Writes that may meet busy or a core reset are marked, and the
+flag is then unknown to the model until a clear or a ring reset. The patch
+adds one run to the sign-off list:
+
+==============  =====  ==========================================================
+Run             Seeds  Covers
+==============  =====  ==========================================================
++test=ignored   9, 19  every kind of write that sets STATUS[3] (ID, NODE_DATA,
+                       counters, NODES, 24 unmapped addresses, COMMAND 0, busy
+                       and in core reset) and every write or flit that leaves
+                       it (CONTROL, NODE_ADDR, a started command, STATUS with
+                       bit 3 at 0, reads, other stations, responses), write
+                       one to clear, a COMMAND write swept across the cycle in
+                       which busy clears and across a core reset, each reset
+                       alone in mid-traffic with the flag set, accesses in the
+                       first cycles after a ring reset, a ring reset in
+                       mid-flit
+==============  =====  ==========================================================
+
+The sweep across the cycle in which busy clears passes only when it has seen
+a write ignored in that cycle and one taken in the next. A write answered on
+the last edge before a ring reset closes the port is not visible at the
+ports, so its effect on the flag is not checked.
 
 Merger unit testbench
 ~~~~~~~~~~~~~~~~~~~~~
