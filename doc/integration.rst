@@ -142,8 +142,8 @@ Chains      Clock         Flops in 2.3  Flops in 2.2  Flops in 2.1  Flops in 2.0
 A full load therefore takes 1,011 shift cycles (1,032 in 2.1, 1,010 in 2.0).
 The scan flops have inverting outputs, and a bit leaving a chain has been
 inverted once per flop, so every core chain inverts the shifted bit. Chain 15
-does not in 2.2 and does in 2.3, whose flag register joins it as the 392nd flop from ``scan_in``,
-just ahead of ``done``. The other 107 spare flops are on no chain until a
+does not in 2.2 and does in 2.3, whose flag register joins it as the 392nd
+flop from ``scan_in``, just ahead of ``done``. The other 107 spare flops are on no chain until a
 metal-only change uses one, which then adds one flop to the chain of the
 register beside it and flips that chain's inversion.
 ``scripts/scan_chains.py`` lists every chain's flops in shift order from the
@@ -246,8 +246,8 @@ Hand-off
 ========
 
 ``make handoff`` builds the views into ``build/handoff`` from the shipped
-layout, the recovered layout with spares of release 2.2. Run H7 built them
-from the layout of run F16:
+layout, release 2.3's metal-only change on 2.2's recovered layout with
+spares. Run H9 built them from the layout of run F18:
 
 ===========================  =================================================
 View                         Contents
@@ -256,7 +256,7 @@ View                         Contents
 ``scone_kdt.lef``            abstract with the signal pins, the M9 supply pins
                              and the notch obstructed on every layer
 ``scone_kdt.v``              netlist of the shipped layout with its 16 scan
-                             chains (15,581 scan flops) and its spares
+                             chains (15,582 scan flops) and its spares
 ``scone_kdt.spef``           its extracted wires
 ``scone_kdt_func.sdc``       constraints of mode ``func``, values resolved
 ``scone_kdt_shift.sdc``      constraints of mode ``shift``, values resolved
@@ -313,15 +313,16 @@ scan ports carry budgets of the 10 ns shift clock. The functional analysis
 would report both as failures at 1.25 GHz. The model writer produces no
 mode-dependent arcs, so each chip mode reads the views of its own mode.
 
-Read back at the smallest index of their tables (run H7):
+Read back at the smallest index of their tables (run H9, within 0.2 ps of
+release 2.2's in run H7):
 
 ====================================  =====================  ===================
 Arc                                   SS                     FF
 ====================================  =====================  ===================
 ``res_valid`` clock-to-output (func)  377.4 to 405.7 ps      204.8 to 216.1 ps
 ``req_data`` setup, worst bit (func)  62.7 ps                -0.5 ps
-``scan_out`` clock-to-output (shift)  355.2 to 472.3 ps      199.1 to 249.8 ps
-``scan_in`` setup, worst bit          190.2 ps               76.2 ps
+``scan_out`` clock-to-output (shift)  355.2 to 472.4 ps      199.1 to 249.8 ps
+``scan_in`` setup, worst bit          190.0 ps               76.1 ps
 ``scan_in`` hold, worst bit           116.4 ps               88.0 ps
 ``scan_en`` setup and hold to clk     1,323.6 and 133.9 ps   614.2 and 90.7 ps
 ``test_mode`` setup and hold to clk   610.0 and 43.5 ps      277.8 and 34.7 ps
@@ -337,26 +338,50 @@ wrapper, and through the routed block with its extracted wires, under the
 same constraints with the port delays counted from the clock ports. It fails
 a view that reads more than 2 ps more slack than the block at any port, or
 leaves untimed a port that the block times, and it is shown failing on the
-FF view taken for the SS one. In run H7 every port timed on both sides agreed
+FF view taken for the SS one. In run H9 every port timed on both sides agreed
 within 0.8 ps in both modes and at both corners, with one expected exception:
 the shift views read 175.0 ps (SS) and 80.4 ps (FF) less hold slack on
 ``rst_n`` than the block, because they keep the hold paths into the first
 synchronizer stages.
 
-``make handoff`` then compares every view with release 2.1's, built by the
-same rules from 2.1's shipped layout, which ``make layout-eco`` rebuilds. In
-run H7 the abstract kept its size and all 370 pins with their shapes. Its
-obstructions, which follow the block's own wires and implants, differ on M2
-to M7 and on the Vt implant layers, since the whole block was placed and
-routed again (M1, M8 and M9 are unchanged). For the same reason nearly every
-timing table moved. At SS the setup of ``ring_in_data`` moved by up to
-211 ps and of ``ring_station`` by up to 176 ps, inside the ring's 4.5 ns
-budgets; ``req_data`` setup by up to 121 ps (62 ps at FF) and ``res_ready``
-by up to 99 ps; the output transitions at the largest load of ``res_data``
-and ``ring_out_data`` by up to 133 ps; and in the shift views ``rst_n``,
-``test_mode`` and ``scan_en`` by up to 390, 221 and 207 ps. Sign-off checked
-every port budget on the block. Time the chip again with the 2.2 views in
-both modes.
+``make handoff`` then compares every view with release 2.2's, built by the
+same rules from 2.2's shipped layout, and the GDS with 2.2's layer by layer.
+In run H9 the abstract kept its size and all 370 pins with their shapes, and
+its obstructions moved on M3 to M7 where the change's wires run. Only ring
+ports' tables moved, each for a cause of the change:
+
+=====================================  ===============  ====================================
+Arc                                    Change at SS     Cause
+=====================================  ===============  ====================================
+``ring_in_valid``, ``ring_in_data``,   setup up to      new paths through the station's
+``ring_station`` setup                 +128.3 ps        decode into the flag register and
+                                       (+60.0 at FF)    into answer bits 3 and 8
+``ring_in_data[3]`` hold               +30.1 ps         the path into the flag register
+                                                        through two new gates
+``ring_clk`` minimum period            +8.2 ps          new loads on the ring reset and
+                                                        decode nets
+``ring_rst_n``, ``test_mode`` setup    up to +7.8 ps    the ring reset net's new load
+to ``ring_clk`` (shift)
+``ring_out_data[0]`` clock to output   -2.3 ps          its scan hop ends at the flag
+                                                        register, nearer than ``done``
+``ring_out_valid`` clock to output     +1.6 ps          the flag register's clock pin on
+                                                        its clock leaf
+=====================================  ===============  ====================================
+
+The ring's setup budgets are 4.5 ns, and sign-off checked every port budget
+on the block. Time the chip's ring again with the 2.3 views. In the shift
+views ``scan_en``'s hold to ``ring_clk`` moved by 0.6 ps, since the flag
+register's SE pin joined its net. Every other table, the core's function
+ports and ``clk`` among them, is unchanged to 0.5 ps.
+
+Release 2.2's views were compared with 2.1's in run H7. The whole block was
+placed and routed again, so the obstructions differed on M2 to M7 and on the
+Vt implant layers, and nearly every timing table moved: at SS the setup of
+``ring_in_data`` by up to 211 ps and of ``ring_station`` by up to 176 ps,
+``req_data`` setup by up to 121 ps and ``res_ready`` by up to 99 ps, the
+output transitions at the largest load of ``res_data`` and
+``ring_out_data`` by up to 133 ps, and in the shift views ``rst_n``,
+``test_mode`` and ``scan_en`` by up to 390, 221 and 207 ps.
 
 Releases 2.0 and 2.1 kept one abstract, and release 2.1's views were
 compared with 2.0's in run H6: the ring pins' setup moved by up to 148 ps
@@ -376,7 +401,8 @@ comparison in ``make handoff`` does so on both sides.
 Vt counts
 ---------
 
-Counted in run H7, release 2.2's closed design holds 59,698 cells: 2,681
+Release 2.3 changed no cell's master, so its counts are release 2.2's (run
+H9, as H7). Counted in run H7, release 2.2's closed design holds 59,698 cells: 2,681
 SLVT (4.5%), 56,820 LVT (95.2%) and 197 RVT (0.3%, all of them spares). Its
 recovery swaps cells to RVT in place, and the shipped layout holds 2,065
 SLVT (3.5%), 11,528 LVT (19.3%) and 46,105 RVT (77.2%). Without the 1,368

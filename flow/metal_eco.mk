@@ -68,11 +68,12 @@ signoff-metal-trial: layout-metal-trial
 SPARE_REPORT_LEF = $(foreach flavor,L SL R,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef
 SPARE_REPORT_SIGNOFF ?= build/signoff/scone_kdt_recovery
+SPARE_REPORT_LAYOUT ?= $(RECOVERY_DIR)
 
 .PHONY: spare-report spare-picture
 spare-report: scripts/spare_report.py
-	$(PYTHON) scripts/spare_report.py --def $(RECOVERY_DIR)/scone_kdt.def --lef $(SPARE_REPORT_LEF) \
-		--power $(SPARE_REPORT_SIGNOFF)/power/instances.tsv --output $(RECOVERY_DIR)/reports/spare_report.txt
+	$(PYTHON) scripts/spare_report.py --def $(SPARE_REPORT_LAYOUT)/scone_kdt.def --lef $(SPARE_REPORT_LEF) \
+		--power $(SPARE_REPORT_SIGNOFF)/power/instances.tsv --output $(SPARE_REPORT_LAYOUT)/reports/spare_report.txt
 
 # Picture of the shipped layout with each spare cluster ringed at its first tie cell, for the
 # README (committed, made by this rule)

@@ -98,3 +98,13 @@ run that decided something has a record beside this table.
    F16, "make signoff --release from a clean checkout of f5c67a9, beside the locked limits and testbench (release 2.2)", sign-off and own checks, "+13.2, +13.1", 0, "+9.2, +7.7", 0, pass, "10,285", "16_release_2_2.rst: SIGNOFF PASS with the release bars for scone_kdt (30 checks) and scone_kdt_recovery (30), lock and record included; own checks PASS on both; figures equal to F15's; 65 min; release 2.2"
    H7, "make handoff in F16's checkout", views, , , , , , , "views of the shipped layout built, read back and compared with the block (within 0.8 ps but rst_n's shift hold) and with release 2.1's views (size and 370 pins equal; obstructions and timing differ, the block laid out again); 82 s"
    CI6, "bash .ci/run with an empty home folder in a clean clone of dc138bb", CI, , , , , , , "PASS in 398 s"
+   J1, "release 2.3's first change list on the shipped layout of 2.2 (digest d4ced05b)", metal-only ECO, +9.5 (flow), 0, "+8.0 (flow, FF)", 0, 0, "10,285", "17_release_2_3.rst: 16 spares, 26 nets destroyed and routed again, no hold fix, wire +258.0 um; reviewed (rows Z1 to Z7)"
+   J1s, "sign-off of J1, groups logic, timing, layout, decks", sign-off, +13.1, 0, +7.7, 0, pass, "10,285", "20 checks pass, frozen, equiv, rtl, lvs and drc among them; power and ir ERROR (the patched testbench did not exist yet)"
+   J1o, "own checks on J1 with the patched RTL", own checks, , , , , , , "PASS: chain 15 traced at 417 flops, reset from all-X, shares, clock transition at SS, TT and FF"
+   J2, "J1 with the answer bits on OAI21 and an inverter (row Z4), and the stage's untimed-endpoint stop", metal-only ECO, +9.5 (flow), 0, "+8.0 (flow, FF)", 0, 0, "10,285", "17_release_2_3.rst: 16 spares (c0 14, c1 2), 24 nets destroyed and routed again, 16 new, no hold fix, wire +242.2 um; 48 of the ring clusters' 64 spares free"
+   J3, "tests/cases/metal_eco_no_path.txt on the shipped layout", metal-only ECO, , , , , , , "refused: no hold path to spare_c0_SDFHx1_3/D in mode func at ss"
+   J4, "release 2.2's trial list again with the changed stage", metal-only ECO, +9.5 (flow), 0, , 0, 0, , "as N6: 6 spares, one hold fix"
+   K4, "release 2.3's testbench patch on the patched RTL, release 2.2's RTL and 12 broken copies", bench, , , , , , , "17_release_2_3.rst: 15 of 15 runs pass; the new test fails on 2.2's RTL and on every broken copy"
+   K4s, "make signoff-2-3-function (design, bench, coverage, mutants on the patched copies)", function, , , , , , , "PARTIAL, 4 groups pass: lines 99.11%, branches 97.95%, mutants 29/30 and 18/20 (survivors 25, 101 and 102, none in the new logic)"
+   J2s, "signoff run scone_kdt_metal_eco.toml on J2, working checkout", sign-off, +13.1, 0, +7.7, 0, pass, "10,285", "29 checks pass, record had no row yet; frozen base layers, ports, pins, pin order, outline kept, 41 nets rerouted; 63.71 mW; IR 1.48%"
+   H8, "make handoff on J2, working checkout", views, , , , , , , "views within 0.8 ps of the block but rst_n's shift hold; against 2.2: size and 370 pins equal, ring ports' arcs moved (setup up to +128.3 ps at SS); GDS: M2 to M7 and V1 to V6 differ, base layers the same"
