@@ -149,8 +149,46 @@ answer bit 3 D                                   4,695.5     40.7
 answer bit 8 D                                   4,660.6     58.5      
 ===============================================  ==========  ===========
 
-All figures are in ps, from the flow. The full table is in
-``build/layout_2_3/reports/metal_eco_cost.txt``.
+All figures are in ps, from the flow. Every changed pin, from ``make
+cost-2-3`` (``hold routed`` is after routing and before the hold repair,
+``hold final`` after it)::
+
+  Slack on the changed pins, ps (setup at SS, hold at FF)
+    pin                                                         setup hold routed hold final
+    u_ring.done$_SDFFE_PP0P_/SI                                9828.9        31.2       31.2
+    spare_c0_NOR2x1_1/A                                        4980.5        84.9       84.9
+    spare_c0_NOR2x1_1/B                                        5037.2        98.3       98.3
+    spare_c0_NAND2x1_2/A                                       4962.6        52.3       52.3
+    spare_c0_NAND2x1_2/B                                       4984.3        84.9       84.9
+    spare_c0_INVx1_0/A                                         4962.6        65.2       65.2
+    spare_c0_NAND2x1_0/A                                       4962.6        65.2       65.2
+    spare_c0_NAND2x1_0/B                                       5314.2        18.7       18.7
+    spare_c0_NOR2x1_0/A                                        9765.6        59.8       59.8
+    spare_c0_NOR2x1_0/B                                        9534.4       137.5      137.5
+    spare_c0_NOR2x1_2/A                                        4912.3        78.9       78.9
+    spare_c0_NOR2x1_2/B                                        4884.5        91.8       91.8
+    spare_c1_NOR2x1_0/A                                        4853.1       100.4      100.4
+    spare_c1_NOR2x1_0/B                                        4749.0       117.6      117.6
+    spare_c0_NAND2x1_1/A                                       4884.5        78.9       78.9
+    spare_c0_NAND2x1_1/B                                       4749.0       100.4      100.4
+    spare_c0_INVx1_1/A                                         4749.0        78.9       78.9
+    spare_c0_AO22x1_1/A1                                       9534.4        59.8       59.8
+    spare_c0_AO22x1_1/A2                                       4962.6        18.7       18.7
+    spare_c0_AO22x1_1/B1                                       4749.0        78.9       78.9
+    spare_c0_AO22x1_1/B2                                       4997.0        52.3       52.3
+    spare_c0_SDFHx1_3/D                                        4749.0        18.7       18.7
+    spare_c1_NAND2x1_0/A                                       4905.3        83.4       83.4
+    spare_c1_NAND2x1_0/B                                       4980.5        92.5       92.5
+    spare_c0_INVx1_4/A                                         4695.5        47.4       47.4
+    spare_c0_OAI21x1_0/A1                                      4905.3        83.4       83.4
+    spare_c0_OAI21x1_0/A2                                      9772.4        40.7       40.7
+    spare_c0_OAI21x1_0/B                                       4695.5        47.4       47.4
+    u_ring.u_station.ring_out_data[3]$_DFF_P_/D                4695.5        40.7       40.7
+    spare_c0_INVx1_2/A                                         4660.6        58.5       58.5
+    spare_c1_OAI21x1_0/A1                                      4779.8       117.1      117.1
+    spare_c1_OAI21x1_0/A2                                      4920.1        64.5       64.5
+    spare_c1_OAI21x1_0/B                                       4660.6        58.5       58.5
+    u_ring.u_station.ring_out_data[8]$_DFF_P_/D                4660.6        58.5       58.5
 
 Sign-off in the working checkout
 --------------------------------

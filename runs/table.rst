@@ -108,3 +108,4 @@ run that decided something has a record beside this table.
    K4s, "make signoff-2-3-function (design, bench, coverage, mutants on the patched copies)", function, , , , , , , "PARTIAL, 4 groups pass: lines 99.11%, branches 97.95%, mutants 29/30 and 18/20 (survivors 25, 101 and 102, none in the new logic)"
    J2s, "signoff run scone_kdt_metal_eco.toml on J2, working checkout", sign-off, +13.1, 0, +7.7, 0, pass, "10,285", "29 checks pass, record had no row yet; frozen base layers, ports, pins, pin order, outline kept, 41 nets rerouted; 63.71 mW; IR 1.48%"
    H8, "make handoff on J2, working checkout", views, , , , , , , "views within 0.8 ps of the block but rst_n's shift hold; against 2.2: size and 370 pins equal, ring ports' arcs moved (setup up to +128.3 ps at SS); GDS: M2 to M7 and V1 to V6 differ, base layers the same"
+   CI7, "bash .ci/run with an empty home folder in a clean clone of bdc3b28", CI, , , , , , , "PASS in 498 s, the patched testbench's 15 runs included"
