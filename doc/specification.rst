@@ -1301,9 +1301,9 @@ a ring reset every enable is 1, so ``refused`` and ``held`` are 0 and the
 flag clears. Each answer bit is the OR of its old D input and the new term
 (``OAI21(A1, A2, INV(old))`` is ``old | ~A1 & ~A2``). The old D input is 0
 in the case that the new term covers (bit 3 of STATUS and bit 8 of ID were
-0), so the OR adds exactly the new value. The register keeps the flag's true value, so that the
-equivalence check matches it with the RTL's ``ignored``, and its QN is the
-flag's complement.
+0), so the OR adds exactly the new value. The register keeps the flag's true
+value, so that the equivalence check matches it with the RTL's ``ignored``,
+and its QN is the flag's complement.
 
 Spares
 ------
@@ -1355,9 +1355,9 @@ The new hold paths are:
   3) through the station's decode and the new gates into the flag register
 * from the flag register into itself, and in mode ``shift`` into ``done``'s
   SI
-* from the ring inputs and the flag register through the new AO22 into the
-  answer registers of bits 3 and 8, which already had a hold delay cell that
-  stays in front of the old D input
+* from the ring inputs and the flag register through the new OAI21 into the
+  answer registers of bits 3 and 8, whose hold delay cells stay in front of
+  the old D input
 
 The shortest is from data bit 3 through its input buffer, ``clear_n`` and
 ``next``, two new gates. The stage's hold repair covers every endpoint of the
