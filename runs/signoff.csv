@@ -33,6 +33,23 @@ scone_kdt_eco,setup_slack_ns,0.017158
 scone_kdt_eco,synth_cells,51980
 scone_kdt_eco,timed_endpoints,64715
 scone_kdt_eco,wire_length_um,446502
+scone_kdt_metal_eco,bench_cycles_per_visit,0.726
+scone_kdt_metal_eco,bench_engine_visits,202737
+scone_kdt_metal_eco,bench_reference_visits,192882
+scone_kdt_metal_eco,bench_visit_interval_cycles,4
+scone_kdt_metal_eco,cell_area_um2,10285.4
+scone_kdt_metal_eco,core_area_um2,36366.1
+scone_kdt_metal_eco,die_area_um2,37217.9
+scone_kdt_metal_eco,excepted_endpoints,1584
+scone_kdt_metal_eco,exceptions,19
+scone_kdt_metal_eco,hold_slack_ns,0.007709
+scone_kdt_metal_eco,max_delays_ns,10.8
+scone_kdt_metal_eco,period_ns,0.8
+scone_kdt_metal_eco,power_mw,63.7127
+scone_kdt_metal_eco,setup_slack_ns,0.013067
+scone_kdt_metal_eco,synth_cells,52083
+scone_kdt_metal_eco,timed_endpoints,64718
+scone_kdt_metal_eco,wire_length_um,451755
 scone_kdt_recovery,bench_cycles_per_visit,0.726
 scone_kdt_recovery,bench_engine_visits,202737
 scone_kdt_recovery,bench_reference_visits,192882
