@@ -1511,7 +1511,9 @@ Run             Seeds  Covers
 ==============  =====  ==========================================================
 
 The sweep across the cycle in which busy clears passes only when it has seen
-a write ignored in that cycle and one taken in the next. A write answered on
+a write ignored in that cycle and one taken in the next. ``make
+bench-2-3-broken`` runs the new test on 12 broken copies of the patched RTL
+(``tests/cases/release_2_3_broken.txt``), each of which must fail it. A write answered on
 the last edge before a ring reset closes the port is not visible at the
 ports, so its effect on the flag is not checked.
 

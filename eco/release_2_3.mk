@@ -21,7 +21,7 @@ define ECO_2_3_RUNS
 endef
 export ECO_2_3_RUNS
 
-.PHONY: release-2-3-sources bench-2-3 signoff-2-3-function layout-2-3 picture-2-3 cost-2-3
+.PHONY: release-2-3-sources bench-2-3 bench-2-3-broken signoff-2-3-function layout-2-3 picture-2-3 cost-2-3
 
 release-2-3-sources: $(ECO_2_3_RTL)/.patched $(ECO_2_3_TB)/.patched $(ECO_2_3_DESIGN)
 
@@ -75,3 +75,8 @@ cost-2-3: $(ECO_2_3_LAYOUT)/scone_kdt.def scripts/metal_eco_cost.py
 	$(PYTHON) scripts/metal_eco_cost.py --start $(RECOVERY_DIR)/scone_kdt.def --changed $(ECO_2_3_LAYOUT)/scone_kdt.def \
 		--changes $(ECO_2_3_LAYOUT)/reports/metal_eco_changes.txt --clusters 0,1 \
 		--output $(ECO_2_3_LAYOUT)/reports/metal_eco_cost.txt
+
+# Broken copies of the patched RTL, each of which the patched testbench's new runs must fail
+bench-2-3-broken: release-2-3-sources
+	BENCH_EXTRA_RUNS="$$ECO_2_3_RUNS" $(PYTHON) tests/run_broken_rtl.py --rtl $(ECO_2_3_RTL) --tb $(ECO_2_3_TB) \
+		--cases tests/cases/release_2_3_broken.txt --build $(ECO_2_3_DIR)/broken ignored

@@ -216,6 +216,12 @@ COMMAND 0 does not set it                       ignored flag expected 1
 addresses from 0x100 up do not set it           ignored flag expected 1
 ==============================================  ====================================
 
+Run K5, ``make bench-2-3-broken``, builds the same 12 copies from
+``tests/cases/release_2_3_broken.txt`` and runs the new test on each: every
+one fails with the message above, in about 4 minutes. The runner
+(``tests/run_broken_rtl.py``) reported a copy without a change as a survivor
+and stopped on a case whose text is not in the file, as it must.
+
 Run K4s, ``make signoff-2-3-function`` (groups design, bench, coverage and
 mutants on the patched copies): lines 99.11%, branches 97.95%, mutants 29 of
 30 and 18 of 20. The survivors are 25 and 101, which rest on written
@@ -293,8 +299,8 @@ What was not checked
 - The flag is set by a write answered on the last edge before a ring reset
   closes the port, and the reset clears it a cycle later. The ports cannot see
   this, so the testbench does not check it.
-- Sign-off's mutant draw put no mutant in the new logic. The 12 hand-made
-  broken copies cover it instead.
+- Sign-off's mutant draw put no mutant in the new logic. The 12 broken
+  copies of ``make bench-2-3-broken`` cover it instead, outside sign-off.
 - The nets were identified by a scratch simulation. Equivalence proves the
   result, not the method.
 - Shapes on M1 were compared as merged geometry only.

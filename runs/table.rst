@@ -106,6 +106,8 @@ run that decided something has a record beside this table.
    J4, "release 2.2's trial list again with the changed stage", metal-only ECO, +9.5 (flow), 0, , 0, 0, , "as N6: 6 spares, one hold fix"
    K4, "release 2.3's testbench patch on the patched RTL, release 2.2's RTL and 12 broken copies", bench, , , , , , , "17_release_2_3.rst: 15 of 15 runs pass; the new test fails on 2.2's RTL and on every broken copy"
    K4s, "make signoff-2-3-function (design, bench, coverage, mutants on the patched copies)", function, , , , , , , "PARTIAL, 4 groups pass: lines 99.11%, branches 97.95%, mutants 29/30 and 18/20 (survivors 25, 101 and 102, none in the new logic)"
+   K5, "make bench-2-3-broken: the new test on 12 broken copies of the patched RTL", bench, , , , , , , "all 12 fail; a copy without a change was reported as a survivor, and a case whose text is missing stopped the runner"
    J2s, "signoff run scone_kdt_metal_eco.toml on J2, working checkout", sign-off, +13.1, 0, +7.7, 0, pass, "10,285", "29 checks pass, record had no row yet; frozen base layers, ports, pins, pin order, outline kept, 41 nets rerouted; 63.71 mW; IR 1.48%"
    H8, "make handoff on J2, working checkout", views, , , , , , , "views within 0.8 ps of the block but rst_n's shift hold; against 2.2: size and 370 pins equal, ring ports' arcs moved (setup up to +128.3 ps at SS); GDS: M2 to M7 and V1 to V6 differ, base layers the same"
    CI7, "bash .ci/run with an empty home folder in a clean clone of bdc3b28", CI, , , , , , , "PASS in 498 s, the patched testbench's 15 runs included"
+   F17, "make signoff --record from a clean checkout of a39014c, beside the locked limits and testbench", sign-off and own checks, "+13.2, +13.1, +13.1", 0, "+9.2, +7.7, +7.7", 0, pass, "10,285", "17_release_2_3.rst: SIGNOFF PASS for scone_kdt (29 checks), scone_kdt_recovery (29) and scone_kdt_metal_eco (29); own checks PASS on all three; 2.2 digest d4ced05b, 2.3 DEF 0f984ded and netlist 48fd59eb equal the working checkout's; 86 min; record commit fb3d425"
