@@ -293,6 +293,37 @@ when it cannot read a file or find the top cell, and 2 when a layer that it
 must find the same differs. It did so on a copy with one extra box on M3,
 and on one with a cell moved by 0.054 um (Active differs).
 
+Release runs
+------------
+
+Run F17, ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
+a39014c placed beside the locked limits and testbench, rebuilt everything
+from synthesis, release 2.0's layout, 2.1's ECO and 2.2's recovery included,
+then the 2.3 change, in 86 minutes::
+
+  SIGNOFF PASS scone_kdt: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  own checks: PASS
+  SIGNOFF PASS scone_kdt_recovery: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  own checks: PASS
+  SIGNOFF PASS scone_kdt_metal_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  own checks: PASS
+
+2.2's shipped database had its digest (d4ced05b...), 2.1's ECO DEF its own
+(70b6c48b...), and the change's DEF (0f984ded...) and netlist (48fd59eb...)
+equal the working checkout's. Commit fb3d425 holds the record.
+
+Run F18, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
+fb3d425, in 88 minutes::
+
+  SIGNOFF PASS scone_kdt: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS scone_kdt_recovery: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS scone_kdt_metal_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with the own checks passing on all three. Every figure equals F17's and
+J2s's. Run H9, ``make handoff`` in F18's checkout (243 s), gave H8's views,
+read-back, comparisons and GDS layers exactly, and ``make spare-report`` on
+F18's sign-off gave the README's spare figures.
+
 What was not checked
 --------------------
 

@@ -1,4 +1,4 @@
-.. Written by scripts/vt_counts.py from build/layout/scone_kdt.def, build/layout_recovery/scone_kdt.def
+.. Written by scripts/vt_counts.py from build/layout/scone_kdt.def, build/layout_2_3/scone_kdt.def
 
 Vt counts
 =========
@@ -48,8 +48,8 @@ all units                      59698  2681  56820  197     4.5   95.2    0.3
 
 Of 154032 components, 94326 fill, decap and tap cells and 8 macros are left out.
 
-shipped (build/layout_recovery/scone_kdt.def)
----------------------------------------------
+shipped (build/layout_2_3/scone_kdt.def)
+----------------------------------------
 
 =============================  =====  ====  =====  =====  ======  =====  =====
 Unit                           Cells  SLVT    LVT    RVT  SLVT %  LVT %  RVT %
