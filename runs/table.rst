@@ -113,3 +113,4 @@ run that decided something has a record beside this table.
    F17, "make signoff --record from a clean checkout of a39014c, beside the locked limits and testbench", sign-off and own checks, "+13.2, +13.1, +13.1", 0, "+9.2, +7.7, +7.7", 0, pass, "10,285", "17_release_2_3.rst: SIGNOFF PASS for scone_kdt (29 checks), scone_kdt_recovery (29) and scone_kdt_metal_eco (29); own checks PASS on all three; 2.2 digest d4ced05b, 2.3 DEF 0f984ded and netlist 48fd59eb equal the working checkout's; 86 min; record commit fb3d425"
    F18, "make signoff --release from a clean checkout of fb3d425, beside the locked limits and testbench (release 2.3)", sign-off and own checks, "+13.2, +13.1, +13.1", 0, "+9.2, +7.7, +7.7", 0, pass, "10,285", "17_release_2_3.rst: SIGNOFF PASS with the release bars for scone_kdt, scone_kdt_recovery and scone_kdt_metal_eco (30 checks each), lock and record included; own checks PASS on all three; figures equal to F17's; 88 min; release 2.3"
    H9, "make handoff in F18's checkout", views, , , , , , , "as H8: views within 0.8 ps of the block but rst_n's shift hold; against 2.2 size and 370 pins equal, ring ports' arcs moved; GDS: M2 to M7 and V1 to V6 differ, base layers the same; 243 s"
+   CI8, "bash .ci/run with an empty home folder in a clean clone of 69dde31", CI, , , , , , , "PASS in 504 s"
