@@ -72,18 +72,12 @@ dict for {clock_net members} $rows {
     error "Clock: no tree on $clock_net"
   }
 
-  # Split the memories into rows by the height of their clock pins
-  set members [lsort -real -index 2 $members]
-  set groups {}
-  set group {}
+  # Split the memories into their rows of the floorplan, one row for each kind
+  set by_kind [dict create]
   foreach member $members {
-    if {[llength $group] > 0 && [lindex $member 2] - [lindex $group end 2] > $memory_row_gap * $dbu} {
-      lappend groups $group
-      set group {}
-    }
-    lappend group $member
+    dict lappend by_kind [[[lindex $member 0] getMaster] getName] $member
   }
-  lappend groups $group
+  set groups [dict values $by_kind]
 
   foreach group $groups {
     # Find the memory nearest the row's middle

@@ -58,24 +58,41 @@ set core_right [expr {$core_margin + $core_sites * $site_width}]
 set core_top [expr {$core_margin + $core_rows * $row_height}]
 set die_width [expr {$core_right + $core_margin}]
 set die_height [expr {$core_top + $core_margin}]
-set notch_x [expr {(1.0 - $notch_width_share) * $die_width}]
-set notch_y [expr {(1.0 - $notch_height_share) * $die_height}]
-set notch_left [snap_down [expr {$notch_x - $notch_clearance}] $site_width]
-set notch_bottom [snap_down [expr {$notch_y - $notch_clearance}] $row_height]
-puts [format "Floorplan: die %.3f x %.3f um, notch from (%.3f, %.3f), rows end at (%.3f, %.3f)" \
-  $die_width $die_height $notch_x $notch_y $notch_left $notch_bottom]
+if {$die_width * $die_height > $die_area_limit} {
+  error [format "Floorplan: die %.3f x %.3f um exceeds %s um2" $die_width $die_height $die_area_limit]
+}
+lassign [notch_box $die_width $die_height] notch_left notch_bottom notch_right notch_top
+set notch_east [expr {$notch_right >= $die_width}]
+set notch_north [expr {$notch_top >= $die_height}]
+puts [format "Floorplan: die %.3f x %.3f um (%.1f um2), notch %s from (%.3f, %.3f) to (%.3f, %.3f)" \
+  $die_width $die_height [expr {$die_width * $die_height}] $notch_corner $notch_left $notch_bottom $notch_right $notch_top]
 
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_left $core_bottom $core_right $core_top]
 source $platform_dir/openRoad/make_tracks.tcl
 
-# Keep the notch clear
-# Cut the rows back to the L, one clearance short of the notch, so that the
-# rails on the last row edge stay outside the obstructions over the notch.
+# Find the rows' edges beside the notch
+# The rows stop one clearance short of the notch, so that the rails on the last
+# row edge stay outside the obstructions over the notch.
+if {$notch_east} {
+  set cut_x [snap_down [expr {$notch_left - $notch_clearance}] $site_width]
+} else {
+  set cut_x [snap_up [expr {$notch_right + $notch_clearance}] $site_width]
+}
+if {$notch_north} {
+  set cut_y [snap_down [expr {$notch_bottom - $notch_clearance}] $row_height]
+} else {
+  set cut_y [snap_up [expr {$notch_top + $notch_clearance}] $row_height]
+}
+
+# Cut the rows back to the L
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] < round($notch_bottom * $dbu) || [$box xMax] <= round($notch_left * $dbu)} {
+  if {$notch_north && [$box yMax] <= round($cut_y * $dbu)} {
+    continue
+  }
+  if {!$notch_north && [$box yMin] >= round($cut_y * $dbu)} {
     continue
   }
   set name [$row getName]
@@ -83,87 +100,207 @@ foreach row [$block getRows] {
   set site [$row getSite]
   set orient [$row getOrient]
   set spacing [$row getSpacing]
-  set sites [expr {(round($notch_left * $dbu) - [lindex $origin 0]) / $spacing}]
+  if {$notch_east} {
+    set start [lindex $origin 0]
+    set sites [expr {(round($cut_x * $dbu) - $start) / $spacing}]
+  } else {
+    set start [expr {[lindex $origin 0] + int(ceil(double(round($cut_x * $dbu) - [lindex $origin 0]) / $spacing)) * $spacing}]
+    set sites [expr {([$box xMax] - $start) / $spacing}]
+  }
   odb::dbRow_destroy $row
-  odb::dbRow_create $block $name $site [lindex $origin 0] [lindex $origin 1] $orient "HORIZONTAL" $sites $spacing
+  odb::dbRow_create $block $name $site $start [lindex $origin 1] $orient "HORIZONTAL" $sites $spacing
 }
 
 # Block placement, routing and supply over the notch
-odb::dbBlockage_create $block \
-  [expr {round($notch_left * $dbu)}] [expr {round($notch_bottom * $dbu)}] \
-  [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]
+set blockage_box [list \
+  [expr {$notch_east ? $cut_x : 0.0}] [expr {$notch_north ? $cut_y : 0.0}] \
+  [expr {$notch_east ? $die_width : $cut_x}] [expr {$notch_north ? $die_height : $cut_y}]]
+odb::dbBlockage_create $block {*}[lmap value $blockage_box {expr {round($value * $dbu)}}]
 foreach layer [[ord::get_db_tech] getLayers] {
   if {[$layer getType] ne "ROUTING"} {
     continue
   }
   odb::dbObstruction_create $block $layer \
-    [expr {round($notch_x * $dbu)}] [expr {round($notch_y * $dbu)}] \
-    [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]
+    {*}[lmap value [list $notch_left $notch_bottom $notch_right $notch_top] {expr {round($value * $dbu)}}]
 }
 
-# Hang the point banks from the north edge of the west arm
-# Each pair faces a shared pin channel: the west bank is mirrored so that its
-# pins face east, and the pairs stand back to back. The small gap between the
-# backs keeps their obstructions apart, which the router otherwise marks as a
-# spacing fault.
+# Place a row of macros in pairs that face a shared pin channel
+# The kit's macros have their pins on the west edge, so the west macro of each
+# pair is mirrored (MY) to face east. The pairs stand back to back, with a small
+# gap that keeps their obstructions apart, which the router otherwise marks as
+# a spacing fault. The row starts at x and runs east (direction 1) or west (-1).
+proc place_macro_row {names x y direction channel} {
+  global site_width macro_back_gap
+  set width [master_width [get_property [get_cells [lindex $names 0]] ref_name]]
+  if {$direction < 0} {
+    set names [lreverse $names]
+    set x [snap_down [expr {$x - $width}] $site_width]
+  }
+  set index 0
+  foreach name $names {
+    set west_of_pair [expr {($index % 2 == 0) == ($direction > 0)}]
+    place_macro -macro_name $name -location [list $x $y] -orientation [expr {$west_of_pair ? "MY" : "R0"}] -exact
+    set gap [expr {$index % 2 == 0 ? $channel : $macro_back_gap}]
+    if {$direction > 0} {
+      set x [snap_up [expr {$x + $width + $gap}] $site_width]
+    } else {
+      set x [snap_down [expr {$x - $gap - $width}] $site_width]
+    }
+    incr index
+  }
+}
+
+# Stand the point banks along the outer edge of the arm beside the notch
+# They are too tall for the arm (84 um), so they reach into the full-width part
+# of the L, and they start at the far end of that edge from the notch.
 set point_banks [macros_of fakeram_256x128]
-set point_width [master_width fakeram_256x128]
 set point_height [master_height fakeram_256x128]
-set y [expr {floor(($core_top - $point_height) / $macro_y_step) * $macro_y_step}]
-set x $core_left
-foreach {west_bank east_bank} $point_banks {
-  place_macro -macro_name $west_bank -location [list $x $y] -orientation MY -exact
-  set x [snap_up [expr {$x + $point_width + $point_channel}] $site_width]
-  place_macro -macro_name $east_bank -location [list $x $y] -orientation R0 -exact
-  set x [snap_up [expr {$x + $point_width + $macro_back_gap}] $site_width]
+if {$notch_north} {
+  set y [expr {floor(($core_top - $point_height) / $macro_y_step) * $macro_y_step}]
+} else {
+  set y [expr {ceil($core_bottom / $macro_y_step) * $macro_y_step}]
 }
-set point_group_right $x
+if {$notch_east} {
+  place_macro_row $point_banks $core_left $y 1 $point_channel
+} else {
+  place_macro_row $point_banks $core_right $y -1 $point_channel
+}
 
-# Stand the node banks in one row under the notch, flush with the east edge
-# Walk west from the edge, so the pairs mirror those of the point banks.
+# Stand the node banks in one row along the notch's inner edge, flush with the die edge that the notch cuts
 set node_banks [macros_of fakeram7_256x32]
-set node_width [master_width fakeram7_256x32]
 set node_height [master_height fakeram7_256x32]
-set y [expr {floor(($notch_bottom - $node_height) / $macro_y_step) * $macro_y_step}]
-set x [snap_down [expr {$core_right - $node_width}] $site_width]
-foreach {east_bank west_bank} [lreverse $node_banks] {
-  place_macro -macro_name $east_bank -location [list $x $y] -orientation R0 -exact
-  set x [snap_down [expr {$x - $node_channel - $node_width}] $site_width]
-  place_macro -macro_name $west_bank -location [list $x $y] -orientation MY -exact
-  set x [snap_down [expr {$x - $macro_back_gap - $node_width}] $site_width]
+if {$notch_north} {
+  set y [expr {floor(($cut_y - $node_height) / $macro_y_step) * $macro_y_step}]
+} else {
+  set y [expr {ceil($cut_y / $macro_y_step) * $macro_y_step}]
+}
+if {$notch_east} {
+  place_macro_row $node_banks $core_right $y -1 $node_channel
+} else {
+  place_macro_row $node_banks $core_left $y 1 $node_channel
 }
 
 # Insert taps, cutting rows around the macros
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Place the pins by interface
-set west_top [expr {$core_top - $point_height - $pin_edge_clearance}]
-set corner_left [expr {$notch_left - $corner_pin_window}]
-set corner_right [expr {$notch_left + $corner_pin_window}]
-set_io_pin_constraint -pin_names [concat req_valid req_ready [bus_bits req_data]] \
-  -region left:$pin_edge_clearance-$west_top -group -order
-set_io_pin_constraint -pin_names [concat res_valid res_ready [bus_bits res_data]] \
-  -region bottom:[expr {$result_pin_start * $die_width}]-[expr {$corner_left - $pin_edge_clearance}] -group -order
-set_io_pin_constraint -pin_names {clk rst_n} -region bottom:$corner_left-$corner_right -group -order
-set_io_pin_constraint -pin_names [concat scan_en test_mode [bus_bits scan_in] [bus_bits scan_out]] \
-  -region bottom:[expr {$corner_right + $pin_edge_clearance}]-[expr {$die_width - $pin_edge_clearance}] -group -order
-set ring_pins [concat ring_clk ring_rst_n [bus_bits ring_station] ring_in_valid [bus_bits ring_in_data] \
-  ring_out_valid [bus_bits ring_out_data]]
-set_io_pin_constraint -pin_names $ring_pins \
-  -region top:[expr {$point_group_right + $pin_edge_clearance}]-[expr {$notch_left - $pin_edge_clearance}] -group -order
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-  -exclude top:$notch_left-$die_width -exclude right:$notch_bottom-$die_height
+# Find each edge's free span
+# An edge runs from its west or south end. The notch and the macros that stand
+# within a few microns of an edge take their stretch of it.
+set edge_spans [dict create \
+  north [list 0.0 $die_width] south [list 0.0 $die_width] \
+  west [list 0.0 $die_height] east [list 0.0 $die_height]]
+set blocked [dict create north {} south {} west {} east {}]
+dict lappend blocked [expr {$notch_north ? "north" : "south"}] [list $notch_left $notch_right]
+dict lappend blocked [expr {$notch_east ? "east" : "west"}] [list $notch_bottom $notch_top]
+set reach [expr {$core_margin + $macro_halo + $pin_edge_clearance}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {microns $value}] left bottom right top
+  if {$left < $reach} {dict lappend blocked west [list $bottom $top]}
+  if {$right > $die_width - $reach} {dict lappend blocked east [list $bottom $top]}
+  if {$bottom < $reach} {dict lappend blocked south [list $left $right]}
+  if {$top > $die_height - $reach} {dict lappend blocked north [list $left $right]}
+}
 
-# Put every pin back where the chip's abstract has it
-# The pin placer slides each group along its span with the netlist, so from
-# release 2.2 on the pins of release 2.0 and 2.1 are frozen in a generated file.
-foreach bterm [$block getBTerms] {
-  foreach bpin [$bterm getBPins] {
-    odb::dbBPin_destroy $bpin
+# Take each edge's longest stretch that nothing blocks
+proc free_span {edge} {
+  global edge_spans blocked pin_edge_clearance
+  set spans [list [dict get $edge_spans $edge]]
+  foreach stretch [dict get $blocked $edge] {
+    lassign $stretch low high
+    set kept {}
+    foreach span $spans {
+      lassign $span a b
+      if {$high <= $a || $low >= $b} {
+        lappend kept $span
+        continue
+      }
+      if {$low > $a} {lappend kept [list $a $low]}
+      if {$high < $b} {lappend kept [list $high $b]}
+    }
+    set spans $kept
+  }
+  set best {}
+  foreach span $spans {
+    lassign $span a b
+    if {$best eq "" || $b - $a > [lindex $best 1] - [lindex $best 0]} {
+      set best $span
+    }
+  }
+  lassign $best a b
+  return [list [expr {$a + $pin_edge_clearance}] [expr {$b - $pin_edge_clearance}]]
+}
+
+# Find the middle of the L, where the clock pins go
+lassign [list $core_left $core_bottom $core_right $core_top] left bottom right top
+set core_area [expr {($right - $left) * ($top - $bottom)}]
+set notch_area [expr {($notch_right - $notch_left) * ($notch_top - $notch_bottom)}]
+set middle_x [expr {(($left + $right) / 2 * $core_area - ($notch_left + $notch_right) / 2 * $notch_area) / ($core_area - $notch_area)}]
+set middle_y [expr {(($bottom + $top) / 2 * $core_area - ($notch_bottom + $notch_top) / 2 * $notch_area) / ($core_area - $notch_area)}]
+puts [format "Floorplan: middle of the L at (%.1f, %.1f)" $middle_x $middle_y]
+
+# Group the ports by interface, each in the order of its port list
+set pin_groups [dict create \
+  test [concat scan_en test_mode [bus_bits scan_in] [bus_bits scan_out]] \
+  clock {clk rst_n} \
+  request [concat req_valid req_ready [bus_bits req_data]] \
+  ring [concat ring_clk ring_rst_n [bus_bits ring_station] ring_in_valid [bus_bits ring_in_data] \
+    ring_out_valid [bus_bits ring_out_data]] \
+  result [concat res_valid res_ready [bus_bits res_data]]]
+set group_edges [dict create test $test_edge clock $clock_edge request $request_edge ring $ring_edge result $result_edge]
+set region_names [dict create north top south bottom west left east right]
+
+# Share each edge's free span among its groups
+# Groups share a span by pin count. The clock group takes a short window at
+# the middle of the L, and the groups listed before it go to its west or south.
+foreach edge {north south west east} {
+  set groups [lmap group $edge_order {expr {[dict get $group_edges $group] eq $edge ? $group : [continue]}}]
+  if {[llength $groups] == 0} {
+    continue
+  }
+  lassign [free_span $edge] low high
+  set sections [list [list $low $high $groups]]
+  set clock_index [lsearch $groups clock]
+  if {$clock_index >= 0} {
+    set center [expr {$edge in {north south} ? $middle_x : $middle_y}]
+    set center [expr {max($low + $clock_pin_window, min($high - $clock_pin_window, $center))}]
+    set_io_pin_constraint -pin_names [dict get $pin_groups clock] \
+      -region [dict get $region_names $edge]:[expr {$center - $clock_pin_window}]-[expr {$center + $clock_pin_window}] -group -order
+    puts [format "Pins: clock on the %s edge from %.1f to %.1f um" $edge [expr {$center - $clock_pin_window}] [expr {$center + $clock_pin_window}]]
+    set sections [list \
+      [list $low [expr {$center - $clock_pin_window - $pin_edge_clearance}] [lrange $groups 0 [expr {$clock_index - 1}]]] \
+      [list [expr {$center + $clock_pin_window + $pin_edge_clearance}] $high [lrange $groups [expr {$clock_index + 1}] end]]]
+  }
+  foreach section $sections {
+    lassign $section start end members
+    if {[llength $members] == 0} {
+      continue
+    }
+    set total 0
+    foreach group $members {
+      incr total [llength [dict get $pin_groups $group]]
+    }
+    foreach group $members {
+      set length [expr {($end - $start) * [llength [dict get $pin_groups $group]] / double($total)}]
+      set_io_pin_constraint -pin_names [dict get $pin_groups $group] \
+        -region [dict get $region_names $edge]:$start-[expr {$start + $length}] -group -order
+      puts [format "Pins: %s on the %s edge from %.1f to %.1f um" $group $edge $start [expr {$start + $length}]]
+      set start [expr {$start + $length}]
+    }
   }
 }
-source $frozen_pins_file
+
+# Place the pins, none on the notch's stretch of the die edges
+set notch_edge_x [expr {$notch_north ? "top" : "bottom"}]
+set notch_edge_y [expr {$notch_east ? "right" : "left"}]
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+  -exclude $notch_edge_x:$notch_left-$notch_right -exclude $notch_edge_y:$notch_bottom-$notch_top
+
+# Check that every signal pin is placed
 set unplaced {}
 foreach bterm [$block getBTerms] {
   if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
@@ -176,7 +313,7 @@ foreach bterm [$block getBTerms] {
   [lindex [$bterm getBPins] 0] setPlacementStatus PLACED
 }
 if {[llength $unplaced] > 0} {
-  error "Pins: [llength $unplaced] pins not in $frozen_pins_file, first [lindex $unplaced 0]"
+  error "Pins: [llength $unplaced] pins not placed, first [lindex $unplaced 0]"
 }
 
 save_stage 1_floorplan

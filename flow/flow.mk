@@ -44,7 +44,7 @@ layout-ci: layout-check
 layout-check: $(LAYOUT_DIR)/5_place.odb scripts/check_floorplan.py
 	$(PYTHON) scripts/check_floorplan.py --def $(LAYOUT_DIR)/5_place.def --settings flow/settings.tcl
 
-$(LAYOUT_DIR)/1_floorplan.odb: flow/floorplan.tcl flow/frozen_pins.tcl $(LAYOUT_COMMON) $(LAYOUT_NETLIST) $(LAYOUT_SDC_FILES)
+$(LAYOUT_DIR)/1_floorplan.odb: flow/floorplan.tcl $(LAYOUT_COMMON) $(LAYOUT_NETLIST) $(LAYOUT_SDC_FILES)
 	$(call layout_stage,1_floorplan,floorplan)
 
 $(LAYOUT_DIR)/2_pdn.odb: flow/pdn.tcl $(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_COMMON) $(LAYOUT_SDC_FILES)
@@ -203,10 +203,24 @@ failing-classes: scripts/failing_classes.py scripts/failing_paths.tcl
 		--sdc $(LAYOUT_SDC) --margin $(CLASSES_MARGIN) --output $(CLASSES_DIR)/classes.rst \
 		-- env $(LAYOUT_ENV) $(LAYOUT_TOOL) scripts/failing_paths.tcl
 
-# Pin places frozen from release 2.1's shipped layout, whose pins are release 2.0's
-# (committed, made by this rule)
-.PHONY: frozen-pins
-frozen-pins: scripts/pin_file.py
-	$(PYTHON) scripts/pin_file.py $(ECO_DIR)/scone_kdt.def \
-		--label "the shipped layout of release 2.1 (make layout-eco), whose pins are release 2.0's" \
-		--output flow/frozen_pins.tcl
+# Worst placed paths by class, against an earlier layout's placement
+PLACED_EARLIER ?= build/release_2_2/build/layout
+PLACED_DIR ?= build/placed_classes
+
+.PHONY: placed-classes
+placed-classes: $(LAYOUT_DIR)/5_place.odb scripts/placed_paths.tcl scripts/placed_classes.py
+	@mkdir -p $(PLACED_DIR)
+	$(LAYOUT_ENV) LAYOUT_DIR=$(abspath $(PLACED_EARLIER)) PATHS_STAGE=5_place PATHS_OUT=$(abspath $(PLACED_DIR))/earlier.tsv \
+		$(LAYOUT_TOOL) scripts/placed_paths.tcl > $(PLACED_DIR)/earlier.log 2>&1 || { tail -5 $(PLACED_DIR)/earlier.log; exit 1; }
+	$(LAYOUT_ENV) PATHS_STAGE=5_place PATHS_OUT=$(abspath $(PLACED_DIR))/new.tsv \
+		$(LAYOUT_TOOL) scripts/placed_paths.tcl > $(PLACED_DIR)/new.log 2>&1 || { tail -5 $(PLACED_DIR)/new.log; exit 1; }
+	$(PYTHON) scripts/placed_classes.py --old $(PLACED_DIR)/earlier.tsv --new $(PLACED_DIR)/new.tsv \
+		--labels 2.3,3.0 --output $(PLACED_DIR)/classes.rst
+
+# Where each unit's cells sit, and the wires of the descent loop between them
+UNIT_PLACES_DEF ?= $(LAYOUT_DIR)/5_place.def
+
+.PHONY: unit-places
+unit-places: $(UNIT_PLACES_DEF) scripts/unit_places.py
+	$(PYTHON) scripts/unit_places.py $(UNIT_PLACES_DEF) \
+		--lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef

@@ -11,9 +11,8 @@ proc boxes_overlap {a b} {
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set die [$block getDieArea]
-set notch [odb::Rect \
-  [expr {round([$die xMax] * (1.0 - $notch_width_share))}] \
-  [expr {round([$die yMax] * (1.0 - $notch_height_share))}] [$die xMax] [$die yMax]]
+set dbu [$block getDbUnitsPerMicron]
+set notch [odb::Rect {*}[lmap value [notch_box [microns [$die xMax]] [microns [$die yMax]]] {expr {round($value * $dbu)}}]]
 set macros {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {

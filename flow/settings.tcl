@@ -40,11 +40,26 @@ if {[info exists ::env(FLOORPLAN_CELL_AREA)]} {
 }
 set target_utilization 0.53
 set utilization_tolerance 0.02
-set aspect_ratio 1.6
-set notch_width_share 0.35
-set notch_height_share 0.40
 set core_margin 1.08
 set notch_clearance 0.1
+# Bounding box goal of the specification, which the snapped outline must keep
+set die_area_limit 37218
+
+# Outline of release 3.0: the collision-check engine takes the south-east corner
+set aspect_ratio 1.25
+set notch_corner south_east
+set notch_width_share 0.40
+set notch_height_share 0.35
+
+# Interfaces by edge
+# The groups of an edge follow each other from its west or south end, and the
+# clock group takes the point of its edge nearest the middle of the L.
+set request_edge north
+set result_edge west
+set ring_edge east
+set clock_edge north
+set test_edge north
+set edge_order {test clock request ring result}
 
 # Macros
 # Rows under 14 um beside a macro get no taps, so each channel keeps 15 um of
@@ -60,9 +75,7 @@ set tap_distance 25
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set pin_edge_clearance 2.0
-set corner_pin_window 4.0
-set result_pin_start 0.25
-set frozen_pins_file [file join [file dirname [info script]] frozen_pins.tcl]
+set clock_pin_window 4.0
 
 # Power grid
 set supply_pin_layer M9
@@ -106,7 +119,6 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_wire_layer M5
 set memory_clock_step 60
-set memory_row_gap 20
 set memory_clock_ps_per_um 0.37
 set hold_margin 4
 

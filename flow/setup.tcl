@@ -202,15 +202,27 @@ proc scan_twin {inst} {
   return [[ord::get_db] findMaster [dict get $scan_flop_map $name]]
 }
 
+# Notch of the die, in microns, at the corner that the settings name
+proc notch_box {die_width die_height} {
+  global notch_corner notch_width_share notch_height_share
+  set width [expr {$notch_width_share * $die_width}]
+  set height [expr {$notch_height_share * $die_height}]
+  switch $notch_corner {
+    north_east {return [list [expr {$die_width - $width}] [expr {$die_height - $height}] $die_width $die_height]}
+    south_east {return [list [expr {$die_width - $width}] 0.0 $die_width $height]}
+    south_west {return [list 0.0 0.0 $width $height]}
+    north_west {return [list 0.0 [expr {$die_height - $height}] $width $die_height]}
+  }
+  error "Floorplan: unknown notch corner $notch_corner"
+}
+
 # Core area of the L: the core less its overlap with the notch
 proc l_area {} {
-  global notch_width_share notch_height_share
-  set die [ord::get_die_area]
-  set core [ord::get_core_area]
-  lassign $core left bottom right top
-  set notch_x [expr {[lindex $die 2] * (1.0 - $notch_width_share)}]
-  set notch_y [expr {[lindex $die 3] * (1.0 - $notch_height_share)}]
-  set overlap [expr {max(0.0, $right - $notch_x) * max(0.0, $top - $notch_y)}]
+  lassign [ord::get_die_area] die_left die_bottom die_right die_top
+  lassign [ord::get_core_area] left bottom right top
+  lassign [notch_box $die_right $die_top] notch_left notch_bottom notch_right notch_top
+  set overlap [expr {max(0.0, min($right, $notch_right) - max($left, $notch_left))
+    * max(0.0, min($top, $notch_top) - max($bottom, $notch_bottom))}]
   return [expr {($right - $left) * ($top - $bottom) - $overlap}]
 }
 

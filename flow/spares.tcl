@@ -11,28 +11,40 @@ set core [$block getCoreArea]
 # Collect the keep-outs
 # Spares stay out of the notch, the macros and their halos, and the corner
 # channel that the crossbar's address and read-data wires cross between the
-# south-east corner of the point banks and the inner corner of the notch.
-set notch_x [expr {round([$die xMax] * (1.0 - $notch_width_share))}]
-set notch_y [expr {round([$die yMax] * (1.0 - $notch_height_share))}]
-set keepouts [list [list notch $notch_x $notch_y [$die xMax] [$die yMax]]]
+# point banks' corner nearest the notch and the notch's inner corner.
+lassign [lmap value [notch_box [microns [$die xMax]] [microns [$die yMax]]] {expr {round($value * $dbu)}}] \
+  notch_left notch_bottom notch_right notch_top
+set notch_east [expr {$notch_right >= [$die xMax]}]
+set notch_north [expr {$notch_top >= [$die yMax]}]
+set keepouts [list [list notch $notch_left $notch_bottom $notch_right $notch_top]]
 set halo [expr {round($macro_halo * $dbu)}]
-set point_east [$die xMin]
-set point_south [$die yMax]
+set point_box {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   set box [$inst getBBox]
-  lappend keepouts [list macro [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+  set bounds [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  lappend keepouts [concat macro $bounds]
   if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
-    set point_east [expr {max($point_east, [$box xMax] + $halo)}]
-    set point_south [expr {min($point_south, [$box yMin] - $halo)}]
+    if {$point_box eq ""} {
+      set point_box $bounds
+    }
+    lassign $point_box left bottom right top
+    set point_box [list [expr {min($left, [lindex $bounds 0])}] [expr {min($bottom, [lindex $bounds 1])}] \
+      [expr {max($right, [lindex $bounds 2])}] [expr {max($top, [lindex $bounds 3])}]]
   }
 }
-lappend keepouts [list channel $point_east $point_south $notch_x $notch_y]
-puts [format "Spares: corner channel (%.2f, %.2f) to (%.2f, %.2f)" [microns $point_east] [microns $point_south] \
-  [microns $notch_x] [microns $notch_y]]
+lassign $point_box point_left point_bottom point_right point_top
+set corner_x [expr {$notch_east ? $notch_left : $notch_right}]
+set corner_y [expr {$notch_north ? $notch_bottom : $notch_top}]
+set point_x [expr {$notch_east ? $point_right : $point_left}]
+set point_y [expr {$notch_north ? $point_bottom : $point_top}]
+set channel [list [expr {min($point_x, $corner_x)}] [expr {min($point_y, $corner_y)}] \
+  [expr {max($point_x, $corner_x)}] [expr {max($point_y, $corner_y)}]]
+lappend keepouts [concat channel $channel]
+puts [format "Spares: corner channel (%.2f, %.2f) to (%.2f, %.2f)" {*}[lmap value $channel {microns $value}]]
 
 proc inside_keepout {x y} {
   foreach keepout $::keepouts {
@@ -46,6 +58,8 @@ proc inside_keepout {x y} {
 
 # Move a cluster's center out of the keep-outs, to the nearest edge and a few
 # rows beyond, and inside the core
+# A move that lands in another keep-out, such as the twin of a macro pair,
+# is taken only when no move lands free.
 proc free_center {x y} {
   global core dbu
   set margin [expr {round(3.0 * $dbu)}]
@@ -62,7 +76,14 @@ proc free_center {x y} {
       [list [expr {$right - $x}] [expr {$right + $margin}] $y] \
       [list [expr {$y - $bottom}] $x [expr {$bottom - $margin}]] \
       [list [expr {$top - $y}] $x [expr {$top + $margin}]]]
-    lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+    set moves [lsort -integer -index 0 $moves]
+    set free [lmap move $moves {
+      lassign $move distance to_x to_y
+      expr {[$core xMin] + $margin <= $to_x && $to_x <= [$core xMax] - $margin
+        && [$core yMin] + $margin <= $to_y && $to_y <= [$core yMax] - $margin
+        && [inside_keepout $to_x $to_y] eq "" ? $move : [continue]}
+    }]
+    lassign [lindex [expr {[llength $free] > 0 ? $free : $moves}] 0] distance x y
   }
   error "Spares: no free place near ([microns $x], [microns $y])"
 }
@@ -177,9 +198,8 @@ proc place_near {inst x y} {
 # Find the cluster centers
 # A grid over the core gives every region its standard set. The interfaces
 # where a change is likeliest get dense clusters, set in from the middle of
-# their pins, two to an interface and at least 20 um apart: the ring and the
-# command unit below it on the north edge, the front end on the west edge and
-# the merger on the south edge.
+# their pins, two to an interface and at least 20 um apart: the ring station,
+# the front end and the merger, and one in the command unit's channel.
 proc port_spread {pattern} {
   set xs {}
   set ys {}
@@ -197,49 +217,65 @@ proc port_spread {pattern} {
   return [list $mean_x $mean_y $span_x $span_y]
 }
 
-set inset [expr {round($spare_interface_inset * $dbu)}]
-set spread [expr {round($spare_interface_spread * $dbu)}]
-set clusters {}
-lassign [port_spread ring_*] x y span_x span_y
-foreach side {-1 1} {
-  lappend clusters [list ring dense [expr {$x + $side * max($span_x / 4, $spread)}] [expr {$y - $inset}]]
-}
-
-# Find the command unit's place, in the east channel of the point banks
-# The command unit sits between the ring and the banks, and its cells settle
-# in that channel a little above the banks' south ends.
-set point_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
-    lappend point_boxes [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+# Set a point in from an edge by a distance and along it by an offset
+proc edge_point {edge x y inset along} {
+  switch $edge {
+    north {return [list [expr {$x + $along}] [expr {$y - $inset}]]}
+    south {return [list [expr {$x + $along}] [expr {$y + $inset}]]}
+    west {return [list [expr {$x + $inset}] [expr {$y + $along}]]}
+    east {return [list [expr {$x - $inset}] [expr {$y + $along}]]}
   }
 }
-set point_boxes [lsort -integer -index 0 $point_boxes]
+
+# Add an interface's two dense clusters, spread along its edge
+proc interface_clusters {region pattern edge} {
+  global inset spread
+  lassign [port_spread $pattern] x y span_x span_y
+  set span [expr {$edge in {north south} ? $span_x : $span_y}]
+  set centers {}
+  foreach side {-1 1} {
+    lappend centers [concat $region dense [edge_point $edge $x $y $inset [expr {$side * max($span / 4, $spread)}]]]
+  }
+  return $centers
+}
+
+set inset [expr {round($spare_interface_inset * $dbu)}]
+set spread [expr {round($spare_interface_spread * $dbu)}]
+set clusters [interface_clusters ring ring_* $ring_edge]
+
+# Find the command unit's place, in the point banks' channel nearest the notch
+# The command unit reads the banks for the ring, and its cells settle in that
+# channel a little inside the banks' inner ends.
+set point_spans {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    lappend point_spans [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+  }
+}
+set point_spans [lsort -integer -index 0 $point_spans]
 set channel_x ""
-foreach west [lrange $point_boxes 0 end-1] east [lrange $point_boxes 1 end] {
+foreach west [lrange $point_spans 0 end-1] east [lrange $point_spans 1 end] {
   if {[lindex $east 0] - [lindex $west 1] > 10 * $dbu} {
-    set channel_x [expr {([lindex $west 1] + [lindex $east 0]) / 2}]
+    set middle [expr {([lindex $west 1] + [lindex $east 0]) / 2}]
+    if {$channel_x eq "" || abs($middle - $corner_x) < abs($channel_x - $corner_x)} {
+      set channel_x $middle
+    }
   }
 }
 if {$channel_x eq ""} {
   error "Spares: no channel between the point banks"
 }
-lappend clusters [list command dense $channel_x [expr {$point_south + round($spare_command_rise * $dbu)}]]
-lassign [port_spread req_*] x y span_x span_y
-foreach side {-1 1} {
-  lappend clusters [list front_end dense [expr {$x + $inset}] [expr {$y + $side * max($span_y / 4, $spread)}]]
-}
-lassign [port_spread res_*] x y span_x span_y
-foreach side {-1 1} {
-  lappend clusters [list merger dense [expr {$x + $side * max($span_x / 4, $spread)}] [expr {$y + $inset}]]
-}
+set rise [expr {round($spare_command_rise * $dbu)}]
+lappend clusters [list command dense $channel_x [expr {$notch_north ? $point_bottom + $rise : $point_top - $rise}]]
+set clusters [concat $clusters [interface_clusters front_end req_* $request_edge] [interface_clusters merger res_* $result_edge]]
 
 # Flank the corner channel with SLVT cells for the descent loop
 # The crossbar and the bank arbiter lie along the channel, whose middle is
 # kept clear, so a gate added to the loop comes from one of its two edges.
-set channel_middle [expr {($point_east + $notch_x) / 2}]
-lappend clusters [list loop loop $channel_middle [expr {$point_south - round(3.0 * $dbu)}]]
-lappend clusters [list loop loop $channel_middle [expr {$notch_y + round(3.0 * $dbu)}]]
+lassign $channel left bottom right top
+set channel_middle [expr {($left + $right) / 2}]
+lappend clusters [list loop loop $channel_middle [expr {$bottom - round(3.0 * $dbu)}]]
+lappend clusters [list loop loop $channel_middle [expr {$top + round(3.0 * $dbu)}]]
 
 set step_x [expr {double([$core dx]) / $spare_columns}]
 set step_y [expr {double([$core dy]) / $spare_rows}]

@@ -8,15 +8,17 @@ import sys
 
 # Targets of the specification, section Floorplan
 TARGET_UTILIZATION = 0.53
-NOTCH_WIDTH_SHARE = 0.35
-NOTCH_HEIGHT_SHARE = 0.40
-ASPECT_RATIO = 1.6
+NOTCH_CORNER = "south_east"
+NOTCH_WIDTH_SHARE = 0.40
+NOTCH_HEIGHT_SHARE = 0.35
+ASPECT_RATIO = 1.25
+INTERFACE_EDGES = {"request_edge": "north", "result_edge": "west", "ring_edge": "east", "clock_edge": "north", "test_edge": "north"}
 CORE_CHAINS = 15
 RING_CHAINS = 1
 SIGNAL_LAYERS = {f"M{index}" for index in range(1, 8)}
 SUPPLY_LAYERS = {"M8", "M9"}
 MIN_CHANNEL_ROWS = 14.0
-CORNER_WINDOW_SHARE = 0.05
+CLOCK_WINDOW = 6.0
 PIN_EDGE = {"fakeram_256x128": "west", "fakeram7_256x32": "west"}
 
 
@@ -150,6 +152,19 @@ def component_box(component, sizes):
     return (component["x"], component["y"], component["x"] + width, component["y"] + height)
 
 
+def notch_box(die):
+    """The notch at the corner of the specification."""
+    width, height = die[2] - die[0], die[3] - die[1]
+    notch_width, notch_height = NOTCH_WIDTH_SHARE * width, NOTCH_HEIGHT_SHARE * height
+    left = die[2] - notch_width if NOTCH_CORNER.endswith("east") else die[0]
+    bottom = die[3] - notch_height if NOTCH_CORNER.startswith("north") else die[1]
+    return (left, bottom, left + notch_width, bottom + notch_height)
+
+
+def overlap_area(a, b):
+    return max(0.0, min(a[2], b[2]) - max(a[0], b[0])) * max(0.0, min(a[3], b[3]) - max(a[1], b[1]))
+
+
 def pin_edge(component):
     facing = PIN_EDGE[component["master"]]
     if component["orient"] in ("FN", "S"):
@@ -184,16 +199,21 @@ def main():
 
     die = design["die"]
     width, height = die[2] - die[0], die[3] - die[1]
-    notch = (die[0] + (1 - NOTCH_WIDTH_SHARE) * width, die[1] + (1 - NOTCH_HEIGHT_SHARE) * height, die[2], die[3])
-    corner_x = notch[0]
+    notch = notch_box(die)
+    notch_east = NOTCH_CORNER.endswith("east")
+    notch_north = NOTCH_CORNER.startswith("north")
     components = design["components"]
     macros = [item for item in components if item["master"] in PIN_EDGE]
 
     # Outline and settings
     check.report(abs(width / height - ASPECT_RATIO) < 0.01, f"outline {width:.3f} x {height:.3f} um, aspect {width / height:.3f}")
-    check.report(abs(float(settings["notch_width_share"]) - NOTCH_WIDTH_SHARE) < 1e-9
+    check.report(settings["notch_corner"] == NOTCH_CORNER
+                 and abs(float(settings["notch_width_share"]) - NOTCH_WIDTH_SHARE) < 1e-9
                  and abs(float(settings["notch_height_share"]) - NOTCH_HEIGHT_SHARE) < 1e-9,
-                 f"notch {settings['notch_width_share']} W x {settings['notch_height_share']} H in the settings")
+                 f"notch {settings['notch_width_share']} W x {settings['notch_height_share']} H at the "
+                 f"{settings['notch_corner']} corner in the settings")
+    wrong = [f"{key} {settings.get(key)}" for key, edge in INTERFACE_EDGES.items() if settings.get(key) != edge]
+    check.report(not wrong, f"interface edges in the settings{' (not: ' + ', '.join(wrong) + ')' if wrong else ''}")
 
     # Utilization of the L
     rows = design["rows"]
@@ -203,7 +223,7 @@ def main():
     core = (min(core[0], *(component_box(item, sizes)[0] for item in macros)), core[1],
             max(core[2], *(component_box(item, sizes)[2] for item in macros)),
             max(core[3], *(component_box(item, sizes)[3] for item in macros)))
-    l_area = (core[2] - core[0]) * (core[3] - core[1]) - max(0.0, core[2] - notch[0]) * max(0.0, core[3] - notch[1])
+    l_area = (core[2] - core[0]) * (core[3] - core[1]) - overlap_area(core, notch)
     unplaced = [item["name"] for item in components if item["status"] == "UNPLACED"]
     check.report(not unplaced, f"{len(components) - len(unplaced)} of {len(components)} instances placed")
     area = sum(sizes[item["master"]][0] * sizes[item["master"]][1] for item in components
@@ -237,7 +257,11 @@ def main():
                 for macro in macros]
     points = [component_box(item, sizes) for item in macros if item["master"] == "fakeram_256x128"]
     if points:
-        channel = (max(box[2] for box in points) + halo, min(box[1] for box in points) - halo, notch[0], notch[1])
+        point_x = max(box[2] for box in points) + halo if notch_east else min(box[0] for box in points) - halo
+        point_y = min(box[1] for box in points) - halo if notch_north else max(box[3] for box in points) + halo
+        corner_x = notch[0] if notch_east else notch[2]
+        corner_y = notch[1] if notch_north else notch[3]
+        channel = (min(point_x, corner_x), min(point_y, corner_y), max(point_x, corner_x), max(point_y, corner_y))
         keepouts.append(("the corner channel", channel))
     keepouts.append(("the notch", notch))
     inside = [f"{item['name']} in {where}" for item in spares for where, box in keepouts
@@ -250,13 +274,20 @@ def main():
         distances = {"west": pin["x"] - die[0], "east": die[2] - pin["x"], "south": pin["y"] - die[1], "north": die[3] - pin["y"]}
         return min(distances, key=distances.get)
 
-    window = CORNER_WINDOW_SHARE * width
+    # The clock pins sit at the point of their edge nearest the middle of the L
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    cut = overlap_area(core, notch)
+    notch_core = (max(core[0], notch[0]), max(core[1], notch[1]), min(core[2], notch[2]), min(core[3], notch[3]))
+    middle_x = ((core[0] + core[2]) / 2 * core_area - (notch_core[0] + notch_core[2]) / 2 * cut) / (core_area - cut)
+    ring_low = notch[3] if not notch_north else die[1]
+    ring_high = notch[1] if notch_north else die[3]
     rules = [
-        (r"req_", lambda pin: side(pin) == "west", "west edge"),
-        (r"res_", lambda pin: side(pin) == "south", "south edge"),
-        (r"ring_", lambda pin: side(pin) == "north" and pin["x"] < corner_x, "north edge west of the notch"),
-        (r"(clk|rst_n)$", lambda pin: side(pin) == "south" and abs(pin["x"] - corner_x) <= window, "south edge at the corner of the L"),
-        (r"(scan_|test_mode)", lambda pin: side(pin) == "south" and pin["x"] >= corner_x, "south edge under the south arm"),
+        (r"req_", lambda pin: side(pin) == "north", "north edge"),
+        (r"res_", lambda pin: side(pin) == "west", "west edge"),
+        (r"ring_", lambda pin: side(pin) == "east" and ring_low < pin["y"] < ring_high, "east edge beside the notch"),
+        (r"(clk|rst_n)$", lambda pin: side(pin) == "north" and abs(pin["x"] - middle_x) <= CLOCK_WINDOW,
+         f"north edge within {CLOCK_WINDOW} um of the middle of the L ({middle_x:.1f} um)"),
+        (r"(scan_|test_mode)", lambda pin: side(pin) == "north" and pin["x"] < middle_x, "north edge west of the clock pins"),
     ]
     signal_pins = [pin for pin in design["pins"] if pin["net"] not in ("VDD", "VSS")]
     for pattern, rule, where in rules:
