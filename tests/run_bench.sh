@@ -25,21 +25,22 @@ if [ -n "${RANDOM_START:-}" ]; then
   build_options=(--x-initial unique --x-assign unique)
   run_options=(+verilator+rand+reset+2 "+verilator+seed+$RANDOM_START")
 fi
-period_ns=${BENCH_PERIOD_NS:-0.8}
 
-# One entry per run, as listed for sign-off
-runs=(
-  "+test=random +seed=1"
-  "+test=random +seed=11"
-  "+test=radius +seed=2"
-  "+test=ready +seed=3"
-  "+test=insert +seed=4"
-  "+test=clear +seed=5"
-  "+test=reset +seed=6"
-  "+test=reset +seed=16"
-  "+test=ring +seed=7"
-  "+test=workload +seed=8"
-)
+# BENCH_PERIOD_NS=N runs every run at another clock period than the one it lists
+period_override=${BENCH_PERIOD_NS:-}
+
+# The runs listed for sign-off in the design file (BENCH_DESIGN, default design.json), one to a
+# line with its clock period. A run that names no period runs at 0.8 ns.
+design=${BENCH_DESIGN:-design.json}
+runs=()
+while IFS= read -r run; do
+  [ -n "$run" ] && runs+=("$run")
+done < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
+if [ ${#runs[@]} -eq 0 ]; then
+  echo "no bench run listed in $design"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
 
 # BENCH_EXTRA_RUNS adds runs, one to a line, such as those of a patched testbench
 if [ -n "${BENCH_EXTRA_RUNS:-}" ]; then
@@ -47,6 +48,27 @@ if [ -n "${BENCH_EXTRA_RUNS:-}" ]; then
     [ -n "$run" ] && runs+=("$run")
   done <<< "$BENCH_EXTRA_RUNS"
 fi
+
+# The run's plusargs without its period, and the period it runs at
+run_args() {
+  local word words=()
+  for word in $1; do
+    case "$word" in
+      +period_ns=*) ;;
+      *) words+=("$word") ;;
+    esac
+  done
+  echo "${words[*]}"
+}
+run_period() {
+  local word period=0.8
+  for word in $1; do
+    case "$word" in
+      +period_ns=*) period=${word#+period_ns=} ;;
+    esac
+  done
+  echo "${period_override:-$period}"
+}
 
 # Runs that break the station strap rule at the ports. Each must stop on
 # its own half of the testbench's strap check and on nothing else.
@@ -101,7 +123,9 @@ echo "built in $(printf '%.1f' "$(echo "$(date +%s.%N) - $start" | bc)") s"
 passed=0
 failed=0
 total_start=$(date +%s.%N)
-for run in "${runs[@]}"; do
+for listed in "${runs[@]}"; do
+  run=$(run_args "$listed")
+  period_ns=$(run_period "$listed")
   name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
   log="$build/${name//[=,]/_}.log"
   run_start=$(date +%s.%N)
@@ -127,7 +151,7 @@ for run in "${strap_runs[@]}"; do
   name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
   log="$build/${name//[=,]/_}.log"
   # shellcheck disable=SC2086
-  timeout 120 "$build/scone_kdt_tb" "${run_options[@]}" $run "+period_ns=$period_ns" > "$log" 2>&1
+  timeout 120 "$build/scone_kdt_tb" "${run_options[@]}" $run "+period_ns=${period_override:-0.8}" > "$log" 2>&1
   status=$?
   case "${run##*=}" in
     open) expected="ring_station changed to [0-9]* with ring_rst_n 1," ;;
