@@ -38,7 +38,7 @@ signoff-early: $(LAYOUT_DIR)/5_place.def
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/early --early $(LAYOUT_DIR)/5_place.def
 
 # Every landing
-ci: model-test bench-merger signoff-function bench-2-3 layout-ci equiv-layout signoff-early
+ci: model-test bench-merger signoff-function layout-ci equiv-layout signoff-early
 
 # Whole sign-off from a clean checkout: release 2.2's closed design with its spare cells and its
 # leakage recovery, and release 2.3's metal-only change on that recovery, which is the shipped
@@ -53,10 +53,9 @@ RECOVERY_OWN := OWN_DIR=build/ownchecks_recovery OWN_NETLIST=$(RECOVERY_DIR)/sco
 	OWN_DEF=$(RECOVERY_DIR)/scone_kdt.def OWN_SPEF=$(RECOVERY_DIR)/scone_kdt.spef OWN_RVT="$(OWN_RVT_RECOVERED)"
 ECO_CONFIG := signoff/scone_kdt_eco.toml
 METAL_ECO_OWN := OWN_DIR=build/ownchecks_2_3 OWN_NETLIST=$(ECO_2_3_LAYOUT)/scone_kdt.v \
-	OWN_DEF=$(ECO_2_3_LAYOUT)/scone_kdt.def OWN_SPEF=$(ECO_2_3_LAYOUT)/scone_kdt.spef OWN_RVT="$(OWN_RVT_RECOVERED)" \
-	OWN_DESIGN=$(ECO_2_3_DESIGN)
+	OWN_DEF=$(ECO_2_3_LAYOUT)/scone_kdt.def OWN_SPEF=$(ECO_2_3_LAYOUT)/scone_kdt.spef OWN_RVT="$(OWN_RVT_RECOVERED)"
 
-signoff: layout-final layout-recovery layout-eco layout-2-3 release-2-3-sources $(SYNTH_2_3_DIR)/scone_kdt.v
+signoff: layout-final layout-recovery layout-eco layout-2-3 $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/scone_kdt $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) own-checks || status=$$?; \
 	signoff run $(RECOVERY_CONFIG) -j $(THREADS) --out build/signoff/scone_kdt_recovery $(SIGNOFF_FLAGS) || status=$$?; \
@@ -66,7 +65,7 @@ signoff: layout-final layout-recovery layout-eco layout-2-3 release-2-3-sources 
 	exit $${status:-0}
 
 # Release bars on every configuration
-signoff-release: layout-final layout-recovery layout-eco layout-2-3 release-2-3-sources $(SYNTH_2_3_DIR)/scone_kdt.v
+signoff-release: layout-final layout-recovery layout-eco layout-2-3 $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/release --release || status=$$?; \
 	signoff run $(RECOVERY_CONFIG) -j $(THREADS) --out build/signoff/release_recovery --release || status=$$?; \
 	signoff run $(ECO_2_3_CONFIG) -j $(THREADS) --out build/signoff/release_metal_eco --release || status=$$?; \

@@ -77,7 +77,9 @@
    "+test=reset +seed=6 +period_ns=0.8",
    "+test=reset +seed=16 +period_ns=0.8",
    "+test=ring +seed=7 +period_ns=0.8",
-   "+test=workload +seed=8 +period_ns=0.8"
+   "+test=workload +seed=8 +period_ns=0.8",
+   "+test=ignored +seed=9 +period_ns=0.8",
+   "+test=ignored +seed=19 +period_ns=0.8"
   ]
  },
  "spec": "doc/specification.rst",

@@ -98,6 +98,6 @@ package scone_pkg;
 
   // Identification
   localparam logic [15:0] ID_MAGIC = 16'h6B64;
-  localparam logic [7:0] ID_VERSION = 8'h02;
+  localparam logic [7:0] ID_VERSION = 8'h03;
 
 endpackage

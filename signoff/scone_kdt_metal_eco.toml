@@ -1,14 +1,14 @@
 include = "signoff/scone_kdt.limits.toml"
-design = "build/release_2_3/design.json"
+design = "design.json"
 
 [vars]
 change = "build/layout_2_3"
 
 # Release 2.3: the ignored-write flag and ID version 0x03, made in metal alone on the shipped
-# layout of release 2.2. The design file names the patched copies of the RTL and testbench, and
-# synth is the patched RTL's own synthesis, which equiv compares with the changed netlist.
+# layout of release 2.2. The design file, RTL and testbench are the project's, which hold release
+# 2.3's function, and synth is their synthesis, which equiv compares with the changed netlist.
 [files]
-synth = "build/synth_2_3/scone_kdt.v"
+synth = "build/synth/scone_kdt.v"
 def = "$change/scone_kdt.def"
 gds = "$change/scone_kdt.gds"
 

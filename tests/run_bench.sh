@@ -42,13 +42,6 @@ if [ ${#runs[@]} -eq 0 ]; then
   exit 1
 fi
 
-# BENCH_EXTRA_RUNS adds runs, one to a line, such as those of a patched testbench
-if [ -n "${BENCH_EXTRA_RUNS:-}" ]; then
-  while IFS= read -r run; do
-    [ -n "$run" ] && runs+=("$run")
-  done <<< "$BENCH_EXTRA_RUNS"
-fi
-
 # The run's plusargs without its period, and the period it runs at
 run_args() {
   local word words=()
