@@ -43,13 +43,8 @@ set_register_policy keep
 set_keep_registers
 
 # Read the design
-# SYNTH_RTL names another copy of the RTL, such as a patched one
-set rtl_dir $root/rtl
-if {[info exists env(SYNTH_RTL)]} {
-  set rtl_dir [file normalize $env(SYNTH_RTL)]
-}
-set sources [list $rtl_dir/scone_pkg.sv]
-foreach file [lsort [glob $rtl_dir/*.sv]] {
+set sources [list $root/rtl/scone_pkg.sv]
+foreach file [lsort [glob $root/rtl/*.sv]] {
   if {$file ni $sources} { lappend sources $file }
 }
 

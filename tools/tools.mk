@@ -48,13 +48,3 @@ EQUIV_MODULES ?= $(filter-out $(EQUIV_CHANGED),$(basename $(notdir $(wildcard rt
 
 equiv-modules:
 	@for module in $(EQUIV_MODULES); do tools/equiv_module.sh $$module $(EQUIV_EARLIER) || exit 1; done
-
-# Synthesis of release 2.3's patched RTL, which the sign-off of the metal-only change compares with
-# its netlist
-SYNTH_2_3_DIR := build/synth_2_3
-
-$(SYNTH_2_3_DIR)/scone_kdt.v: $(ECO_2_3_RTL)/.patched constraints/scone_kdt_func.sdc constraints/scone_kdt_common.sdc tools/synth.tcl
-	@mkdir -p $(SYNTH_2_3_DIR)
-	@echo "synthesis of the patched RTL: log in $(SYNTH_2_3_DIR)/synth.log"
-	@SYNTH_RTL=$(ECO_2_3_RTL) $(SYNTH_TOOL) tools/synth.tcl $(SYNTH_2_3_DIR) > $(SYNTH_2_3_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_2_3_DIR)/synth.log; exit 1; }
-	@grep -E '^Note: \[FLOW-04[0-4]\]|^Synthesis:' $(SYNTH_2_3_DIR)/synth.log
