@@ -1,9 +1,10 @@
 # Hand-off views of scone_kdt
 
-# The shipped layout is release 2.3's metal-only change on the leakage recovery of the layout
-# with spare cells.
+# The shipped layout is release 2.3's metal-only change on the leakage recovery of release 2.2's
+# layout with spare cells, rebuilt from its release commit (eco/release_2_3.mk), whose closed
+# design is the one before the recovery.
 HANDOFF_SOURCE_DIR ?= $(ECO_2_3_LAYOUT)
-HANDOFF_CLOSED_DEF ?= $(LAYOUT_DIR)/scone_kdt.def
+HANDOFF_CLOSED_DEF ?= $(ECO_2_3_BASE_DIR)/build/layout/scone_kdt.def
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_MODES := func shift
@@ -165,8 +166,8 @@ $(HANDOFF_WORK)/bad_view_check.txt: scripts/view_check.py $(HANDOFF_WORK)/port_s
 # 2.1's views come from HANDOFF_EARLIER_SOURCE=$(ECO_DIR) with HANDOFF_EARLIER_CLOSED set to
 # $(ECO_BASE_DIR)/build/layout/scone_kdt.def.
 HANDOFF_EARLIER_DIR ?= build/handoff_2_2
-HANDOFF_EARLIER_SOURCE ?= $(RECOVERY_DIR)
-HANDOFF_EARLIER_CLOSED ?= $(LAYOUT_DIR)/scone_kdt.def
+HANDOFF_EARLIER_SOURCE ?= $(ECO_2_3_BASE_LAYOUT)
+HANDOFF_EARLIER_CLOSED ?= $(ECO_2_3_BASE_DIR)/build/layout/scone_kdt.def
 $(HANDOFF_EARLIER_DIR)/views.txt $(HANDOFF_EARLIER_DIR)/scone_kdt.gds &: $(HANDOFF_EARLIER_SOURCE)/10_final.odb
 	@echo "handoff: views of $(HANDOFF_EARLIER_SOURCE) (log in $(HANDOFF_EARLIER_DIR).log)"
 	$(MAKE) HANDOFF_SOURCE_DIR=$(HANDOFF_EARLIER_SOURCE) HANDOFF_DIR=$(HANDOFF_EARLIER_DIR) HANDOFF_EARLIER_DIR=none \

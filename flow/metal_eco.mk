@@ -1,7 +1,8 @@
 # Metal-only ECO on the shipped layout of release 2.2
 
-# The change list of release 2.3 is the default, and the stage's trial runs with its own list
-METAL_ECO_START ?= $(RECOVERY_DIR)/10_final.odb
+# The change list of release 2.3 on release 2.2's shipped layout, rebuilt from its release commit
+# (eco/release_2_3.mk), is the default, and the stage's trial runs with its own list
+METAL_ECO_START ?= $(ECO_2_3_BASE_LAYOUT)/10_final.odb
 METAL_ECO_CHANGES ?= $(ECO_2_3_CHANGES)
 METAL_ECO_DIR ?= $(ECO_2_3_LAYOUT)
 METAL_TRIAL_CHANGES := tests/cases/metal_eco_trial.txt
@@ -67,8 +68,11 @@ signoff-metal-trial: layout-metal-trial
 # The power figures are sign-off's, by instance, so the recovery's sign-off comes first.
 SPARE_REPORT_LEF = $(foreach flavor,L SL R,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef
-SPARE_REPORT_SIGNOFF ?= build/signoff/scone_kdt_recovery
-SPARE_REPORT_LAYOUT ?= $(RECOVERY_DIR)
+# Both default to release 2.2's rebuilt layout, whose power comes from that commit's own sign-off
+# of its recovery, run in the rebuilt tree: in $(ECO_2_3_BASE_DIR), signoff run
+# signoff/scone_kdt_recovery.toml --out build/signoff/scone_kdt_recovery.
+SPARE_REPORT_SIGNOFF ?= $(ECO_2_3_BASE_DIR)/build/signoff/scone_kdt_recovery
+SPARE_REPORT_LAYOUT ?= $(ECO_2_3_BASE_LAYOUT)
 
 .PHONY: spare-report spare-picture
 spare-report: scripts/spare_report.py

@@ -14,8 +14,9 @@ gds = "$change/scone_kdt.gds"
 
 # The chip keeps release 2.2's base masks and orders only new metal masks, so every cell,
 # implant and filler stays where 2.2 put it, and the abstract that the chip routes to stays.
+# The start is 2.2's shipped layout as make release-2-2 rebuilds it from its release commit.
 [frozen]
-start = "build/layout_recovery/scone_kdt.def"
+start = "build/release_2_2/build/layout_recovery/scone_kdt.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
 reason = "release 2.3 is a metal-only change: the chip reuses 2.2's base masks, so the change may join spares and reroute nets, but must not add, remove, resize, swap or move a cell, fill included, and the ports, pin shapes, pin order and outline that the chip's floorplan and routing use must stay"
 

@@ -12,7 +12,7 @@ gds = "$trial/scone_kdt.gds"
 # The trial change of the metal-only ECO stage, on the shipped layout of release 2.2. It joins
 # spares by wires alone, so every cell, implant and filler stays as it was.
 [frozen]
-start = "build/layout_recovery/scone_kdt.def"
+start = "build/release_2_2/build/layout_recovery/scone_kdt.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
 reason = "a metal-only change may rewire cells and reroute nets, but must not add, remove, resize, swap or move a cell, fill included"
 
