@@ -7,9 +7,12 @@ METAL_ECO_CHANGES ?= $(ECO_2_3_CHANGES)
 METAL_ECO_DIR ?= $(ECO_2_3_LAYOUT)
 METAL_TRIAL_CHANGES := tests/cases/metal_eco_trial.txt
 METAL_TRIAL_DIR := build/layout_metal_trial
-METAL_ECO_SCRIPTS := flow/metal_eco.tcl flow/metal_eco_settings.tcl $(LAYOUT_COMMON)
+# The stage reads release 2.2's layout setup and settings from the rebuilt tree, which comes with
+# the start database, so that trunk's own (release 3.0's floorplan) cannot move the change
+METAL_ECO_SETUP ?= $(ECO_2_3_BASE_DIR)/flow/setup.tcl
+METAL_ECO_SCRIPTS := flow/metal_eco.tcl flow/metal_eco_settings.tcl
 METAL_ECO_ENV := $(LAYOUT_ENV) LAYOUT_DIR=$(abspath $(METAL_ECO_DIR)) METAL_ECO_START=$(abspath $(METAL_ECO_START)) \
-	METAL_ECO_CHANGES=$(abspath $(METAL_ECO_CHANGES))
+	METAL_ECO_CHANGES=$(abspath $(METAL_ECO_CHANGES)) METAL_ECO_SETUP=$(abspath $(METAL_ECO_SETUP))
 METAL_TRIAL_CONFIG := signoff/scone_kdt_metal_trial.toml
 
 .PHONY: layout-metal-eco signoff-metal-trial

@@ -1,6 +1,12 @@
 # Metal-only ECO on the shipped layout
 
-source [file join [file dirname [info script]] setup.tcl]
+# The layout setup and settings of the release whose layout the change starts from
+# (METAL_ECO_SETUP), by default this flow's own
+if {[info exists ::env(METAL_ECO_SETUP)]} {
+  source $::env(METAL_ECO_SETUP)
+} else {
+  source [file join [file dirname [info script]] setup.tcl]
+}
 source [file join [file dirname [info script]] metal_eco_settings.tcl]
 
 set start_db $::env(METAL_ECO_START)
