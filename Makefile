@@ -4,7 +4,7 @@ THREADS ?= 8
 SIGNOFF_CONFIG := signoff/scone_kdt.toml
 PYTHON ?= python3
 
-.PHONY: all ci bench bench-merger model-test signoff-function signoff-early signoff signoff-release clean-signoff help handoff
+.PHONY: all ci bench bench-merger bench-broken model-test signoff-function signoff-early signoff signoff-release clean-signoff help handoff
 
 all: layout
 
@@ -29,6 +29,11 @@ bench: bench-merger
 bench-merger:
 	tests/run_merger_bench.sh
 
+# Broken copies of the RTL's ignored-write logic, each of which the ignored-write runs must fail
+bench-broken:
+	$(PYTHON) tests/run_broken_rtl.py --rtl rtl --tb tb --cases tests/cases/ignored_write_broken.txt \
+		--build build/bench_broken ignored
+
 # Sign-off groups that need only the sources
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/function --only lock,design,bench,coverage,mutants
@@ -38,7 +43,7 @@ signoff-early: $(LAYOUT_DIR)/5_place.def
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/early --early $(LAYOUT_DIR)/5_place.def
 
 # Every landing
-ci: model-test bench-merger signoff-function layout-ci equiv-layout signoff-early
+ci: model-test bench-merger bench-broken signoff-function layout-ci equiv-layout signoff-early
 
 # Whole sign-off from a clean checkout: release 2.2's closed design with its spare cells and its
 # leakage recovery, and release 2.3's metal-only change on that recovery, which is the shipped
