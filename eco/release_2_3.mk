@@ -57,3 +57,12 @@ cost-2-3: $(ECO_2_3_LAYOUT)/scone_kdt.def scripts/metal_eco_cost.py
 	$(PYTHON) scripts/metal_eco_cost.py --start $(ECO_2_3_BASE_LAYOUT)/scone_kdt.def --changed $(ECO_2_3_LAYOUT)/scone_kdt.def \
 		--changes $(ECO_2_3_LAYOUT)/reports/metal_eco_changes.txt --clusters 0,1 \
 		--output $(ECO_2_3_LAYOUT)/reports/metal_eco_cost.txt
+
+# The two patches record how rtl/ and tb/ took release 2.3's function from release 2.2's: each
+# must still reverse-apply exactly. Once trunk edits the lines that they touch, this stops
+# holding, and the patches are history only (git show of release 2.3's commit).
+.PHONY: eco-2-3-patches
+eco-2-3-patches:
+	patch -R --dry-run --fuzz=0 -p1 < $(ECO_2_3_RTL_PATCH)
+	patch -R --dry-run --fuzz=0 -p1 < $(ECO_2_3_TB_PATCH)
+	@echo "release 2.3 patches: both reverse-apply to rtl/ and tb/"
