@@ -1,21 +1,22 @@
 include = "signoff/scone_kdt.limits.toml"
-design = "build/release_2_3/design.json"
+design = "design.json"
 
 [vars]
 change = "build/layout_2_3"
 
 # Release 2.3: the ignored-write flag and ID version 0x03, made in metal alone on the shipped
-# layout of release 2.2. The design file names the patched copies of the RTL and testbench, and
-# synth is the patched RTL's own synthesis, which equiv compares with the changed netlist.
+# layout of release 2.2. The design file, RTL and testbench are the project's, which hold release
+# 2.3's function, and synth is their synthesis, which equiv compares with the changed netlist.
 [files]
-synth = "build/synth_2_3/scone_kdt.v"
+synth = "build/synth/scone_kdt.v"
 def = "$change/scone_kdt.def"
 gds = "$change/scone_kdt.gds"
 
 # The chip keeps release 2.2's base masks and orders only new metal masks, so every cell,
 # implant and filler stays where 2.2 put it, and the abstract that the chip routes to stays.
+# The start is 2.2's shipped layout as make release-2-2 rebuilds it from its release commit.
 [frozen]
-start = "build/layout_recovery/scone_kdt.def"
+start = "build/release_2_2/build/layout_recovery/scone_kdt.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
 reason = "release 2.3 is a metal-only change: the chip reuses 2.2's base masks, so the change may join spares and reroute nets, but must not add, remove, resize, swap or move a cell, fill included, and the ports, pin shapes, pin order and outline that the chip's floorplan and routing use must stay"
 
