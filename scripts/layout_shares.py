@@ -43,6 +43,8 @@ def main():
     rvt.add_argument("--max-rvt", type=float,
                      help="largest RVT share without the spares, percent, before the leakage recovery")
     parser.add_argument("--spare-prefix", default="spare_", help="name prefix of the spare cells")
+    parser.add_argument("--max-hold-buffers", type=int, required=True, help="most hold-repair buffers")
+    parser.add_argument("--hold-prefix", default="hold", help="name prefix of the hold-repair buffers")
     options = parser.parse_args()
 
     try:
@@ -63,9 +65,10 @@ def main():
         right = max(int(x) + int(count) * int(step) for x, _, count, _, step, _ in rows) / scale
         top = (max(int(y) for _, y, *_ in rows) + site_height) / scale
         die = [int(value) for value in re.findall(r"-?\d+", re.search(r"^DIEAREA(.*?);", text, re.M).group(1))]
+        die_left, die_bottom = min(die[0::2]) / scale, min(die[1::2]) / scale
         die_right, die_top = max(die[0::2]) / scale, max(die[1::2]) / scale
 
-        # Notch from the hard placement blockage at the north-east corner
+        # Notch from the hard placement blockage at a corner of the die
         count, body = section(text, "BLOCKAGES")
         notches = []
         for match in re.finditer(r"-\s+PLACEMENT\s+(.*?)RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
@@ -73,10 +76,10 @@ def main():
             if "SOFT" in match.group(1) or "PARTIAL" in match.group(1):
                 continue
             x1, y1, x2, y2 = (int(value) / scale for value in match.groups()[1:])
-            if x2 >= die_right and y2 >= die_top:
+            if (x1 <= die_left or x2 >= die_right) and (y1 <= die_bottom or y2 >= die_top):
                 notches.append((x1, y1, x2, y2))
         if len(notches) != 1:
-            raise ValueError(f"expected one hard placement blockage at the north-east corner, found {len(notches)}")
+            raise ValueError(f"expected one hard placement blockage at a corner of the die, found {len(notches)}")
         notch = notches[0]
         overlap = max(0.0, min(right, notch[2]) - max(left, notch[0])) * max(0.0, min(top, notch[3]) - max(bottom, notch[1]))
         core_area = (right - left) * (top - bottom)
@@ -99,6 +102,7 @@ def main():
     flavors = Counter()
     spare_flavors = Counter()
     spare_area = 0.0
+    hold_buffers = 0
     unknown = set()
     skipped = 0
     for name, master in components:
@@ -111,6 +115,8 @@ def main():
         if TAP.match(master):
             area["taps"] += sizes[master]
             continue
+        if name.lstrip("\\").startswith(options.hold_prefix):
+            hold_buffers += 1
         flavor = FLAVOR.search(master)
         if flavor:
             area["cells"] += sizes[master]
@@ -174,6 +180,12 @@ def main():
         print(f"layout shares: RVT {share['R']:.1f} % of cells {label} ({bound}): {'PASS' if verdict else 'FAIL'}")
         if not verdict:
             failures.append(f"RVT share {label}")
+
+    # Hold-repair buffers
+    verdict = hold_buffers <= options.max_hold_buffers
+    print(f"layout shares: {hold_buffers} hold-repair buffers (at most {options.max_hold_buffers}): {'PASS' if verdict else 'FAIL'}")
+    if not verdict:
+        failures.append("hold-repair buffers")
 
     print(f"layout shares: {'FAIL (' + ', '.join(failures) + ')' if failures else 'PASS'}")
     return 1 if failures else 0
