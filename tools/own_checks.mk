@@ -24,6 +24,8 @@ OWN_MAX_SLVT := 32
 # RVT comes only from the leakage recovery, which must reach 30% of cells
 OWN_RVT := --max-rvt 0
 OWN_RVT_RECOVERED := --min-rvt 30
+# Hold-repair buffers of the derivative layout's plan, on both layouts
+OWN_MAX_HOLD_BUFFERS := 4700
 
 # Core chains are cut to equal length at layout, and an ECO adds its registers to the nearest chain
 OWN_SCAN_SPREAD ?= 1
@@ -87,7 +89,7 @@ own-layout-shares:
 	$(call own_require,$(OWN_DEF) $(OWN_LEF))
 	$(PYTHON) scripts/layout_shares.py --def $(OWN_DEF) --lef $(OWN_LEF) \
 		--target $(OWN_UTILIZATION) --tolerance $(OWN_UTILIZATION_TOLERANCE) \
-		--max-slvt $(OWN_MAX_SLVT) $(OWN_RVT)
+		--max-slvt $(OWN_MAX_SLVT) $(OWN_RVT) --max-hold-buffers $(OWN_MAX_HOLD_BUFFERS)
 
 # Clock insertion delay and skew at each corner in mode func, and clock slew in every mode
 own-clock-tree:
@@ -138,6 +140,7 @@ own-checks-bad: $(OWN_CELLS)
 	$(PYTHON) scripts/bad_inputs.py drop-rows --share 0.6 $(OWN_DEF) $(OWN_BAD)/scone_kdt_rows.def
 	$(call own_expect_fail,layout_shares_rows,$(OWN_MAKE) own-layout-shares OWN_DEF=$(OWN_BAD)/scone_kdt_rows.def)
 	$(call own_expect_fail,layout_shares_missing,$(OWN_MAKE) own-layout-shares OWN_DEF=$(OWN_BAD)/none.def)
+	$(call own_expect_fail,layout_shares_hold,$(OWN_MAKE) own-layout-shares OWN_MAX_HOLD_BUFFERS=0)
 	@cp constraints/scone_kdt_common.sdc $(OWN_BAD)/scone_kdt_common.sdc
 	@{ cat constraints/scone_kdt_func.sdc; echo; echo 'set_max_transition 20 -clock_path [all_clocks]'; } \
 		> $(OWN_BAD)/scone_kdt_func.sdc
