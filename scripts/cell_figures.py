@@ -24,13 +24,15 @@ def read_groups(path):
     return cells
 
 
-def read_power(path):
-    """Total power of each instance in W, from sign-off's instance table."""
+def read_power(path, name="total_w"):
+    """One power column of each instance in W, total power unless named, from sign-off's instance table."""
     lines = path.read_text().splitlines()
     header = lines[0].split("\t") if lines else []
-    if header[:2] != ["instance", "cell"] or "total_w" not in header:
+    if header[:2] != ["instance", "cell"]:
         raise ValueError(f"{path}: not an instance power table")
-    column = header.index("total_w")
+    if name not in header:
+        raise ValueError(f"{path}: no column {name}")
+    column = header.index(name)
     power = {}
     for number, line in enumerate(lines[1:], 2):
         fields = line.split("\t")
