@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
-"""Figures of the layouts of two releases, side by side."""
+"""Figures of the layouts of several releases, side by side."""
 
 import argparse
 import json
 import math
 import os
+import re
 import subprocess
 import sys
 import textwrap
@@ -12,10 +13,17 @@ from collections import Counter
 from pathlib import Path
 
 import cell_figures
+import def_figures
 import vt_counts
+import worst_paths
 
 SCRIPTS = Path(__file__).resolve().parent
 CORNERS = ("SS", "FF")
+HOLD_CORNERS = ("SS", "TT", "FF")
+MODES = ("func", "shift")
+CLOCKS = ("clk", "ring_clk")
+LAYERS = tuple(f"M{number}" for number in range(1, 8))
+PATH_CLASSES = tuple(name for name, _, _ in worst_paths.CLASSES) + ("other",)
 
 
 class FigureError(Exception):
@@ -26,14 +34,20 @@ def progress(text):
     print(f"release figures: {text}", flush=True)
 
 
-def figure(report, path, name):
-    """One number from sign-off's report, which must be there and above zero."""
+def signed_figure(report, path, name):
+    """One number from sign-off's report, which must be there."""
     value = report.get("figures", {}).get(name)
     if isinstance(value, bool) or not isinstance(value, (int, float)) or not math.isfinite(value):
         raise FigureError(f"{path}: no figure {name}")
+    return float(value)
+
+
+def figure(report, path, name):
+    """One number from sign-off's report, which must be there and above zero."""
+    value = signed_figure(report, path, name)
     if value <= 0:
         raise FigureError(f"{path}: figure {name} is {value}, not above zero")
-    return float(value)
+    return value
 
 
 def run_script(command, script, environment, log):
@@ -45,40 +59,73 @@ def run_script(command, script, environment, log):
         raise FigureError(f"{script} failed with status {result.returncode}, log in {log}")
 
 
-def read_arrivals(path, period_ps):
-    """Midway arrival of the early and late clock at each register, in ps."""
-    lines = path.read_text().splitlines()
-    fields = lines[0].split("\t") if lines else []
-    try:
-        constrained = float(fields[1]) if len(fields) == 2 and fields[0] == "period" else None
-    except ValueError:
-        constrained = None
-    if constrained is None:
-        raise FigureError(f"{path}: no clock period on the first line")
-    if abs(constrained - period_ps) > 0.05:
-        raise FigureError(f"{path}: the constraints give clk a period of {constrained:g} ps and sign-off {period_ps:g} ps, "
-                          f"so they are not this release's")
-    arrivals = []
-    for number, line in enumerate(lines[1:], 2):
+def read_arrivals(path, periods):
+    """Midway arrival of the early and late clock at each register of each clock, in ps."""
+    constrained = {}
+    arrivals = {clock: [] for clock in CLOCKS}
+    seen = set()
+    for number, line in enumerate(path.read_text().splitlines(), 1):
         fields = line.split("\t")
         try:
-            early, late = float(fields[1]), float(fields[2])
+            if fields[0] == "period" and len(fields) == 3:
+                constrained[fields[1]] = float(fields[2])
+                continue
+            early, late = float(fields[2]), float(fields[3])
         except (IndexError, ValueError):
             raise FigureError(f"{path}:{number}: unexpected line: {line}")
-        if len(fields) != 3 or not (0 <= early <= late < 1e6):
+        if len(fields) != 4 or fields[0] not in arrivals or not (0 <= early <= late < 1e6):
             raise FigureError(f"{path}:{number}: no clock arrival: {line}")
-        arrivals.append((early + late) / 2)
-    if not arrivals:
-        raise FigureError(f"{path}: no register clock pins")
+        if fields[1] in seen:
+            raise FigureError(f"{path}:{number}: {fields[1]} is on two clocks")
+        seen.add(fields[1])
+        arrivals[fields[0]].append((early + late) / 2)
+    for clock in CLOCKS:
+        if clock not in constrained:
+            raise FigureError(f"{path}: no period of {clock}")
+        if abs(constrained[clock] - periods[clock]) > 0.05:
+            raise FigureError(f"{path}: the constraints give {clock} a period of {constrained[clock]:g} ps and sign-off "
+                              f"{periods[clock]:g} ps, so they are not this release's")
+        if not arrivals[clock]:
+            raise FigureError(f"{path}: no register clock pins of {clock}")
     return arrivals
+
+
+def read_ir(report, path):
+    """The rail with the largest drop, from the items of sign-off's IR check."""
+    drops = {}
+    for item in report.get("checks", {}).get("ir", {}).get("items", []):
+        name, text = item.get("name", ""), item.get("text", "")
+        match = re.match(r"([\d.]+) %", text)
+        if name.startswith("drop/") and match:
+            drops[name.split("/", 1)[1]] = float(match.group(1))
+    if not drops:
+        raise FigureError(f"{path}: no drop of any rail in the IR check")
+    return max(drops, key=drops.get)
+
+
+def read_traces(path, classes):
+    """Slack and nets of each traced path, by class."""
+    traces = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split("\t")
+        try:
+            traces[fields[0]] = (float(fields[1]), fields[2:])
+        except (IndexError, ValueError):
+            raise FigureError(f"{path}:{number}: unexpected line: {line}")
+    missing = sorted(set(classes) - set(traces))
+    if missing:
+        raise FigureError(f"{path}: no traced path of {', '.join(missing)}")
+    return traces
 
 
 def measure(label, def_path, signoff, sdc, work, command):
     """Every figure of one layout."""
     report_path = signoff / "report.json"
     power_path = signoff / "power" / "instances.tsv"
+    setup_path = signoff / "timing" / "func" / "SS" / "sta.tsv"
     spefs = {corner: signoff / "parasitics" / f"{corner}.spef" for corner in CORNERS}
-    missing = [str(path) for path in (def_path, sdc, report_path, power_path, *spefs.values()) if not path.is_file()]
+    missing = [str(path) for path in (def_path, sdc, report_path, power_path, setup_path, *spefs.values())
+               if not path.is_file()]
     if missing:
         raise FigureError(f"missing {', '.join(missing)}")
     work.mkdir(parents=True, exist_ok=True)
@@ -91,9 +138,7 @@ def measure(label, def_path, signoff, sdc, work, command):
     except ValueError as error:
         raise FigureError(f"{report_path}: not JSON ({error})")
     period = figure(report, report_path, "period_clk_ns")
-    slack = report.get("figures", {}).get("setup_slack_func_SS_ns")
-    if isinstance(slack, bool) or not isinstance(slack, (int, float)):
-        raise FigureError(f"{report_path}: no figure setup_slack_func_SS_ns")
+    slack = signed_figure(report, report_path, "setup_slack_func_SS_ns")
     cycles = figure(report, report_path, "bench_cycles_per_visit")
     power = figure(report, report_path, "power_mw")
     figures["period"] = period * 1e3
@@ -105,8 +150,21 @@ def measure(label, def_path, signoff, sdc, work, command):
     figures["visits"] = 1e3 / period / cycles
     figures["energy"] = power * period * cycles
     figures["area"] = figure(report, report_path, "cell_area_um2")
+    figures["macro_area"] = figure(report, report_path, "macro_area_um2")
+    figures["ir_pct"] = figure(report, report_path, "ir_drop_pct")
+    figures["ir_mv"] = figure(report, report_path, "ir_drop_mv")
+    figures["ir_rail"] = read_ir(report, report_path)
 
-    # Cell groups and standard-cell power
+    # Hold slack, worst of both modes at each corner
+    figures["hold"] = {}
+    for corner in HOLD_CORNERS:
+        names = [f"hold_slack_{mode}_{corner}_ns" for mode in MODES]
+        if corner == "TT" and not all(name in report.get("figures", {}) for name in names):
+            continue
+        figures["hold"][corner] = min(signed_figure(report, report_path, name) for name in names) * 1e3
+    figures["hold_worst"] = min(figures["hold"][corner] for corner in CORNERS)
+
+    # Cell groups, standard-cell power and leakage
     progress(f"{label}: cell groups of {def_path}")
     groups_path = work / "groups.tsv"
     run_script(command, "cell_groups.tcl", {"GROUPS_DEF": str(def_path), "GROUPS_OUT": str(groups_path)},
@@ -114,6 +172,7 @@ def measure(label, def_path, signoff, sdc, work, command):
     try:
         cells = cell_figures.read_groups(groups_path)
         instances = cell_figures.read_power(power_path)
+        leakages = cell_figures.read_power(power_path, "leakage_w")
     except (OSError, ValueError) as error:
         raise FigureError(str(error))
     if set(cells) != set(instances):
@@ -131,8 +190,17 @@ def measure(label, def_path, signoff, sdc, work, command):
     progress(f"{label}: standard cells {figures['cell_power']:.3f} mW at TT, of which fill, tap and decap "
              f"{by_group['physical']:.3f} mW, macros {by_group['macro']:.3f} mW left out; sign-off's clock, "
              f"sequential and combinational power {parts:.3f} mW, power_mw {power:.3f} mW")
+    figures["cell_leakage"] = sum(leakages[name] for name, (group, _, _) in cells.items() if group != "macro") * 1e3
+    if "leakage_power_mw" in report.get("figures", {}):
+        figures["leakage"] = figure(report, report_path, "leakage_power_mw")
+        figures["leakage_source"] = "report"
+    else:
+        figures["leakage"] = sum(leakages.values()) * 1e3
+        figures["leakage_source"] = "instances"
+        progress(f"{label}: {report_path} has no leakage_power_mw, so leakage is summed over {power_path}")
+    progress(f"{label}: leakage {figures['leakage']:.4f} mW, of which standard cells {figures['cell_leakage']:.4f} mW")
 
-    # Vt shares
+    # Vt shares, with and without the spare cells
     progress(f"{label}: Vt counts of {def_path}")
     try:
         design = vt_counts.count(str(def_path), {"u_core"})
@@ -142,24 +210,75 @@ def measure(label, def_path, signoff, sdc, work, command):
     total = sum(flavors.values())
     if total != figure(report, report_path, "placed_cells"):
         raise FigureError(f"{def_path} holds {total} standard cells and sign-off placed {report['figures']['placed_cells']}")
+    working = flavors - design["units"].get(vt_counts.SPARES, Counter())
     figures["cells"] = total
-    figures["slvt"] = 100 * flavors["SL"] / total
-    figures["rvt"] = 100 * flavors["R"] / total
+    figures["spares"] = total - sum(working.values())
+    for code, name in vt_counts.FLAVORS:
+        figures[name] = 100 * flavors[code] / total
+        figures[f"{name}_working"] = 100 * working[code] / sum(working.values())
+
+    # Outline, notch and wire by layer
+    progress(f"{label}: outline and wires of {def_path}")
+    try:
+        layout = def_figures.read_layout(def_path)
+        shape = def_figures.outline(layout)
+    except def_figures.LayoutError as error:
+        raise FigureError(str(error))
+    figures["notch_corner"] = shape["notch_corner"]
+    figures["core_area"] = shape["core_area"]
+    figures["l_area"] = shape["core_area"] - shape["notch_area"]
+    figures["utilization"] = 100 * (figures["area"] + figures["macro_area"]) / figures["l_area"]
+    lengths = def_figures.layer_lengths(layout)
+    figures["wire"] = {layer: lengths.get(layer, 0.0) for layer in LAYERS}
+    figures["wire_total"] = sum(lengths.values())
+    progress(f"{label}: core {shape['core_area']:,.1f} um2 (sign-off's {figure(report, report_path, 'core_area_um2'):,.1f}), "
+             f"notch at the {shape['notch_corner']} corner from the {shape['notch_source']} over "
+             f"({shape['notch'][0]:.3f}, {shape['notch'][1]:.3f}) to ({shape['notch'][2]:.3f}, {shape['notch'][3]:.3f}), "
+             f"{shape['notch_area']:,.1f} um2 inside the core")
+    progress(f"{label}: {figures['wire_total']:,.1f} um of routed wire on {len(layout['wires'])} nets "
+             f"(sign-off's wire_length_um {figure(report, report_path, 'wire_length_um'):,.1f})")
 
     # Clock arrivals at each corner
+    periods = {clock: figure(report, report_path, f"period_{clock}_ns") * 1e3 for clock in CLOCKS}
+    figures["clocks"] = {clock: {} for clock in CLOCKS}
     for corner in CORNERS:
         progress(f"{label}: clock arrivals at {corner} with {spefs[corner]}")
         arrivals_path = work / f"arrivals_{corner}.tsv"
         environment = {"ARRIVALS_CORNER": corner.lower(), "ARRIVALS_DEF": str(def_path), "ARRIVALS_SPEF": str(spefs[corner]),
                        "ARRIVALS_SDC": str(sdc), "ARRIVALS_OUT": str(arrivals_path)}
         run_script(command, "clock_arrivals.tcl", environment, work / f"arrivals_{corner}.log")
-        arrivals = read_arrivals(arrivals_path, figures["period"])
-        mean = sum(arrivals) / len(arrivals)
-        signoff_mean = figure(report, report_path, f"clock_arrival_clk_func_{corner}_ns") * 1e3
-        figures[corner] = {"registers": len(arrivals), "min": min(arrivals), "mean": mean, "max": max(arrivals),
-                           "skew": max(arrivals) - min(arrivals), "signoff": signoff_mean}
-        progress(f"{label}: {len(arrivals)} registers at {corner}, mean arrival {mean:.1f} ps, "
-                 f"sign-off's {signoff_mean:.1f} ps ({mean - signoff_mean:+.1f}), skew {max(arrivals) - min(arrivals):.1f} ps")
+        for clock, arrivals in read_arrivals(arrivals_path, periods).items():
+            mean = sum(arrivals) / len(arrivals)
+            signoff_mean = figure(report, report_path, f"clock_arrival_{clock}_func_{corner}_ns") * 1e3
+            figures["clocks"][clock][corner] = {"registers": len(arrivals), "min": min(arrivals), "mean": mean,
+                                                "max": max(arrivals), "skew": max(arrivals) - min(arrivals),
+                                                "signoff": signoff_mean}
+            progress(f"{label}: {len(arrivals)} registers on {clock} at {corner}, mean arrival {mean:.1f} ps, "
+                     f"sign-off's {signoff_mean:.1f} ps ({mean - signoff_mean:+.1f}), skew {max(arrivals) - min(arrivals):.1f} ps")
+
+    # Worst setup path of each class and the wire along it
+    progress(f"{label}: worst setup path of each class in {setup_path}")
+    try:
+        worst = worst_paths.worst_by_class(worst_paths.read_slacks(setup_path, "max"))
+    except (OSError, ValueError, IndexError) as error:
+        raise FigureError(f"{setup_path}: {error}")
+    pairs_path, traces_path = work / "paths.tsv", work / "path_nets.tsv"
+    pairs_path.write_text("".join(f"{name}\t{startpoint}\t{endpoint}\n" for name, (_, endpoint, startpoint) in worst.items()))
+    environment = {"TRACE_DEF": str(def_path), "TRACE_SPEF": str(spefs["SS"]), "TRACE_SDC": str(sdc),
+                   "TRACE_PATHS": str(pairs_path), "TRACE_OUT": str(traces_path)}
+    run_script(command, "path_nets.tcl", environment, work / "path_nets.log")
+    traces = read_traces(traces_path, worst)
+    figures["paths"] = {}
+    for name, (slack_ps, endpoint, startpoint) in worst.items():
+        traced, nets = traces[name]
+        unknown = [net for net in nets if def_figures.net_name(net) not in layout["wires"]]
+        if unknown or not nets:
+            raise FigureError(f"{traces_path}: the path of {name} has {len(unknown)} nets that {def_path} does not route"
+                              + (f", first {unknown[0]}" if unknown else ", and no nets"))
+        length = sum(sum(layout["wires"][def_figures.net_name(net)].values()) for net in nets) / layout["scale"]
+        figures["paths"][name] = {"slack": slack_ps, "wire": length}
+        progress(f"{label}: {name}: {slack_ps:.1f} ps from {startpoint} to {endpoint}, {len(nets)} nets, "
+                 f"{length:.1f} um, the router's slack {traced:.1f} ps")
     return figures
 
 
@@ -170,47 +289,97 @@ def table(layouts):
         ("setup slack in func at SS, ps", ("slack",), "{:.1f}"),
         ("shortest period at SS, ps", ("shortest",), "{:.1f}"),
         ("fastest clock at SS, GHz", ("fastest",), "{:.3f}"),
+        ("hold slack, worst at SS and FF, ps", ("hold_worst",), "{:.1f}"),
+    ]
+    for corner in HOLD_CORNERS:
+        if all(corner in figures["hold"] for _, figures in layouts):
+            rows.append((f"hold slack at {corner}, ps", ("hold", corner), "{:.1f}"))
+    rows += [
         ("sign-off power_mw, mW", ("power",), "{:.3f}"),
         ("standard-cell power at TT, mW", ("cell_power",), "{:.3f}"),
+        ("leakage power at TT, mW", ("leakage",), "{:.4f}"),
+        ("standard-cell leakage at TT, mW", ("cell_leakage",), "{:.4f}"),
         ("cycles per node visit", ("cycles",), "{:.4f}"),
         ("node visits, millions per s", ("visits",), "{:,.1f}"),
         ("standard-cell energy per visit, pJ", ("cell_energy",), "{:.3f}"),
         ("power_mw energy per visit, pJ", ("energy",), "{:.3f}"),
         ("standard-cell area, um2", ("area",), "{:,.1f}"),
+        ("macro area, um2", ("macro_area",), "{:,.1f}"),
+        ("notch corner", ("notch_corner",), "{}"),
+        ("core area less the notch, um2", ("l_area",), "{:,.1f}"),
+        ("utilization of the L, %", ("utilization",), "{:.1f}"),
         ("hold buffers", ("holds",), "{:,}"),
         ("standard cells", ("cells",), "{:,}"),
-        ("SLVT share of cells, %", ("slvt",), "{:.1f}"),
-        ("RVT share of cells, %", ("rvt",), "{:.1f}"),
+        ("spare cells", ("spares",), "{:,}"),
+        ("SLVT share of cells, %", ("SLVT",), "{:.1f}"),
+        ("LVT share of cells, %", ("LVT",), "{:.1f}"),
+        ("RVT share of cells, %", ("RVT",), "{:.1f}"),
+        ("SLVT share without spares, %", ("SLVT_working",), "{:.1f}"),
+        ("LVT share without spares, %", ("LVT_working",), "{:.1f}"),
+        ("RVT share without spares, %", ("RVT_working",), "{:.1f}"),
     ]
-    for corner in CORNERS:
-        rows += [
-            (f"registers on clk at {corner}", (corner, "registers"), "{:,}"),
-            (f"clock arrival at {corner}, min, ps", (corner, "min"), "{:.1f}"),
-            (f"clock arrival at {corner}, mean, ps", (corner, "mean"), "{:.1f}"),
-            (f"clock arrival at {corner}, max, ps", (corner, "max"), "{:.1f}"),
-            (f"register clock skew at {corner}, ps", (corner, "skew"), "{:.1f}"),
-            (f"sign-off mean arrival at {corner}, ps", (corner, "signoff"), "{:.1f}"),
-        ]
+    rows += [(f"routed wire on {layer}, um", ("wire", layer), "{:,.1f}") for layer in LAYERS]
+    rows += [
+        ("routed wire, all layers, um", ("wire_total",), "{:,.1f}"),
+        ("IR drop, worst rail", ("ir_rail",), "{}"),
+        ("IR drop of the worst rail, %", ("ir_pct",), "{:.3f}"),
+        ("IR drop of the worst rail, mV", ("ir_mv",), "{:.2f}"),
+    ]
+    for clock in CLOCKS:
+        for corner in CORNERS:
+            key = ("clocks", clock, corner)
+            rows += [
+                (f"registers on {clock} at {corner}", key + ("registers",), "{:,}"),
+                (f"{clock} arrival at {corner}, min, ps", key + ("min",), "{:.1f}"),
+                (f"{clock} arrival at {corner}, mean, ps", key + ("mean",), "{:.1f}"),
+                (f"{clock} arrival at {corner}, max, ps", key + ("max",), "{:.1f}"),
+                (f"{clock} register skew at {corner}, ps", key + ("skew",), "{:.1f}"),
+                (f"sign-off {clock} mean arrival at {corner}, ps", key + ("signoff",), "{:.1f}"),
+            ]
+    for name in PATH_CLASSES:
+        rows += [(f"setup slack, {name}, ps", ("paths", name, "slack"), "{:.1f}"),
+                 (f"path wire, {name}, um", ("paths", name, "wire"), "{:,.1f}")]
 
-    def value(figures, key):
+    # Only a path class can be empty
+    def value(figures, key, spec):
+        if key[0] == "paths" and key[1] not in figures["paths"]:
+            return "none"
         for part in key:
             figures = figures[part]
-        return figures
+        return spec.format(figures)
 
     width = max(len(row[0]) for row in rows)
     column = max(12, *(len(label) for label, _ in layouts))
     rule = "=" * width + "".join("  " + "=" * column for _ in layouts)
     lines = [rule, f"{'figure':<{width}}" + "".join(f"  {label:>{column}}" for label, _ in layouts), rule]
     for title, key, spec in rows:
-        lines.append(f"{title:<{width}}" + "".join(f"  {spec.format(value(figures, key)):>{column}}" for _, figures in layouts))
+        lines.append(f"{title:<{width}}" + "".join(f"  {value(figures, key, spec):>{column}}" for _, figures in layouts))
     lines.append(rule)
-    lines += [""] + textwrap.wrap("The shortest period is the signed-off period less sign-off's setup slack in mode func at SS "
-              "(setup_slack_func_SS_ns). Standard-cell power is sign-off's instance power on the workload at TT "
-              "without the SRAM macros, and fill, tap and decap cells count with what they carry. Energy per visit "
-              "is a power times the signed-off period times the cycles per visit. A clock arrival is midway "
-              "between the early and the late arrival, as sign-off takes it, at every rising-edge register of clk "
-              "in mode func with sign-off's parasitics.", 100)
-    return "\n".join(lines) + "\n"
+
+    # Explain the figures
+    summed = [label for label, figures in layouts if figures["leakage_source"] == "instances"]
+    notes = [
+        "The shortest period is the signed-off period less sign-off's setup slack in mode func at SS "
+        "(setup_slack_func_SS_ns). Each hold slack is the worse of modes func and shift. Standard-cell power is "
+        "sign-off's instance power on the workload at TT without the SRAM macros, and fill, tap and decap cells "
+        "count with what they carry. Leakage power is sign-off's leakage_power_mw, SRAM macros included"
+        + (f", except for {', '.join(summed)}, whose leakage is summed over power/instances.tsv. " if summed else ". ")
+        + "Energy per visit is a power times the signed-off period times the cycles per visit.",
+        "The utilization of the L is sign-off's standard-cell and macro area over the core less the notch. The core "
+        "is the box of the DEF's rows, and the notch is the placement blockage, or failing that the routing "
+        "obstruction, that holds a corner of the die. Spare cells are the instances named spare_*. Routed wire "
+        "is the length of the signal nets' wires in the DEF, vias left out.",
+        "A clock arrival is midway between the early and the late arrival, as sign-off takes it, at every "
+        "rising-edge register of the clock in mode func with sign-off's parasitics, and the skew is the spread "
+        "of these arrivals.",
+        "The worst setup path of a class is the worst of sign-off's endpoints in mode func at SS whose path falls "
+        "in it, by the classes of worst_paths.py, and none means that no endpoint's worst path does. Its wire is "
+        "the whole routed length of every net that the path drives, branches to other loads included.",
+    ]
+    lines.append("")
+    for note in notes:
+        lines += textwrap.wrap(note, 100) + [""]
+    return "\n".join(lines)
 
 
 def main():
