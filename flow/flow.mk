@@ -174,7 +174,7 @@ REFERENCE_SDC_DIR = $(RELEASE_FIGURES_DIR)/reference_constraints
 
 .PHONY: release-figures
 
-release-figures: scripts/release_figures.py scripts/clock_arrivals.tcl scripts/cell_groups.tcl
+release-figures: scripts/release_figures.py scripts/def_figures.py scripts/clock_arrivals.tcl scripts/cell_groups.tcl scripts/path_nets.tcl
 	@test -n "$(REFERENCE_BUILD)" -a -n "$(REFERENCE_COMMIT)" || { echo "release figures: give REFERENCE_BUILD and REFERENCE_COMMIT, the build folder and commit of the earlier release"; exit 1; }
 	@mkdir -p $(REFERENCE_SDC_DIR)
 	git show $(REFERENCE_COMMIT):constraints/scone_kdt_func.sdc > $(REFERENCE_SDC_DIR)/scone_kdt_func.sdc
@@ -188,6 +188,30 @@ release-figures: scripts/release_figures.py scripts/clock_arrivals.tcl scripts/c
 			$(RELEASE_BUILD)/signoff/scone_kdt $(RELEASE_SDC) \
 		--layout "$(RELEASE_LABEL) recovery" $(RELEASE_BUILD)/layout_recovery/scone_kdt.def \
 			$(RELEASE_BUILD)/signoff/scone_kdt_recovery $(RELEASE_SDC) \
+		-- env $(LAYOUT_ENV) $(LAYOUT_TOOL)
+
+# Figures of release 2.3 as shipped and release 3.0 closed and recovered, all timed with this
+# release's functional constraints
+SHIPPED_2_3_LABEL ?= 2.3 shipped
+SHIPPED_2_3_DEF ?= build/layout_2_3/scone_kdt.def
+SHIPPED_2_3_SIGNOFF ?= build/signoff/scone_kdt_metal_eco
+CLOSED_3_0_LABEL ?= 3.0 closed
+CLOSED_3_0_DEF ?= build/layout/scone_kdt.def
+CLOSED_3_0_SIGNOFF ?= build/signoff/scone_kdt
+RECOVERED_3_0_LABEL ?= 3.0 recovered
+RECOVERED_3_0_DEF ?= build/layout_recovery/scone_kdt.def
+RECOVERED_3_0_SIGNOFF ?= build/signoff/scone_kdt_recovery
+FIGURES_3_0_SDC ?= constraints/scone_kdt_func.sdc
+FIGURES_3_0_DIR ?= build/release_figures_3_0
+
+.PHONY: release-figures-3-0
+
+release-figures-3-0: scripts/release_figures.py scripts/def_figures.py scripts/clock_arrivals.tcl scripts/cell_groups.tcl scripts/path_nets.tcl
+	@mkdir -p $(FIGURES_3_0_DIR)
+	$(PYTHON) scripts/release_figures.py --work $(FIGURES_3_0_DIR) --output $(FIGURES_3_0_DIR)/release_figures.rst \
+		--layout "$(SHIPPED_2_3_LABEL)" $(SHIPPED_2_3_DEF) $(SHIPPED_2_3_SIGNOFF) $(FIGURES_3_0_SDC) \
+		--layout "$(CLOSED_3_0_LABEL)" $(CLOSED_3_0_DEF) $(CLOSED_3_0_SIGNOFF) $(FIGURES_3_0_SDC) \
+		--layout "$(RECOVERED_3_0_LABEL)" $(RECOVERED_3_0_DEF) $(RECOVERED_3_0_SIGNOFF) $(FIGURES_3_0_SDC) \
 		-- env $(LAYOUT_ENV) $(LAYOUT_TOOL)
 
 # Sign-off's failing endpoints by path class, with each class's worst path traced on the layout.
