@@ -1,17 +1,20 @@
 include = "signoff/scone_kdt.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "build/layout"
+
 [files]
 synth = "build/synth/scone_kdt.v"
-def = "build/layout/scone_kdt.def"
-gds = "build/layout/scone_kdt.gds"
+def = "$layout/scone_kdt.def"
+gds = "$layout/scone_kdt.gds"
 
-# Release 2.2 lays the RTL of release 2.1 out again with spare cells. The chip keeps the abstract
-# of 2.1's shipped layout, which the functional ECO stage rebuilds.
+# Release 3.0 lays release 2.3's design out again in the second chip's outline. Every mask is
+# new, but the chip's netlist instantiates the block with 2.3's port list.
 [frozen]
-start = "build/layout_eco/scone_kdt.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the layout with spare cells is new, but its ports, pins, pin order and outline must equal those of release 2.1's shipped layout so that the chip's floorplan and routing to the block stand"
+start = "build/layout_2_3/scone_kdt.def"
+keep = ["ports"]
+reason = "the derivative's outline, pins and layout are new, but its port list must equal that of release 2.3's shipped layout, which both chips instantiate"
 
 [[mode]]
 name = "func"
