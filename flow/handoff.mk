@@ -1,10 +1,8 @@
 # Hand-off views of scone_kdt
 
-# The shipped layout is release 2.3's metal-only change on the leakage recovery of release 2.2's
-# layout with spare cells, rebuilt from its release commit (eco/release_2_3.mk), whose closed
-# design is the one before the recovery.
-HANDOFF_SOURCE_DIR ?= $(ECO_2_3_LAYOUT)
-HANDOFF_CLOSED_DEF ?= $(ECO_2_3_BASE_DIR)/build/layout/scone_kdt.def
+# The shipped layout of release 3.0 is the leakage recovery of its closed layout.
+HANDOFF_SOURCE_DIR ?= $(RECOVERY_DIR)
+HANDOFF_CLOSED_DEF ?= $(LAYOUT_DIR)/scone_kdt.def
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_MODES := func shift
@@ -45,6 +43,7 @@ HANDOFF_VIEW_CHECKS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HAN
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_MODES:%=$(HANDOFF_WORK)/sdc_check_%.txt) $(HANDOFF_WORK)/bad_views.txt \
 		$(HANDOFF_VIEW_CHECKS) $(HANDOFF_WORK)/bad_view_check.txt $(HANDOFF_WORK)/release_views.txt \
+		$(HANDOFF_WORK)/bad_release_views.txt \
 		$(HANDOFF_WORK)/gds_layers.txt
 	@cat $(HANDOFF_VIEW_CHECKS)
 	@echo "handoff: views of $(HANDOFF_SOURCE_DIR) in $(HANDOFF_DIR)"
@@ -160,14 +159,16 @@ $(HANDOFF_WORK)/bad_view_check.txt: scripts/view_check.py $(HANDOFF_WORK)/port_s
 	grep -E '^(FAIL|view check)' $@.log | tail -4 > $@
 	@echo "handoff: view check fails on the FF view taken for the SS one, as it must"
 
-# Compare the views with those of release 2.2, built from its shipped layout (the leakage
-# recovery) by these same rules
-# The abstract and the pins must stay as they were; every table that moves is listed. Release
-# 2.1's views come from HANDOFF_EARLIER_SOURCE=$(ECO_DIR) with HANDOFF_EARLIER_CLOSED set to
-# $(ECO_BASE_DIR)/build/layout/scone_kdt.def.
-HANDOFF_EARLIER_DIR ?= build/handoff_2_2
-HANDOFF_EARLIER_SOURCE ?= $(ECO_2_3_BASE_LAYOUT)
+# Compare the views with those of release 2.3, the first chip's, built from its shipped layout
+# (the metal-only change on release 2.2's recovery) by these same rules
+# The outline is new, so the size and every pin's edge and place are listed, and only the port
+# list must stay; every table that moves is listed. Release 2.2's views come from
+# HANDOFF_EARLIER_SOURCE=$(ECO_2_3_BASE_LAYOUT) with HANDOFF_EARLIER_DIR=build/handoff_2_2 and
+# HANDOFF_COMPARE_FLAGS empty.
+HANDOFF_EARLIER_DIR ?= build/handoff_2_3
+HANDOFF_EARLIER_SOURCE ?= $(ECO_2_3_LAYOUT)
 HANDOFF_EARLIER_CLOSED ?= $(ECO_2_3_BASE_DIR)/build/layout/scone_kdt.def
+HANDOFF_COMPARE_FLAGS ?= --new-outline
 $(HANDOFF_EARLIER_DIR)/views.txt $(HANDOFF_EARLIER_DIR)/scone_kdt.gds &: $(HANDOFF_EARLIER_SOURCE)/10_final.odb
 	@echo "handoff: views of $(HANDOFF_EARLIER_SOURCE) (log in $(HANDOFF_EARLIER_DIR).log)"
 	$(MAKE) HANDOFF_SOURCE_DIR=$(HANDOFF_EARLIER_SOURCE) HANDOFF_DIR=$(HANDOFF_EARLIER_DIR) HANDOFF_EARLIER_DIR=none \
@@ -176,19 +177,33 @@ $(HANDOFF_EARLIER_DIR)/views.txt $(HANDOFF_EARLIER_DIR)/scone_kdt.gds &: $(HANDO
 
 $(HANDOFF_WORK)/release_views.txt: scripts/compare_views.py $(HANDOFF_EARLIER_DIR)/views.txt $(HANDOFF_DIR)/views.txt
 	@mkdir -p $(HANDOFF_WORK)
-	$(PYTHON) scripts/compare_views.py --earlier $(HANDOFF_EARLIER_DIR) --later $(HANDOFF_DIR) \
+	$(PYTHON) scripts/compare_views.py --earlier $(HANDOFF_EARLIER_DIR) --later $(HANDOFF_DIR) $(HANDOFF_COMPARE_FLAGS) \
 		--views $(notdir $(HANDOFF_LIBS)) --limit 200 --output $@.new
 	mv $@.new $@
 
+# Show the comparison failing on an abstract that has lost a port
+$(HANDOFF_WORK)/bad_release_views.txt: scripts/compare_views.py $(HANDOFF_WORK)/release_views.txt
+	@mkdir -p $(HANDOFF_WORK)/bad_release
+	cp $(HANDOFF_LIBS) $(HANDOFF_WORK)/bad_release/
+	sed 's/\bscan_en\b/scan_enable/' $(HANDOFF_DIR)/scone_kdt.lef > $(HANDOFF_WORK)/bad_release/scone_kdt.lef
+	@if $(PYTHON) scripts/compare_views.py --earlier $(HANDOFF_EARLIER_DIR) --later $(HANDOFF_WORK)/bad_release \
+		$(HANDOFF_COMPARE_FLAGS) --views $(notdir $(HANDOFF_LIBS)) --output $(HANDOFF_WORK)/bad_release/views.txt \
+		> $(HANDOFF_WORK)/bad_release/log.txt 2>&1; then echo "compare views passed an abstract without scan_en"; exit 1; fi
+	@grep -q '^FAIL: abstract: port scan_en is gone' $(HANDOFF_WORK)/bad_release/log.txt \
+		|| { echo "compare views failed for another reason:"; tail -5 $(HANDOFF_WORK)/bad_release/log.txt; exit 1; }
+	grep '^FAIL' $(HANDOFF_WORK)/bad_release/log.txt > $@
+	@echo "handoff: the view comparison fails on an abstract without scan_en, as it must"
+
 # Compare the GDS with the earlier release's layer by layer
-# A metal-only change must leave every base layer as it was, so any difference on one stops the
-# hand-off. The report lists every layer with its shapes, area and XOR area.
-HANDOFF_BASE_LAYERS ?= well,fin,Gate,GCut,Active,Nselect,Pselect,LIG,LISD,V0,SDT,SLVT,LVT,BOUNDARY
+# The report lists every layer with its shapes, area and XOR area. For a metal-only change,
+# HANDOFF_BASE_LAYERS names the base layers, and a difference on one of them stops the hand-off.
+# Every mask of release 3.0 is new, so none is named.
+HANDOFF_BASE_LAYERS ?=
 $(HANDOFF_WORK)/gds_layers.txt: scripts/compare_gds.py $(HANDOFF_EARLIER_DIR)/scone_kdt.gds $(HANDOFF_DIR)/scone_kdt.gds
 	@mkdir -p $(HANDOFF_WORK)
 	@echo "handoff: GDS layers against $(HANDOFF_EARLIER_DIR) (log in $(HANDOFF_WORK)/gds_layers.log)"
 	@$(PYTHON_EXE) scripts/compare_gds.py $(HANDOFF_EARLIER_DIR)/scone_kdt.gds $(HANDOFF_DIR)/scone_kdt.gds --top scone_kdt \
-		--expect-same $(HANDOFF_BASE_LAYERS) --threads 4 --report $@.new > $(HANDOFF_WORK)/gds_layers.log 2>&1 \
+		$(if $(HANDOFF_BASE_LAYERS),--expect-same $(HANDOFF_BASE_LAYERS)) --threads 4 --report $@.new > $(HANDOFF_WORK)/gds_layers.log 2>&1 \
 		|| { tail -5 $(HANDOFF_WORK)/gds_layers.log; exit 1; }
 	mv $@.new $@
 	@grep -E '^layers (that differ|the same):' $@

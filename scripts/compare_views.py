@@ -2,7 +2,9 @@
 """Hand-off views of one release against an earlier release's.
 
 The abstract's size and pins must be equal; its obstructions, which follow the block's own
-wires and cells, and the Liberty tables are listed where they differ."""
+wires and cells, and the Liberty tables are listed where they differ. For a layout in a new
+outline (--new-outline) only the port list must be equal, and the size and every pin's edge and
+place are listed against the earlier release's."""
 
 import argparse
 import sys
@@ -47,6 +49,37 @@ def compare_lef(earlier, later):
     return differences
 
 
+def compare_ports(earlier, later):
+    """Port names, directions and uses, which a new outline must keep."""
+    differences = []
+    earlier_pins, later_pins = earlier[1], later[1]
+    for name in sorted(set(earlier_pins) | set(later_pins)):
+        if name not in later_pins:
+            differences.append(f"port {name} is gone")
+        elif name not in earlier_pins:
+            differences.append(f"port {name} is new")
+        elif (earlier_pins[name]["direction"], earlier_pins[name]["use"]) != (later_pins[name]["direction"], later_pins[name]["use"]):
+            differences.append(f"port {name} differs in direction or use")
+    return differences
+
+
+def pin_places(abstract):
+    """Each signal pin's edge, its place along that edge from the west or south end, and its layer."""
+    width, height = abstract[0]["size"]
+    places = {}
+    for name, pin in abstract[1].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        if not pin["shapes"]:
+            raise ViewError(f"pin {name} has no shape")
+        layer, rect = pin["shapes"][0]
+        x, y = (rect[0] + rect[2]) / 2, (rect[1] + rect[3]) / 2
+        distances = {"west": x, "east": width - x, "south": y, "north": height - y}
+        edge = min(distances, key=distances.get)
+        places[name] = (edge, x if edge in ("north", "south") else y, layer)
+    return places
+
+
 def compare_obstructions(earlier, later):
     """Obstruction rectangles gone and new, layer by layer."""
     changes = []
@@ -65,6 +98,8 @@ def main():
     parser.add_argument("--views", nargs="+", required=True, help="Liberty views to compare, by file name")
     parser.add_argument("--tolerance", type=float, default=0.5, help="largest table change reported as equal (ps or fF)")
     parser.add_argument("--limit", type=int, default=40, help="changed tables listed per view, largest first")
+    parser.add_argument("--new-outline", action="store_true",
+                        help="the later layout has a new outline: list its size and pins, and keep only the port list")
     parser.add_argument("--output", required=True, type=Path)
     options = parser.parse_args()
 
@@ -79,12 +114,40 @@ def main():
         print(f"compare views: cannot read the abstracts: {error}")
         print("compare views: FAIL")
         return 1
-    lef_differences = compare_lef(earlier_lef, later_lef)
-    if lef_differences:
-        failed = True
-        lines += [f"FAIL: abstract: {difference}" for difference in lef_differences]
+    pin_lines = []
+    if options.new_outline:
+        port_differences = compare_ports(earlier_lef, later_lef)
+        if port_differences:
+            failed = True
+            lines += [f"FAIL: abstract: {difference}" for difference in port_differences]
+        else:
+            lines.append(f"abstract: {len(later_lef[1])} ports with equal names, directions and uses")
+        earlier_size, later_size = earlier_lef[0]["size"], later_lef[0]["size"]
+        lines.append(f"abstract: size {later_size[0]:.3f} x {later_size[1]:.3f} um against {earlier_size[0]:.3f} x "
+                     f"{earlier_size[1]:.3f} um")
+        try:
+            earlier_places, later_places = pin_places(earlier_lef), pin_places(later_lef)
+        except ViewError as error:
+            print(f"compare views: {error}")
+            print("compare views: FAIL")
+            return 1
+        edges = sorted({place[0] for place in later_places.values()})
+        for edge in edges:
+            names = [name for name, place in later_places.items() if place[0] == edge]
+            lines.append(f"abstract: {len(names)} pins on the {edge} edge")
+        pin_lines = ["", "Pins, later against earlier: edge, place along the edge from its west or south end (um), layer", ""]
+        for name in sorted(later_places, key=lambda item: (later_places[item][0], later_places[item][1])):
+            edge, place, layer = later_places[name]
+            before = earlier_places.get(name)
+            earlier_text = f"{before[0]:<5} {before[1]:8.3f} {before[2]}" if before else "none"
+            pin_lines.append(f"pin {name:<20} {edge:<5} {place:8.3f} {layer}   was {earlier_text}")
     else:
-        lines.append(f"abstract: size and {len(later_lef[1])} pins with their shapes unchanged")
+        lef_differences = compare_lef(earlier_lef, later_lef)
+        if lef_differences:
+            failed = True
+            lines += [f"FAIL: abstract: {difference}" for difference in lef_differences]
+        else:
+            lines.append(f"abstract: size and {len(later_lef[1])} pins with their shapes unchanged")
     obstruction_changes = compare_obstructions(earlier_lef, later_lef)
     if obstruction_changes:
         lines.append("abstract: obstructions differ on " + "; ".join(obstruction_changes))
@@ -147,7 +210,7 @@ def main():
             lines.append(f"  and {len(changed) - options.limit} more")
 
     lines.append("compare views: " + ("FAIL" if failed else "PASS"))
-    options.output.write_text("\n".join(lines) + "\n")
+    options.output.write_text("\n".join(lines + pin_lines) + "\n")
     print("\n".join(lines))
     return 1 if failed else 0
 
