@@ -248,3 +248,19 @@ UNIT_PLACES_DEF ?= $(LAYOUT_DIR)/5_place.def
 unit-places: $(UNIT_PLACES_DEF) scripts/unit_places.py
 	$(PYTHON) scripts/unit_places.py $(UNIT_PLACES_DEF) \
 		--lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef
+
+# Hold the routed layout to the floorplan targets: nothing in the notch, pins on their edges,
+# utilization within the own checks' 5 points, and show the check failing on a wire in the notch
+LAYOUT_CHECK_DEF ?= $(LAYOUT_DIR)/scone_kdt.def
+
+.PHONY: layout-check-final
+layout-check-final: scripts/check_floorplan.py scripts/bad_inputs.py
+	@test -f $(LAYOUT_CHECK_DEF) || { echo "layout check: missing $(LAYOUT_CHECK_DEF)"; exit 1; }
+	$(PYTHON) scripts/check_floorplan.py --def $(LAYOUT_CHECK_DEF) --settings flow/settings.tcl --utilization-tolerance 5
+	@mkdir -p build/layout_check
+	$(PYTHON) scripts/bad_inputs.py wire-at --x 200 --y 20 $(LAYOUT_CHECK_DEF) build/layout_check/wire_in_notch.def
+	@if $(PYTHON) scripts/check_floorplan.py --def build/layout_check/wire_in_notch.def --settings flow/settings.tcl \
+		--utilization-tolerance 5 > build/layout_check/wire_in_notch.log 2>&1; then \
+		echo "layout check: passed a wire in the notch"; exit 1; fi
+	@grep 'FAIL no routing in the notch' build/layout_check/wire_in_notch.log
+	@echo "layout check: fails on a wire in the notch, as it must"

@@ -71,16 +71,23 @@ signoff-metal-trial: layout-metal-trial
 # The power figures are sign-off's, by instance, so the recovery's sign-off comes first.
 SPARE_REPORT_LEF = $(foreach flavor,L SL R,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef
-# Both default to release 2.2's rebuilt layout, whose power comes from that commit's own sign-off
-# of its recovery, run in the rebuilt tree: in $(ECO_2_3_BASE_DIR), signoff run
-# signoff/scone_kdt_recovery.toml --out build/signoff/scone_kdt_recovery.
-SPARE_REPORT_SIGNOFF ?= $(ECO_2_3_BASE_DIR)/build/signoff/scone_kdt_recovery
-SPARE_REPORT_LAYOUT ?= $(ECO_2_3_BASE_LAYOUT)
+# Both default to release 3.0's recovered layout and its sign-off. Release 2.2's come from
+# SPARE_REPORT_LAYOUT=$(ECO_2_3_BASE_LAYOUT) with that commit's own sign-off of its recovery, run
+# in the rebuilt tree (SPARE_REPORT_SIGNOFF=$(ECO_2_3_BASE_DIR)/build/signoff/scone_kdt_recovery).
+# The report also gives the nearest spare of each kind from a register of each place where a
+# change is likeliest: the ring's core-side registers, the ring station, the bank arbiter, a
+# context's loop and the merger.
+SPARE_REPORT_SIGNOFF ?= build/signoff/scone_kdt_recovery
+SPARE_REPORT_LAYOUT ?= $(RECOVERY_DIR)
+SPARE_REPORT_NEAR ?= 'u_ring.done$$_SDFFE_PP0P_' 'u_ring.u_station.ring_out_data[0]$$_DFF_P_' \
+	'u_core.u_bank_arbiter.pointer_q[0]$$_SDFFE_PP0P_' 'u_core.g_context[0].u_context.drop_q$$_DFF_P_' \
+	'u_core.u_merger.g_slot[0].slot_q[0]$$_DFF_P_' 'u_core.u_front_end.active_q[0]$$_SDFF_PP0_'
 
 .PHONY: spare-report spare-picture
 spare-report: scripts/spare_report.py
 	$(PYTHON) scripts/spare_report.py --def $(SPARE_REPORT_LAYOUT)/scone_kdt.def --lef $(SPARE_REPORT_LEF) \
-		--power $(SPARE_REPORT_SIGNOFF)/power/instances.tsv --output $(SPARE_REPORT_LAYOUT)/reports/spare_report.txt
+		--power $(SPARE_REPORT_SIGNOFF)/power/instances.tsv --near $(SPARE_REPORT_NEAR) \
+		--output $(SPARE_REPORT_LAYOUT)/reports/spare_report.txt
 
 # Picture of the shipped layout with each spare cluster ringed at its first tie cell, for the
 # README (committed, made by this rule)

@@ -270,6 +270,7 @@ proc report_stage {stage} {
 # The lead is the mean register clock arrival less the memory's, latest against latest at ss
 # and earliest against earliest at ff.
 proc report_memory_lead {} {
+  set too_early {}
   foreach clock [all_clocks] {
     set registers {}
     foreach pin [all_registers -clock [get_name $clock] -clock_pins] {
@@ -293,10 +294,13 @@ proc report_memory_lead {} {
       if {![string match fakeram* [get_property $cell ref_name]]} {
         continue
       }
+      set lead [expr {$mean(ss) - [get_property $pin arrival_max_rise]}]
       puts [format "Clock: %s leads the mean register of %s by %.1f ps at ss and %.1f ps at ff" \
-        [get_full_name $cell] [get_name $clock] \
-        [expr {$mean(ss) - [get_property $pin arrival_max_rise]}] \
+        [get_full_name $cell] [get_name $clock] $lead \
         [expr {$mean(ff) - [get_property $pin arrival_min_rise]}]]
+      if {$lead > $::memory_lead_limit} {
+        lappend too_early [get_full_name $cell]
+      }
 
       # Report the read data's hold, which the lead takes at both corners
       foreach corner {ss ff} {
@@ -307,5 +311,8 @@ proc report_memory_lead {} {
         }
       }
     }
+  }
+  if {[llength $too_early] > 0} {
+    error "Clock: [llength $too_early] memories lead the registers by more than $::memory_lead_limit ps at ss, first [lindex $too_early 0]"
   }
 }

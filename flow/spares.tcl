@@ -11,14 +11,14 @@ set core [$block getCoreArea]
 # Collect the keep-outs
 # Spares stay out of the notch, the macros and their halos, and the corner
 # channel that the crossbar's address and read-data wires cross between the
-# point banks' corner nearest the notch and the notch's inner corner.
+# point banks' and the node banks' facing corners.
 lassign [lmap value [notch_box [microns [$die xMax]] [microns [$die yMax]]] {expr {round($value * $dbu)}}] \
   notch_left notch_bottom notch_right notch_top
 set notch_east [expr {$notch_right >= [$die xMax]}]
 set notch_north [expr {$notch_top >= [$die yMax]}]
 set keepouts [list [list notch $notch_left $notch_bottom $notch_right $notch_top]]
 set halo [expr {round($macro_halo * $dbu)}]
-set point_box {}
+set boxes [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -27,22 +27,27 @@ foreach inst [$block getInsts] {
   set bounds [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
   lappend keepouts [concat macro $bounds]
-  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
-    if {$point_box eq ""} {
-      set point_box $bounds
-    }
-    lassign $point_box left bottom right top
-    set point_box [list [expr {min($left, [lindex $bounds 0])}] [expr {min($bottom, [lindex $bounds 1])}] \
+  set kind [[$inst getMaster] getName]
+  if {[dict exists $boxes $kind]} {
+    lassign [dict get $boxes $kind] left bottom right top
+    set bounds [list [expr {min($left, [lindex $bounds 0])}] [expr {min($bottom, [lindex $bounds 1])}] \
       [expr {max($right, [lindex $bounds 2])}] [expr {max($top, [lindex $bounds 3])}]]
   }
+  dict set boxes $kind $bounds
 }
-lassign $point_box point_left point_bottom point_right point_top
+lassign [dict get $boxes fakeram_256x128] point_left point_bottom point_right point_top
+lassign [dict get $boxes fakeram7_256x32] node_left node_bottom node_right node_top
+
+# Span the corner channel between the banks' facing corners
+# The node row stands at the die edge that the notch cuts and the point row at the far end, so
+# the point row's corner on the notch side faces the node row's corner on the core side.
 set corner_x [expr {$notch_east ? $notch_left : $notch_right}]
-set corner_y [expr {$notch_north ? $notch_bottom : $notch_top}]
 set point_x [expr {$notch_east ? $point_right : $point_left}]
 set point_y [expr {$notch_north ? $point_bottom : $point_top}]
-set channel [list [expr {min($point_x, $corner_x)}] [expr {min($point_y, $corner_y)}] \
-  [expr {max($point_x, $corner_x)}] [expr {max($point_y, $corner_y)}]]
+set node_x [expr {$notch_east ? $node_left : $node_right}]
+set node_y [expr {$notch_north ? $node_bottom : $node_top}]
+set channel [list [expr {min($point_x, $node_x)}] [expr {min($point_y, $node_y)}] \
+  [expr {max($point_x, $node_x)}] [expr {max($point_y, $node_y)}]]
 lappend keepouts [concat channel $channel]
 puts [format "Spares: corner channel (%.2f, %.2f) to (%.2f, %.2f)" {*}[lmap value $channel {microns $value}]]
 
@@ -197,9 +202,9 @@ proc place_near {inst x y} {
 
 # Find the cluster centers
 # A grid over the core gives every region its standard set. The interfaces
-# where a change is likeliest get dense clusters, set in from the middle of
-# their pins, two to an interface and at least 20 um apart: the ring station,
-# the front end and the merger, and one in the command unit's channel.
+# where a change is likeliest get dense clusters: two each for the front end
+# and the merger, set in from the middle of their pins and at least 20 um
+# apart, two for the ring, and one in the command unit's channel.
 proc port_spread {pattern} {
   set xs {}
   set ys {}
@@ -241,7 +246,15 @@ proc interface_clusters {region pattern edge} {
 
 set inset [expr {round($spare_interface_inset * $dbu)}]
 set spread [expr {round($spare_interface_spread * $dbu)}]
-set clusters [interface_clusters ring ring_* $ring_edge]
+# Put one ring cluster by the station and one by the ring's core-side registers
+# The registers that face the core (done, snapshot, node data) settle beside the command port,
+# between the command unit and the station, which in this L passes the notch's inner corner.
+lassign [port_spread ring_*] x y
+set clusters [list [concat ring dense [edge_point $ring_edge $x $y $inset 0]]]
+set corner_y [expr {$notch_north ? $notch_bottom : $notch_top}]
+set step [expr {round(3.0 * $dbu)}]
+lappend clusters [list ring dense [expr {$corner_x + ($notch_east ? -$step : $step)}] \
+  [expr {$corner_y + ($notch_north ? -$step : $step)}]]
 
 # Find the command unit's place, in the point banks' channel nearest the notch
 # The command unit reads the banks for the ring, and its cells settle in that
@@ -284,7 +297,7 @@ for {set row 0} {$row < $spare_rows} {incr row} {
     set x [expr {round([$core xMin] + ($column + 0.5) * $step_x)}]
     set y [expr {round([$core yMin] + ($row + 0.5) * $step_y)}]
     set keepout [inside_keepout $x $y]
-    if {$keepout ne "" && [lindex $keepout 0] eq "notch"} {
+    if {$keepout ne "" && [lindex $keepout 0] in {notch channel}} {
       continue
     }
     lappend clusters [list grid standard $x $y]

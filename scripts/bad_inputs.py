@@ -94,6 +94,23 @@ def drop_rows(options):
     print(f"bad inputs: {len(dropped)} of {len(rows)} rows above {limit / 1000:.3f} um dropped, written to {options.output}")
 
 
+def wire_at(options):
+    with open(options.input) as handle:
+        text = handle.read()
+    start = text.find("\nNETS ")
+    routed = text.find("+ ROUTED", start) if start >= 0 else -1
+    if routed < 0:
+        sys.exit(f"bad inputs: no routed net in {options.input}")
+    end = text.index("\n", routed)
+    scale = int(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+    x, y = round(options.x * scale), round(options.y * scale)
+    patch = f"\n      NEW {options.layer} ( {x} {y} ) RECT ( -100 -100 100 100 )"
+    with open(options.output, "w") as handle:
+        handle.write(text[:end] + patch + text[end:])
+    print(f"bad inputs: a {options.layer} patch at ({options.x}, {options.y}) um added to the first routed net, "
+          f"written to {options.output}")
+
+
 def closing_brace(text, start):
     depth = 0
     for position in range(start, len(text)):
@@ -159,6 +176,12 @@ def main():
     command = commands.add_parser("drop-rows", help="keep only the lower rows of a DEF")
     command.add_argument("--share", type=float, default=0.6)
     command.set_defaults(run=drop_rows)
+
+    command = commands.add_parser("wire-at", help="add a wire patch at a point to the first routed net of a DEF")
+    command.add_argument("--x", type=float, required=True)
+    command.add_argument("--y", type=float, required=True)
+    command.add_argument("--layer", default="M3")
+    command.set_defaults(run=wire_at)
 
     command = commands.add_parser("drop-arcs", help="take every timing arc off one pin of a Liberty view")
     command.add_argument("--pin", required=True)

@@ -124,6 +124,16 @@ def parse_net(item, scale, special=False):
         last = [0.0, 0.0]
         index = 0
         while index < len(words):
+            # A patch after RECT is given as offsets from the last point
+            if words[index] == "RECT" and index + 1 < len(words) and words[index + 1] == "(":
+                end = words.index(")", index + 1)
+                offsets = [float(value) / scale for value in words[index + 2:end]]
+                if len(offsets) != 4:
+                    raise ValueError(f"net {name}: cannot read the patch {' '.join(words[index:end + 1])}")
+                shapes.append((layer, (last[0] + min(offsets[0], offsets[2]), last[1] + min(offsets[1], offsets[3]),
+                                       last[0] + max(offsets[0], offsets[2]), last[1] + max(offsets[1], offsets[3]))))
+                index = end + 1
+                continue
             if words[index] == "(":
                 values = words[index + 1:words.index(")", index)]
                 point = list(last)
@@ -186,6 +196,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--utilization-tolerance", type=float,
+                        help="points of utilization allowed off the target, for a routed layout (default: the settings')")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef"))
     args = parser.parse_args()
 
@@ -195,7 +207,12 @@ def main():
             if re.match(r"asap7sc7p5t_28_(L|SL|R)_1x_\d+a\.lef$", name) or name in ("fakeram_256x128.lef", "fakeram7_256x32.lef")]
     sizes = read_lef_sizes(lefs)
     print(f"check_floorplan: reading {args.def_file}")
-    design = read_def(args.def_file)
+    try:
+        design = read_def(args.def_file)
+    except (OSError, ValueError, AttributeError) as error:
+        print(f"check_floorplan: cannot read the layout: {error}")
+        print("check_floorplan: FAIL")
+        return 1
 
     die = design["die"]
     width, height = die[2] - die[0], die[3] - die[1]
@@ -229,6 +246,8 @@ def main():
     area = sum(sizes[item["master"]][0] * sizes[item["master"]][1] for item in components
                if not item["master"].startswith(("FILLER", "DECAP")))
     tolerance = float(settings["utilization_tolerance"])
+    if args.utilization_tolerance is not None:
+        tolerance = args.utilization_tolerance / 100
     utilization = area / l_area
     check.report(abs(float(settings["target_utilization"]) - TARGET_UTILIZATION) < 1e-9
                  and abs(utilization - TARGET_UTILIZATION) <= tolerance,
@@ -256,12 +275,13 @@ def main():
     keepouts = [(macro["name"], tuple(value + sign * halo for value, sign in zip(component_box(macro, sizes), (-1, -1, 1, 1))))
                 for macro in macros]
     points = [component_box(item, sizes) for item in macros if item["master"] == "fakeram_256x128"]
-    if points:
+    nodes = [component_box(item, sizes) for item in macros if item["master"] == "fakeram7_256x32"]
+    if points and nodes:
         point_x = max(box[2] for box in points) + halo if notch_east else min(box[0] for box in points) - halo
         point_y = min(box[1] for box in points) - halo if notch_north else max(box[3] for box in points) + halo
-        corner_x = notch[0] if notch_east else notch[2]
-        corner_y = notch[1] if notch_north else notch[3]
-        channel = (min(point_x, corner_x), min(point_y, corner_y), max(point_x, corner_x), max(point_y, corner_y))
+        node_x = min(box[0] for box in nodes) - halo if notch_east else max(box[2] for box in nodes) + halo
+        node_y = min(box[1] for box in nodes) - halo if notch_north else max(box[3] for box in nodes) + halo
+        channel = (min(point_x, node_x), min(point_y, node_y), max(point_x, node_x), max(point_y, node_y))
         keepouts.append(("the corner channel", channel))
     keepouts.append(("the notch", notch))
     inside = [f"{item['name']} in {where}" for item in spares for where, box in keepouts

@@ -66,6 +66,8 @@ def main():
     parser.add_argument("--power", help="sign-off's power by instance (instances.tsv)")
     parser.add_argument("--prefix", default="spare_")
     parser.add_argument("--step", type=float, default=1.0, help="sample step along each row, um")
+    parser.add_argument("--near", nargs="*", default=[],
+                        help="instances (exact names) from which to give the nearest spare of each kind")
     parser.add_argument("--output", help="write the tables here as well")
     options = parser.parse_args()
 
@@ -146,6 +148,21 @@ def main():
             say(f"  {base:<10} {'any':<6} {len(places):>6} {farthest(places):>24.1f}")
         for flavor in flavors:
             say(f"  {base:<10} {flavor:<6} {counts[(base, flavor)]:>6} {farthest(kinds[(base, flavor)]):>24.1f}")
+
+    # Nearest spare of each kind from named cells, such as a register that a change would touch
+    places = {name: (x, y) for name, _, x, y in components}
+    for name in options.near:
+        if name not in places:
+            print(f"spare report: no instance {name}")
+            print("spare report: FAIL")
+            return 1
+        x, y = places[name]
+        say("")
+        say(f"nearest spares from {name} at ({x:.1f}, {y:.1f}) um")
+        say(f"  {'cell':<10} {'flavor':<6} {'distance (um)':>14}")
+        for base, flavor in sorted(kinds):
+            distance = min(abs(x - place[0]) + abs(y - place[1]) for place in kinds[(base, flavor)])
+            say(f"  {base:<10} {flavor:<6} {distance:>14.1f}")
 
     if options.output:
         with open(options.output, "w") as handle:
