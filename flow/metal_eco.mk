@@ -52,7 +52,8 @@ $(METAL_ECO_DIR)/scone_kdt.gds: $(METAL_ECO_DIR)/scone_kdt.def $(METAL_ECO_DIR)/
 
 # Sign-off of the trial change, on a scratch build that is not shipped, and the project's own
 # checks on it. The project group is left out: the trial has no row in the record, and its
-# goals are the shipped layout's. The trial adds one flop to one core chain.
+# goals are the shipped layout's. The trial adds one flop to one core chain. The function group is
+# left out too: the trial starts from release 2.2's layout, and trunk's bench is release 2.3's.
 METAL_TRIAL_OWN = OWN_DIR=build/ownchecks_metal_trial OWN_NETLIST=$(METAL_TRIAL_DIR)/scone_kdt.v \
 	OWN_DEF=$(METAL_TRIAL_DIR)/scone_kdt.def OWN_SPEF=$(METAL_TRIAL_DIR)/scone_kdt.spef OWN_RVT="$(OWN_RVT_RECOVERED)" \
 	OWN_SCAN_SPREAD=2
@@ -63,7 +64,7 @@ layout-metal-trial:
 
 signoff-metal-trial: layout-metal-trial
 	signoff run $(METAL_TRIAL_CONFIG) -j $(THREADS) --out build/signoff/scone_kdt_metal_trial \
-		--only function,logic,timing,layout,decks || status=$$?; \
+		--only logic,timing,layout,decks || status=$$?; \
 	$(MAKE) own-checks $(METAL_TRIAL_OWN) || status=$$?; \
 	exit $${status:-0}
 

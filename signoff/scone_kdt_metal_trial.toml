@@ -4,8 +4,11 @@ design = "design.json"
 [vars]
 trial = "build/layout_metal_trial"
 
+# The trial starts from release 2.2's layout, whose function trunk no longer has: synth is
+# release 2.2's own synthesis, from the tree that make release-2-2 rebuilds. design.json is
+# trunk's, with release 2.3's bench, so the function group does not serve the trial.
 [files]
-synth = "build/synth/scone_kdt.v"
+synth = "build/release_2_2/build/synth/scone_kdt.v"
 def = "$trial/scone_kdt.def"
 gds = "$trial/scone_kdt.gds"
 
