@@ -23,12 +23,11 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 update_port_budgets
 
-# Clock the memories from the root of the tree, ahead of the registers
+# Clock the memories ahead of the registers
 # The memories need 50 ps of hold at every corner, while their write paths have
-# slack to spare. Each row of memories gets a branch of its own from the root
-# net: repeaters along the way and one driver beside the row, so that the
-# memories lead the registers by about the depth of the register tree below
-# the root.
+# slack to spare. Each row of memories gets a branch of its own from a net of
+# the register tree: repeaters along the way and one driver beside the row, so
+# that the memories lead the registers by a planned amount.
 proc new_clock_buffer {name input x y} {
   global block clock_root_buffer
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] $name]
@@ -72,6 +71,19 @@ dict for {clock_net members} $rows {
     error "Clock: no tree on $clock_net"
   }
 
+  # Find the registers' mean earliest arrival, which the rows lead by the planned amount
+  set arrivals {}
+  foreach pin [all_registers -clock $core_clock -clock_pins] {
+    set master [get_property [get_property $pin instance] ref_name]
+    if {![string match ICG* $master] && ![string match fakeram* $master]} {
+      lappend arrivals [get_property $pin arrival_min_rise]
+    }
+  }
+  set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set target_reach [expr {$register_mean - $memory_clock_lead}]
+  puts [format "Clock: registers of %s arrive at %.1f ps at ff on average, rows aimed at %.1f ps" \
+    $core_clock $register_mean $target_reach]
+
   # Split the memories into their rows of the floorplan, one row for each kind
   set by_kind [dict create]
   foreach member $members {
@@ -96,12 +108,21 @@ dict for {clock_net members} $rows {
       set driver_x [expr {[$box xMax] + $offset}]
     }
 
-    # Start from the net that can reach the row earliest
+    # Start from the net that reaches the row latest but still the planned lead ahead of the registers
+    # The earliest net, the root, left the point banks 151 ps ahead at SS in this outline, close to
+    # what the read data's hold allows. A row that no net can reach in time starts at the earliest.
     set best ""
     foreach candidate $tree_nets {
       lassign $candidate net x y arrival
       set reach [expr {$arrival + $memory_clock_ps_per_um * (abs($driver_x - $x) + abs($pin_y - $y)) / $dbu}]
-      if {$best eq "" || $reach < [lindex $best 4]} {
+      if {$best eq ""} {
+        set best [list $net $x $y $arrival $reach]
+        continue
+      }
+      set best_reach [lindex $best 4]
+      set in_time [expr {$reach <= $target_reach}]
+      set best_in_time [expr {$best_reach <= $target_reach}]
+      if {($in_time && (!$best_in_time || $reach > $best_reach)) || (!$in_time && !$best_in_time && $reach < $best_reach)} {
         set best [list $net $x $y $arrival $reach]
       }
     }

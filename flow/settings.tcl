@@ -120,6 +120,8 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_wire_layer M5
 set memory_clock_step 60
 set memory_clock_ps_per_um 0.37
+# Planned lead of the memory rows over the registers' mean arrival at FF (about twice that at SS)
+set memory_clock_lead 50
 # The read data's hold allows a lead of about 170 ps at SS, and the tree stage stops above this
 set memory_lead_limit 150
 set hold_margin 4

@@ -297,7 +297,7 @@ for {set row 0} {$row < $spare_rows} {incr row} {
     set x [expr {round([$core xMin] + ($column + 0.5) * $step_x)}]
     set y [expr {round([$core yMin] + ($row + 0.5) * $step_y)}]
     set keepout [inside_keepout $x $y]
-    if {$keepout ne "" && [lindex $keepout 0] in {notch channel}} {
+    if {$keepout ne "" && [lindex $keepout 0] eq "channel"} {
       continue
     }
     lappend clusters [list grid standard $x $y]
