@@ -12,7 +12,6 @@ include eco/release_2_3.mk
 include tools/tools.mk
 include flow/flow.mk
 include flow/recovery.mk
-include flow/function_eco.mk
 include flow/metal_eco.mk
 include model/model.mk
 include tools/own_checks.mk
@@ -45,32 +44,32 @@ signoff-early: $(LAYOUT_DIR)/5_place.def
 # Every landing
 ci: model-test bench-merger bench-broken signoff-function layout-ci equiv-layout signoff-early
 
-# Whole sign-off from a clean checkout: release 2.2's closed design with its spare cells and its
-# leakage recovery, and release 2.3's metal-only change on that recovery, which is the shipped
-# layout, each followed by the checks that sign-off does not make. The closed design keeps the
-# abstract of release 2.1's shipped layout, which the functional ECO stage rebuilds (make
-# layout-eco) for the frozen check. SIGNOFF_FLAGS=--record renews runs/signoff.csv, and
+# Whole sign-off from a clean checkout: release 3.0's closed layout and its leakage recovery,
+# which is the second chip's shipped layout, and release 2.3's metal-only change on release
+# 2.2's recovery, rebuilt from its release commit, which is the first chip's, each followed by
+# the checks that sign-off does not make. SIGNOFF_FLAGS=--record renews runs/signoff.csv, and
 # SIGNOFF_FLAGS=--release applies the release bars, which compare the figures with that record,
 # so the two go in separate runs.
 SIGNOFF_FLAGS ?=
 RECOVERY_CONFIG := signoff/scone_kdt_recovery.toml
 RECOVERY_OWN := OWN_DIR=build/ownchecks_recovery OWN_NETLIST=$(RECOVERY_DIR)/scone_kdt.v \
 	OWN_DEF=$(RECOVERY_DIR)/scone_kdt.def OWN_SPEF=$(RECOVERY_DIR)/scone_kdt.spef OWN_RVT="$(OWN_RVT_RECOVERED)"
-ECO_CONFIG := signoff/scone_kdt_eco.toml
 METAL_ECO_OWN := OWN_DIR=build/ownchecks_2_3 OWN_NETLIST=$(ECO_2_3_LAYOUT)/scone_kdt.v \
 	OWN_DEF=$(ECO_2_3_LAYOUT)/scone_kdt.def OWN_SPEF=$(ECO_2_3_LAYOUT)/scone_kdt.spef OWN_RVT="$(OWN_RVT_RECOVERED)"
 
-signoff: layout-final layout-recovery layout-eco layout-2-3 $(SYNTH_NETLIST)
+signoff: layout-final layout-recovery layout-2-3 $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/scone_kdt $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) own-checks || status=$$?; \
+	$(MAKE) layout-check-final || status=$$?; \
 	signoff run $(RECOVERY_CONFIG) -j $(THREADS) --out build/signoff/scone_kdt_recovery $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) own-checks $(RECOVERY_OWN) || status=$$?; \
+	$(MAKE) layout-check-final LAYOUT_CHECK_DEF=$(RECOVERY_DIR)/scone_kdt.def || status=$$?; \
 	signoff run $(ECO_2_3_CONFIG) -j $(THREADS) --out build/signoff/scone_kdt_metal_eco $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) own-checks $(METAL_ECO_OWN) || status=$$?; \
 	exit $${status:-0}
 
 # Release bars on every configuration
-signoff-release: layout-final layout-recovery layout-eco layout-2-3 $(SYNTH_NETLIST)
+signoff-release: layout-final layout-recovery layout-2-3 $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/release --release || status=$$?; \
 	signoff run $(RECOVERY_CONFIG) -j $(THREADS) --out build/signoff/release_recovery --release || status=$$?; \
 	signoff run $(ECO_2_3_CONFIG) -j $(THREADS) --out build/signoff/release_metal_eco --release || status=$$?; \
