@@ -16,23 +16,6 @@ scone_kdt,setup_slack_ns,0.013214
 scone_kdt,synth_cells,51980
 scone_kdt,timed_endpoints,64714
 scone_kdt,wire_length_um,451513
-scone_kdt_eco,bench_cycles_per_visit,0.726
-scone_kdt_eco,bench_engine_visits,202737
-scone_kdt_eco,bench_reference_visits,192882
-scone_kdt_eco,bench_visit_interval_cycles,4
-scone_kdt_eco,cell_area_um2,10167.7
-scone_kdt_eco,core_area_um2,36366.1
-scone_kdt_eco,die_area_um2,37217.9
-scone_kdt_eco,excepted_endpoints,1584
-scone_kdt_eco,exceptions,19
-scone_kdt_eco,hold_slack_ns,0.007902
-scone_kdt_eco,max_delays_ns,10.8
-scone_kdt_eco,period_ns,0.8
-scone_kdt_eco,power_mw,63.7491
-scone_kdt_eco,setup_slack_ns,0.017158
-scone_kdt_eco,synth_cells,51980
-scone_kdt_eco,timed_endpoints,64715
-scone_kdt_eco,wire_length_um,446502
 scone_kdt_metal_eco,bench_cycles_per_visit,0.726
 scone_kdt_metal_eco,bench_engine_visits,202737
 scone_kdt_metal_eco,bench_reference_visits,192882
