@@ -18,7 +18,9 @@ to Y8 come from a review of the spare-cell plan and the metal-only ECO stage of
 release 2.2, worked on the first layout with spares (run N1). Rows Z1 to Z7
 come from a review of release 2.3's ignored-write flag as a metal-only change,
 worked on the RTL patch and the first changed layout (run J1), and row Z8
-from the writing of its testbench. Every fix is
+from the writing of its testbench. Rows XR1 to XR8 come from a review of the
+derivative outline of release 3.0 (floorplan, pins, loop wires, clock, grid,
+scan and spares), worked on its second layout (run X2). Every fix is
 part of the Scone-KDT specification. A later change to the architecture is
 reviewed the same way and added here. Bench runs are named with their seeds
 as the sign-off configuration lists them. The run table is kept in ``runs/``.
@@ -476,3 +478,69 @@ as the sign-off configuration lists them. The run table is kept in ``runs/``.
        COMMAND bits [31:2] are ignored, and that the first answered flit
        after a ring reset is handled like any other.
      - ``+test=ignored +seed=9`` and ``+seed=19``
+   * - XR1. The ring's two dense spare clusters stood by the ring pins on the
+       east edge, but the ring's core-side registers (``done``, snapshot and
+       node data) settle beside the command port at (115 to 123, 60 to 72) um,
+       145 um from the station. For a change like release 2.3's, the nearest
+       ring-flavor spare flop was 102 um from ``done`` and the nearest ring
+       ICG 105 um (4 and 7 um on 2.3's base).
+     - moderate
+     - One ring cluster stays by the station, and the other stands 3 um inside
+       the notch's inner corner, between the command unit and the station.
+       The spare report gives the nearest spare of each kind from ``done``
+       and from the station.
+     - Run X8, ``make spare-report``
+   * - XR2. The corner channel and its loop clusters still spanned the point
+       banks' corner to the notch's corner, where the loop no longer runs. The
+       south loop cluster stood 46 um from the nearest arbiter cell, among the
+       ring's registers, and the box held 331 ring registers.
+     - moderate
+     - The channel is the box between the two bank rows' facing corners,
+       where the arbiter and the address registers sit, with the loop
+       clusters on its edges and no grid cluster inside it. The section's
+       account of the loop's wires is rewritten.
+     - Run X8, ``make spare-report`` (nearest spares from the arbiter)
+   * - XR3. The point banks led the registers by 124 to 134 ps at SS (47 to
+       57 ps in 2.3), which left the read data 54 ps of hold against the
+       170 ps that the plan allows, and the section did not say so.
+     - moderate
+     - Each memory branch starts from the net that reaches its row latest
+       while 50 ps ahead of the registers at FF, and the clock-tree stage
+       stops on a lead above 150 ps at SS (seen in run X5). The section gives
+       the leads.
+     - Runs X5 and X8, the flow's memory lead report, sign-off hold
+   * - XR4. The farthest row point from a spare of each standard kind was
+       34.4 to 37.1 um (29.0 to 31.3 um in 2.2), worst along the notch's west
+       edge, where the grid points in the notch were dropped.
+     - minor
+     - A grid point in the notch moves to its edge like one in any other
+       keep-out. The section and the README give the 3.0 reach.
+     - Run X8, ``make spare-report``
+   * - XR5. The section's table of placed slack by class came from run X1,
+       whose worst class (41.5 ps) was above the worst slack of run X2
+       (38.7 ps).
+     - minor
+     - The table is made by ``make placed-classes`` on the released layout.
+     - Run X8
+   * - XR6. Nothing held a routed layout to "no signal wire in the notch".
+       The floorplan check ran on the placed DEF only, and on a routed DEF
+       it read each patch's offsets as points and reported 9,045 nets in the
+       notch.
+     - minor
+     - Patches are read as offsets, and ``make layout-check-final`` runs the
+       check on both routed 3.0 layouts in ``make signoff``, shown failing on
+       a wire put into the notch.
+     - ``make layout-check-final``
+   * - XR7. The interface still gave 2.3's edges, and no reason was written
+       for the places of ``ring_clk`` and ``ring_rst_n``.
+     - minor
+     - The port table gives each port's edge in both releases, and the
+       section gives the reason for every group.
+     - Document change
+   * - XR8. The plan said that ``res_ready`` reaches its registers through
+       one gate. Its worst path runs through the input buffer and five gates,
+       188 ps at SS, with 162 ps to spare.
+     - minor
+     - The timing budget table says a short cone of gates and gives the
+       figure.
+     - Port budgets in sign-off

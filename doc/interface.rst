@@ -14,33 +14,40 @@ described in the Scone-KDT specification.
 Ports
 =====
 
-================  ===  =====  ==========  ============  ==========================================
-Port              Dir  Width  Clock       Edge          Description
-================  ===  =====  ==========  ============  ==========================================
-clk               in   1                  south         core clock, 1.25 GHz
-rst_n             in   1      clk         south         core reset, active low, synchronized inside
-req_valid         in   1      clk         west          request offered
-req_data          in   160    clk         west          request, see Request
-req_ready         out  1      clk         west          request can be taken
-res_valid         out  1      clk         south         result offered
-res_data          out  64     clk         south         result, see Result
-res_ready         in   1      clk         south         result can be taken
-ring_clk          in   1                  north         ring clock, 100 MHz
-ring_rst_n        in   1      ring_clk    north         ring reset, active low, synchronized inside
-ring_station      in   4      ring_clk    north         station number, a strap, see Resets
-ring_in_valid     in   1      ring_clk    north         flit arriving
-ring_in_data      in   48     ring_clk    north         arriving flit, see Flits
-ring_out_valid    out  1      ring_clk    north         flit leaving
-ring_out_data     out  48     ring_clk    north         leaving flit
-scan_en           in   1                  south         scan shift enable, 0 in function
-test_mode         in   1                  south         reset bypass for test, 0 in function
-scan_in           in   16     see note    south         scan chain inputs
-scan_out          out  16     see note    south         scan chain outputs
-================  ===  =====  ==========  ============  ==========================================
+================  ===  =====  ==========  =========  =========  ==========================================
+Port              Dir  Width  Clock       Edge 3.0   Edge 2.3   Description
+================  ===  =====  ==========  =========  =========  ==========================================
+clk               in   1                  north      south      core clock, 1.25 GHz
+rst_n             in   1      clk         north      south      core reset, active low, synchronized inside
+req_valid         in   1      clk         north      west       request offered
+req_data          in   160    clk         north      west       request, see Request
+req_ready         out  1      clk         north      west       request can be taken
+res_valid         out  1      clk         west       south      result offered
+res_data          out  64     clk         west       south      result, see Result
+res_ready         in   1      clk         west       south      result can be taken
+ring_clk          in   1                  east       north      ring clock, 100 MHz
+ring_rst_n        in   1      ring_clk    east       north      ring reset, active low, synchronized inside
+ring_station      in   4      ring_clk    east       north      station number, a strap, see Resets
+ring_in_valid     in   1      ring_clk    east       north      flit arriving
+ring_in_data      in   48     ring_clk    east       north      arriving flit, see Flits
+ring_out_valid    out  1      ring_clk    east       north      flit leaving
+ring_out_data     out  48     ring_clk    east       north      leaving flit
+scan_en           in   1                  north      south      scan shift enable, 0 in function
+test_mode         in   1                  north      south      reset bypass for test, 0 in function
+scan_in           in   16     see note    north      south      scan chain inputs
+scan_out          out  16     see note    north      south      scan chain outputs
+================  ===  =====  ==========  =========  =========  ==========================================
 
-The ``clk`` and ``rst_n`` pins sit below the inner corner of the L, the ring
-pins west of the notch and the scan pins under the south arm. In scan shift,
-chains 0 to 14 are clocked by ``clk`` and chain 15 by ``ring_clk``.
+The edges are those of the block's abstract: release 3.0 for the second chip
+and release 2.3 for the first, with the same port list. In 3.0 the ``clk``
+and ``rst_n`` pins sit at the middle of the north edge, the test pins west of
+them, the request pins east of them, the result pins on the west edge above
+the point macros, and the ring pins, ``ring_clk`` and ``ring_rst_n`` among
+them, on the east edge above the node macros, beside the ring station. In 2.3
+the ``clk`` and ``rst_n`` pins sit below the inner corner of the L, the ring
+pins west of the notch and the scan pins under the south arm. The Scone-KDT
+integration notes give each pin's place. In scan shift, chains 0 to 14 are
+clocked by ``clk`` and chain 15 by ``ring_clk``.
 ``ring_out_data`` is meaningful only while ``ring_out_valid`` is high.
 
 

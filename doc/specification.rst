@@ -759,13 +759,16 @@ Ports         Outside  Inside (before derate) and structure
                        and ``req_ready`` comes from a flop.
 ``res_``      355 ps   418 ps. ``res_valid`` and ``res_data`` come from
                        flops. ``res_ready`` reaches the output register
-                       enable and the FIFO read pointer through one gate.
+                       enable and the FIFO read pointer through a short
+                       cone of gates.
 ``ring_``     4.5 ns   5.5 ns on ``ring_clk``.
 all, shift    5 ns     5 ns at 10 ns.
 ============  =======  ====================================================
 
-``res_ready`` has about 410 ps for its one gate, because a registered ready
-would drop or repeat a result. The budgets count from the mean clock arrival
+``res_ready`` has about 410 ps for that cone, because a registered ready
+would drop or repeat a result. In run X2 its worst path runs through the
+input buffer and five gates into the FIFO's read pointer, 188 ps after the
+port at SS, with 162 ps to spare. The budgets count from the mean clock arrival
 at the block's registers, so the clock tree's insertion delay is not charged
 to the port paths. In mode ``func`` the scan outputs are timed with no time
 outside, and the scan inputs are held by case analysis.
@@ -1244,13 +1247,14 @@ Release 2.3 adds the ignored-write flag STATUS[3] and reads version 0x03 in
 ID (Scone-KDT interface, sections Registers and Ignored writes). The chip keeps
 release 2.2's base masks, so the change is made in metal alone on 2.2's
 shipped layout with the spares and the stage of section Spare cells. The
-RTL and testbench of the repository stay as release 2.2's. The change of
-function is ``eco/release_2_3_rtl.patch`` on a copy of ``rtl/`` and
-``eco/release_2_3_tb.patch`` on a copy of ``tb/``, which ``make
-release-2-3-sources`` applies in ``build/release_2_3``. The layout change is
-the list ``eco/release_2_3_changes.txt``, which ``make layout-2-3`` applies
-with the metal-only stage to the database of digest d4ced05b, in
-``build/layout_2_3``.
+change of function is ``eco/release_2_3_rtl.patch`` on release 2.2's RTL and
+``eco/release_2_3_tb.patch`` on its testbench. ``rtl/`` and ``tb/`` have
+since taken both patches, which ``make eco-2-3-patches`` shows by applying
+them in reverse. The layout change is the list
+``eco/release_2_3_changes.txt``, which ``make layout-2-3`` applies with the
+metal-only stage to release 2.2's shipped database, rebuilt from 2.2's
+release commit (f5c67a9) in ``build/release_2_2`` and checked against its
+digest d4ced05b, in ``build/layout_2_3``.
 
 Logic
 -----
@@ -1369,11 +1373,260 @@ Sign-off
 --------
 
 ``signoff/scone_kdt_metal_eco.toml`` judges the change at the locked limits,
-with the patched RTL and testbench through ``build/release_2_3/design.json``
-(written by ``scripts/eco_design.py``) and the patched RTL's own synthesis
-for the equivalence check. Its frozen check keeps the base layers, the ports,
-the pins, the pin order and the outline against 2.2's shipped layout. The
+with the RTL and testbench of ``design.json``, which hold 2.3's function, and
+their own synthesis for the equivalence check. Its frozen check keeps the
+base layers, the ports, the pins, the pin order and the outline against
+2.2's rebuilt shipped layout. The
 project's own checks run on the changed layout as on the shipped one.
+
+Derivative outline of release 3.0
+=================================
+
+A second chip carries the engine in another slot. There the collision-check
+engine takes the block's south-east corner, requests arrive from the north,
+results leave to the west and the register ring runs down the east side.
+Release 3.0 keeps release 2.3's function, ID (0x6B640308), clocks, modes, port
+list, constraints and limits, and lays the RTL out again in that outline.
+Every mask is new. The floorplan sections above describe release 2.3's
+outline, and this section gives what changes. The figures are from run X8,
+the layout of release 3.0 (run record "Release 3.0: the derivative outline"),
+unless another run is named.
+
+Outline settings
+----------------
+
+The outline is set in one place, the outline group of ``flow/settings.tcl``,
+by these named settings:
+
+=========================  ===========  ===========
+Setting                    3.0          2.3
+=========================  ===========  ===========
+``aspect_ratio``           1.25         1.6
+``notch_corner``           south_east   north_east
+``notch_width_share``      0.40         0.35
+``notch_height_share``     0.35         0.40
+``request_edge``           north        west
+``result_edge``            west         south
+``ring_edge``              east         north
+``clock_edge``             north        south
+``test_edge``              north        south
+=========================  ===========  ===========
+
+The floorplan, pin, grid, spare, placement and clock scripts find the notch,
+macros, ports and cells by query from these settings, and no coordinate of
+release 2.3 is used. The notch takes 0.40 x 0.35 = 0.14 of the box, as in
+2.3, so the equation of section Floorplan, with 1.25 H for the width and
+(0.50 H - m)(0.35 H - m) for the notch, sizes the L at 31,295 um\ :sup:`2`
+from the frozen 9,563.8 um\ :sup:`2` of cells. Rounded up to whole rows and
+sites, the die is 215.568 x 172.530 um (37,192 um\ :sup:`2`, inside the
+outline goal of 37,218 um\ :sup:`2`, which the floorplan stage checks). The
+notch runs from x = 129.341 um to the east edge and from the south edge to
+y = 60.386 um, and the rows stop 0.1 um short of it as before.
+
+Macros
+------
+
+The macros stand on the die edges that carry no interface, which leaves the
+north, west and east edges to the pins:
+
+* The four point banks stand on the south core edge of the west arm, from
+  the west edge, in the same pairs as in 2.3 (a mirrored west bank facing its
+  partner across a 17.28 um channel, pairs back to back). They are 84 um tall,
+  so they reach 24 um above the notch's north edge into the full-width part of
+  the L. They span x = 1.08 to 102.8 um and leave 26.5 um of the arm between
+  them and the notch.
+* The four node banks stand in one row on the notch's north edge, flush with
+  the east core edge, in the same pairs. They span x = 146.2 to 214.5 um and
+  y = 60.8 to 102.8 um.
+
+The rule is the one of 2.3 seen from the notch. The node banks line the
+notch's inner horizontal edge at the die edge that the notch cuts, and the
+point banks line the outer edge of the arm beside the notch, from its far
+end. With a north-east notch the same code gives 2.3's places.
+
+Units
+-----
+
+The units are placed by the timing-driven placer with no regions, as in 2.3.
+``make unit-places`` gives the middle of each unit's cells:
+
+=====================  ==============  ==============================================
+Unit                   Middle (um)     Where and why
+=====================  ==============  ==============================================
+front end              (96, 159)       under the request pins on the north edge
+contexts and stacks    (118, 129)      the north half of the full-width part, between
+                                       the front end and the arbiter
+bank arbiter           (124, 108)      south of the contexts, at the corner between
+                                       the two bank rows
+crossbar               (104, 65)       spread from the point banks' channels to the
+                                       node banks (x 70 to 156 um)
+distance lanes         (72, 94)        above the point banks, on the way to the
+                                       contexts and the merger
+merger                 (49, 136)       west of the contexts
+result FIFO            (11, 130)       by the result pins on the west edge
+command unit           (106, 44)       in the arm beside the notch, by the point
+                                       banks' east channel and the crossbar
+ring station           (209, 107)      by the ring pins on the east edge
+ring registers and     (121, 46)       by the command unit, across the crossings from
+command port                           the station
+=====================  ==============  ==============================================
+
+The ring's registers that face the core (``done``, the snapshot and node data
+words) sit with the command port, 90 um from the station. The crossings
+between them carry only synchronized toggles and held words, which keep
+about 500 ps of slack under their bound (review row XR1).
+
+The descent loop in the new L
+-----------------------------
+
+In 2.3 the contexts sat in the south part of the L and the point banks hung
+from the north edge of the west arm, so the crossbar's address and read-data
+wires turned the corner between the point banks' south-east corner and the
+notch. In 3.0 the contexts sit in the north part, the node banks east above
+the notch and the point banks south-west. The arbiter and the banks' address
+registers sit at the corner between the two bank rows, the box from the point
+banks' north-east corner (103.9, 86.2) to the node banks' north-west corner
+(145.1, 103.9). From there the node banks' address runs east at y = 96 to
+102 um, their read data comes back to the lanes' read registers, and the
+point banks' address and read data run south-west into the point banks' pin
+channels, where the lanes pick up the points.
+
+=============================================  ======  ======
+Wire of the loop (Manhattan, unit middles)     2.3     3.0
+=============================================  ======  ======
+arbiter to the farthest node bank's pin edge   103 um  108 um
+arbiter to the farthest point bank's pin edge  155 um  170 um
+farthest node bank's pin edge to a lane        221 um  176 um
+farthest point bank's pin edge to a lane       90 um   102 um
+a lane to the farthest context                 180 um  126 um
+=============================================  ======  ======
+
+Each stage of the loop stays one cycle, as in section Visit loop: cycle 2
+carries the address from its register to the macro pins, cycle 3 carries
+read data from the macro to the lane's read register, and cycle 4 holds the
+child select. ``make placed-classes`` times the placed layout at SS with the
+flow's OCV, uncertainty, scan flops and clock gates, and gives each class's
+worst setup slack against 2.3's placement (release 2.2's layout, which 2.3
+keeps):
+
+==================================  =====  =====
+Class (setup, SS, ps)               2.3    3.0
+==================================  =====  =====
+descent loop (contexts and stacks)  42.6   36.9
+distance pipeline                   39.4   45.0
+crossbar and bank arbiter           64.4   43.9
+front end and insert unit           83.5   68.3
+merger and FIFO                     96.0   132.8
+ports                               127.4  177.9
+SRAM read                           226.8  150.2
+SRAM write (address and data in)    356.6  437.1
+==================================  =====  =====
+
+The placed layout keeps 36.9 ps, inside 5% of the 800 ps period, and every
+class is positive. The descent loop and the crossbar lose 6 and 21 ps against
+2.3, because the node banks are further from the arbiter, and the lanes and
+the merger gain from the shorter way to the contexts and the west edge.
+
+Pins
+----
+
+Each edge's free span is its length inside the L less the notch and the
+macros that stand within 4.2 um of it, less 2 um at each end. The groups of
+one edge share its span in the order of ``edge_order``, by pin count, and the
+clock group takes an 8 um window at the point of its edge nearest the middle
+of the L:
+
+=========================  =====  ==========================================  =====
+Ports                      Edge   Span allowed (um)                           Layer
+=========================  =====  ==========================================  =====
+``scan_*``, ``test_mode``  north  2.0 to 91.0                                 M5
+``clk``, ``rst_n``         north  93.0 to 101.0, at the middle of the L       M5
+                                  (x = 97.0)
+``req_*``                  north  103.0 to 213.6                              M5
+``res_*``                  west   87.1 to 170.5, above the point banks        M4
+``ring_*``                 east   104.8 to 170.5, above the node banks        M4
+=========================  =====  ==========================================  =====
+
+The north edge is the only one that runs the whole width, and its middle is
+the edge point nearest the middle of the L (97.0, 95.6), so the clock enters
+there and its root is as close to the registers as an edge allows. The reset
+enters beside it, because its synchronizer and buffer tree follow the clock.
+The test ports take the north edge west of the clock, since shift runs at
+100 MHz and the chains can start and end anywhere. ``ring_clk`` and
+``ring_rst_n`` enter with the ring's other pins, beside the station that they
+clock and reset. Each group is placed in the order of its port list from the
+west or south end of its edge (valid, ready, then the data bits from 0 for
+requests and results), and the pin placer slides it along its span to suit
+the netlist. The requests lie at x = 103.0 to 118.5 um (``req_valid`` at the
+west end), the results at y = 138.4 to 144.7 um (``res_valid`` at the south
+end), the ring at y = 104.8 to 114.7 um (``ring_clk`` at the south end), the
+test pins at x = 80.3 to 83.4 um, and ``clk`` and ``rst_n`` at x = 94.6 and
+94.7 um. No pin lies on the notch's stretch of the south or east edge. The
+integration notes list every pin's place.
+
+Clock tree and power grid
+-------------------------
+
+The clock root is the ``clk`` pin at the middle of the north edge, and the
+tree is built as in section Clock tree and power grid. The memory clock pins
+get a branch for each row of the floorplan, the point banks and the node
+banks. In 2.3 the rows were split by the height of their clock pins. In 3.0
+the two rows' pins lie within 20 um of each other in height, which joined all
+eight memories into one branch in run X1, so the rows are now taken by macro
+kind. Each branch starts from the net of the register tree that reaches the
+row latest while still 50 ps ahead of the registers' mean arrival at FF (the
+setting ``memory_clock_lead``). Started from the root, as in 2.3, the point
+banks led the registers by up to 151 ps at SS in run X5, close to the
+170 ps that the read data's hold allows (section Timing budgets, review row
+XR3), and the clock-tree stage now stops above 150 ps. The point banks' branch
+starts at ``clknet_1_0__f_clk`` with two repeaters over 124 um, and the node
+banks' at a leaf net 36 um away. The memories lead the registers by 51 to
+61 ps at SS and 16 to 28 ps at FF.
+
+The grid is the one of section Clock tree and power grid, laid over the new
+outline from the die origin, and the notch's obstructions cut every layer.
+The M9 straps stand every 10.8 um over the whole L, so no rail is more than
+5.4 um from one: a rail that ends at the notch's west or north edge is fed by
+the straps beside it like any other. The macro straps follow the macros. The
+estimate before layout was 2.3's 1.48% of 0.7 V, because the currents, grid
+pitch and farthest rail distance are the same. The review's own analysis of
+run X2 gave 7.9 mV (1.13%), at node bank 2, with the rails at the notch's
+west edge 1.3 mV down. Sign-off's figure of the closed layout is in the
+README.
+
+Scan and spares
+---------------
+
+Scan is stitched as in section Scan: fifteen core chains cut into balanced
+stripes from west to east in serpentine order, and the ring chain. The core
+chains hold 1,011 flops each and the ring chain 417.
+
+The spare clusters follow section Spare cells, found by query in the new
+outline, with three changes from the review (rows XR1, XR2 and XR4):
+
+* One ring cluster stands 16 um inside the middle of the ring pins, by the
+  station. The other stands 3 um inside the notch's inner corner, by the
+  ring's core-side registers, which settle between the command unit and the
+  station. In run X2 both sat by the pins, and the nearest ring-flavor spare
+  flop was 102 um from ``done``.
+* The corner channel is the box between the two bank rows' facing corners,
+  where the arbiter and the banks' address registers sit, with the loop
+  clusters 3 um outside its south and north edges. A grid point inside it is
+  dropped. In run X2 the channel ran from the point banks to the notch's
+  corner, where the loop no longer runs.
+* A grid point in the notch moves to the notch's nearest edge like a point in
+  any other keep-out, so the arm beside the notch keeps its clusters.
+
+The L holds 48 clusters (39 standard, 7 dense, 2 loop) with 1,139 spares and
+202 tie cells (143.6 um\ :sup:`2`). The command unit's cluster stands in the
+point banks' east channel, 25 um inside their north ends, and the front end's
+and merger's clusters inside their pins. ``make spare-report`` gives the reach
+of each kind and the nearest spare of each kind from the ring's ``done``
+register, the station, the arbiter, a context's loop register, the merger and
+the front end. The farthest row point from a spare of each standard kind is
+33.4 to 38.5 um, against 29.0 to 31.3 um in 2.2's L, because the 9 x 6 grid
+loses more points to the macros and the channel in this outline.
+
 
 Verification plan
 =================
@@ -1512,8 +1765,9 @@ Run             Seeds  Covers
 
 The sweep across the cycle in which busy clears passes only when it has seen
 a write ignored in that cycle and one taken in the next. ``make
-bench-2-3-broken`` runs the new test on 12 broken copies of the patched RTL
-(``tests/cases/release_2_3_broken.txt``), each of which must fail it. A write answered on
+bench-broken``, a step of CI, runs the new test on 12 broken copies of the
+ignored-write logic (``tests/cases/ignored_write_broken.txt``), each of which
+must fail it, because sign-off's mutant draw put no mutant there. A write answered on
 the last edge before a ring reset closes the port is not visible at the
 ports, so its effect on the flag is not checked.
 
