@@ -13,16 +13,18 @@ proc boxes_overlap {a b} {
 }
 
 # Find the notch
-# It is the hard placement blockage that reaches the north-east corner of the die.
+# It is the hard placement blockage that reaches a corner of the die.
 set notch ""
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
-  if {![$blockage isSoft] && [$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+  set at_side [expr {[$box xMin] == [$die xMin] || [$box xMax] == [$die xMax]}]
+  set at_end [expr {[$box yMin] == [$die yMin] || [$box yMax] == [$die yMax]}]
+  if {![$blockage isSoft] && $at_side && $at_end} {
     set notch $box
   }
 }
 if {$notch eq ""} {
-  error "Hand-off: no placement blockage reaches the north-east corner of the die"
+  error "Hand-off: no placement blockage reaches a corner of the die"
 }
 set notch_microns [lmap value [list [$notch xMin] [$notch yMin] [$notch xMax] [$notch yMax]] {
   expr {double($value) / $dbu}

@@ -2,7 +2,8 @@
 """Hand-off views of one release against an earlier release's.
 
 The abstract's size and pins must be equal; its obstructions, which follow the block's own
-wires and cells, and the Liberty tables are listed where they differ. For a layout in a new
+wires and cells, and the Liberty tables are listed where they differ, each compared at the later
+table's index points with the earlier table interpolated there. For a layout in a new
 outline (--new-outline) only the port list must be equal, and the size and every pin's edge and
 place are listed against the earlier release's."""
 
@@ -16,21 +17,67 @@ from read_views import ViewError, read_lef_abstract, read_liberty  # noqa: E402
 TABLES = ("cell_rise", "cell_fall", "rise_transition", "fall_transition", "rise_constraint", "fall_constraint")
 
 
-def table_values(table):
-    values = []
-    for row in table.attributes.get("values", []):
-        values += [float(value) for value in row.split(",") if value.strip()]
-    return values
+def numbers(text):
+    return [float(value) for value in text.split(",") if value.strip()]
 
 
-def arc_tables(pin):
+def table_grid(table, templates):
+    """A table's variables, index points and values, with its template's indices where it has none."""
+    template = templates.get(table.args[0]) if table.args else None
+    variables, indices = [], []
+    for number in (1, 2):
+        points = table.attributes.get(f"index_{number}")
+        if points is None and template is not None:
+            points = template.attributes.get(f"index_{number}")
+        if points is None:
+            break
+        variable = template.attributes.get(f"variable_{number}") if template is not None else f"index_{number}"
+        variables.append(variable)
+        indices.append(numbers(points[0]))
+    rows = [numbers(row) for row in table.attributes.get("values", [])]
+    return tuple(variables), indices, rows
+
+
+def interpolate(points, values, x):
+    """Linear interpolation on one index, extrapolated past its ends as Liberty readers do."""
+    if len(points) == 1:
+        return values[0]
+    index = 0
+    while index < len(points) - 2 and x > points[index + 1]:
+        index += 1
+    x0, x1 = points[index], points[index + 1]
+    return values[index] + (values[index + 1] - values[index]) * (x - x0) / (x1 - x0)
+
+
+def value_at(grid, point):
+    variables, indices, rows = grid
+    if len(indices) == 2:
+        column = [interpolate(indices[1], row, point[1]) for row in rows]
+        return interpolate(indices[0], column, point[0])
+    if len(indices) == 1:
+        flat = rows[0] if len(rows) == 1 else [row[0] for row in rows]
+        return interpolate(indices[0], flat, point[0])
+    return rows[0][0]
+
+
+def grid_points(grid):
+    variables, indices, rows = grid
+    if len(indices) == 2:
+        return [((a, b), rows[i][j]) for i, a in enumerate(indices[0]) for j, b in enumerate(indices[1])]
+    if len(indices) == 1:
+        flat = rows[0] if len(rows) == 1 else [row[0] for row in rows]
+        return [((a,), flat[i]) for i, a in enumerate(indices[0])]
+    return [((), rows[0][0])]
+
+
+def arc_tables(pin, templates):
     """Every table of a pin's timing groups, keyed by related pin, timing type and table."""
     tables = {}
     for timing in pin.groups("timing"):
         key = (timing.attributes.get("related_pin", ""), timing.attributes.get("timing_type", "combinational"))
         for table in timing.children:
             if table.kind in TABLES:
-                tables[key + (table.kind,)] = table_values(table)
+                tables[key + (table.kind,)] = table_grid(table, templates)
     return tables
 
 
@@ -157,8 +204,8 @@ def main():
     # Compare each timing view, pin by pin and arc by arc
     for view in options.views:
         try:
-            _, earlier_pins, _ = read_liberty(options.earlier / view)
-            _, later_pins, _ = read_liberty(options.later / view)
+            _, earlier_pins, earlier_templates = read_liberty(options.earlier / view)
+            _, later_pins, later_templates = read_liberty(options.later / view)
         except (OSError, ViewError) as error:
             print(f"compare views: cannot read {view}: {error}")
             print("compare views: FAIL")
@@ -177,8 +224,8 @@ def main():
                     if attribute == "capacitance" and abs(float(before) - float(after)) <= options.tolerance:
                         continue
                     changed.append((name, attribute, f"{before} to {after}", None))
-            before_tables = arc_tables(earlier_pins[name])
-            after_tables = arc_tables(later_pins[name])
+            before_tables = arc_tables(earlier_pins[name], earlier_templates)
+            after_tables = arc_tables(later_pins[name], later_templates)
             arcs += len(after_tables)
             for key in sorted(set(before_tables) | set(after_tables)):
                 if key not in before_tables or key not in after_tables:
@@ -186,13 +233,15 @@ def main():
                     changed.append((name, " ".join(key), "arc only in " + ("this" if key in after_tables else "the earlier")
                                     + " view", None))
                     continue
+                # Compare at the later table's points, the earlier table interpolated there
                 before, after = before_tables[key], after_tables[key]
-                if len(before) != len(after):
-                    changed.append((name, " ".join(key), "table size differs", None))
+                if before[0] != after[0]:
+                    changed.append((name, " ".join(key), "tables indexed by other variables", None))
                     continue
-                worst = max((abs(a - b) for a, b in zip(before, after)), default=0.0)
+                shifts = [value - value_at(before, point) for point, value in grid_points(after)]
+                worst = max((abs(shift) for shift in shifts), default=0.0)
                 if worst > options.tolerance:
-                    shift = max((b - a for a, b in zip(before, after)), key=abs)
+                    shift = max(shifts, key=abs)
                     changed.append((name, " ".join(key), f"changes by up to {shift:+.2f}", worst))
         lines.append(f"{view}: {len(later_pins)} pins, {arcs} tables, {len(changed)} differ by more than "
                      f"{options.tolerance} ps or fF")

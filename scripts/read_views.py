@@ -88,7 +88,7 @@ def read_routing_layers(path):
     return layers
 
 
-# DEF: the die and the hard placement blockage at its north-east corner
+# DEF: the die and the hard placement blockage at one of its corners
 
 def read_notch(path):
     units = None
@@ -121,9 +121,10 @@ def read_notch(path):
                 break
     if units is None or die is None:
         raise ViewError(f"{path}: no UNITS or DIEAREA")
-    corner = [rect for rect in blockages if rect[2] == die[2] and rect[3] == die[3]]
+    corner = [rect for rect in blockages
+              if (rect[0] == die[0] or rect[2] == die[2]) and (rect[1] == die[1] or rect[3] == die[3])]
     if len(corner) != 1:
-        raise ViewError(f"{path}: {len(corner)} hard placement blockages reach the north-east corner of the die")
+        raise ViewError(f"{path}: {len(corner)} hard placement blockages reach a corner of the die")
     return tuple(value / units for value in corner[0])
 
 
@@ -447,7 +448,7 @@ def main():
                 failures.append(f"supply pin {name} is not on {options.supply_layer} alone")
 
         # Obstructions over the notch
-        out.append("Notch, from the die and the hard placement blockage at its north-east corner: "
+        out.append("Notch, from the die and the hard placement blockage at its corner: "
                    f"({notch[0]:.3f}, {notch[1]:.3f}) to ({notch[2]:.3f}, {notch[3]:.3f}) um")
         for name, pin in signal.items():
             for _, rect in pin["shapes"]:
