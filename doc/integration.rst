@@ -35,6 +35,91 @@ reset without disturbing its core's tree or traffic, but CONTROL returns to
 its reset value.
 
 
+Release 3.0 for the second chip
+===============================
+
+Release 3.0 is the block for the second motion-planning chip, which carries
+the engine in another slot. Its collision-check engine takes the block's
+south-east corner, the planner's request bus arrives from the north, results
+leave to the west and the register ring runs down the east side. The
+function, register map, ID (0x6B640308), clocks, modes, constraints and port
+list are release 2.3's, so your driver and the ring behave as on the first
+chip, cycle for cycle. Every mask is new, because the block is laid out
+again in the new outline (Scone-KDT specification, section Derivative outline
+of release 3.0). The first chip keeps release 2.3.
+
+The outline is 215.568 x 172.530 um, a 1.25:1 box with the notch at its
+south-east corner from x = 129.222 um and up to y = 60.750 um, as the
+abstract obstructs it on every layer from M1 to M9 (the notch with the
+clearance that keeps the rows off its edges). The box has the same area as
+2.3's (37,192 against 37,218 um\ :sup:`2`). No pin lies on the south edge or
+on the notch's edges:
+
+======  =====  ==============================================  ======================
+Edge    Pins   Ports, from the west or south end               Place (um), layer
+======  =====  ==============================================  ======================
+north   34     ``scan_en``, ``test_mode``, ``scan_in[0:15]``,  x = 80.3 to 83.4, M5
+               ``scan_out[0:15]``
+north   2      ``clk``, ``rst_n``                              x = 94.6 and 94.7, M5
+north   162    ``req_valid``, ``req_ready``,                   x = 103.0 to 118.5, M5
+               ``req_data[0:159]``
+west    66     ``res_valid``, ``res_ready``,                   y = 138.4 to 144.7, M4
+               ``res_data[0:63]``
+east    104    ``ring_clk``, ``ring_rst_n``,                   y = 104.8 to 114.7, M4
+               ``ring_station``, ``ring_in_valid``,
+               ``ring_in_data``, ``ring_out_valid``,
+               ``ring_out_data``
+======  =====  ==============================================  ======================
+
+``make handoff`` lists every pin's edge and place against 2.3's in
+``build/handoff/work/release_views.txt``. VDD and VSS leave the block as the
+M9 straps of its M8 and M9 mesh, 20 shapes each.
+
+Lay the block out as a new macro: take the LEF, GDS, netlist, SPEF and the
+four timing views of 3.0, plan the pins and the power connection afresh, and
+run the chip's timing, power, drop, DRC, LVS and scan test program with them.
+The port budgets and the rules of the other sections hold as for 2.3.
+
+What differs from 2.3 (runs X8, F19 and H10):
+
+=========================================  ==============  ==============
+Figure                                     2.3 shipped     3.0 shipped
+=========================================  ==============  ==============
+``clk`` insertion delay (views), SS        230.5 ps        214.7 ps
+``clk`` insertion delay (views), FF        138.5 ps        127.2 ps
+``ring_clk`` mean arrival (sign-off), SS   123.9 ps        167.1 ps
+``ring_clk`` mean arrival (sign-off), FF   73.5 ps         102.9 ps
+``res_valid`` clock-to-output, SS          405.7 ps        405.6 ps
+``req_data`` setup, worst bit, SS          62.7 ps         52.6 ps
+static drop, worst rail                    1.48%           1.13%
+power on the workload (``power_mw``)       63.71 mW        63.64 mW
+=========================================  ==============  ==============
+
+The timing views differ at every port, because every path to a port is laid
+out again. The largest moves and their causes:
+
+* ``ring_in_data`` setup grows by up to 421 ps at SS (190 ps at FF). The
+  station sits by the ring pins, but the ring's registers that take a write
+  (CONTROL, NODE_ADDR, COMMAND) sit with the command port, about 90 um away
+  across the L, so the data bits travel further. The 4.5 ns budget keeps more
+  than 4 ns.
+* ``ring_out_data`` and ``ring_out_valid`` clock-to-output grow by up to
+  186 ps at SS, and ``ring_station`` by up to 139 ps, for the same reason.
+* ``scan_out`` clock-to-output moves by up to 243 ps, because each chain's
+  last flop is now elsewhere and the test pins sit on the north edge. Shift
+  runs at 10 ns.
+* ``res_data`` output transition moves by up to 190 ps at the largest loads
+  of the table, with other output drivers. ``res_valid``'s clock-to-output at
+  the smallest load is within 0.1 ps of 2.3's.
+* ``req_data`` setup moves by up to 100 ps at SS, since the request pins now
+  enter from the north with the front end below them.
+* ``clk`` and ``ring_clk`` minimum period and pulse width arcs move by up to
+  27 and 53 ps with the new trees.
+
+Each move stays inside its budget: sign-off of both 3.0 layouts meets every
+port budget at SS and FF.
+
+
 Release 2.3
 ===========
 
@@ -130,16 +215,19 @@ Scan
 Each copy has 16 chains from ``scan_in`` to ``scan_out``, both clocks at
 10 ns in shift:
 
-==========  ============  ============  ============  ============  ============
-Chains      Clock         Flops in 2.3  Flops in 2.2  Flops in 2.1  Flops in 2.0
-==========  ============  ============  ============  ============  ============
-0 to 5, 7   ``clk``       1,011         1,011         1,010         1,010
-6           ``clk``       1,011         1,011         1,032         1,010
-8 to 14     ``clk``       1,011         1,011         1,009         1,009
-15          ``ring_clk``  417           416           416           405
-==========  ============  ============  ============  ============  ============
+==========  ============  ============  ============  ============  ============  ============
+Chains      Clock         Flops in 3.0  Flops in 2.3  Flops in 2.2  Flops in 2.1  Flops in 2.0
+==========  ============  ============  ============  ============  ============  ============
+0 to 5, 7   ``clk``       1,011         1,011         1,011         1,010         1,010
+6           ``clk``       1,011         1,011         1,011         1,032         1,010
+8 to 14     ``clk``       1,011         1,011         1,011         1,009         1,009
+15          ``ring_clk``  417           417           416           416           405
+==========  ============  ============  ============  ============  ============  ============
 
 A full load therefore takes 1,011 shift cycles (1,032 in 2.1, 1,010 in 2.0).
+In 3.0 the chains are stitched afresh by place, so a flop's position in its
+chain differs from 2.3's, and every chain, chain 15 included, inverts
+(own checks of run F19).
 The scan flops have inverting outputs, and a bit leaving a chain has been
 inverted once per flop, so every core chain inverts the shifted bit. Chain 15
 does not in 2.2 and does in 2.3, whose flag register joins it as the 392nd
@@ -170,13 +258,17 @@ inputs and output delay on outputs. It counts from the mean clock arrival at
 the block's registers, so balance the chip's clock tree to the block's own
 insertion delay rather than to its clock pin. Inputs are timed as driven by a ``BUFx2_ASAP7_75t_R`` and outputs as
 loaded with 10 fF. A weaker driver or a heavier load takes from the chip's
-budget. ``res_ready`` passes one gate inside the block to the FIFO read
-pointer, so drive it from a flop near the south edge. ``ring_station``,
+budget. ``res_ready`` passes a short cone of gates inside the block to the
+FIFO read pointer, so drive it from a flop near the result pins (the west
+edge in 3.0, the south edge in 2.3). ``ring_station``,
 ``scan_en`` and ``test_mode`` are static in function.
 
 
 Floorplan and power
 ===================
+
+Section Release 3.0 for the second chip gives 3.0's outline, pins and drop.
+The rest of this section describes release 2.3, the first chip's block.
 
 The outline and the notch are those of the Scone-KDT specification, section
 Floorplan, and the LEF abstract carries them. The abstract of run H7 shows a
@@ -204,7 +296,24 @@ Clock insertion delay
 
 The port budgets count from the mean arrival of ``clk`` at the block's
 registers, so balance the chip's tree to that insertion delay and not to the
-clock pin. Sign-off of the shipped block (run F16) measures it at
+clock pin. For release 3.0, sign-off of the shipped block (run F19) measures
+it at 228.8 ps at SS and 134.2 ps at FF, and ``ring_clk`` reaches its
+registers after 167.4 and 103.1 ps, with the views (run H10) as follows:
+
+==========================  ======================  ======================
+Clock pins, mean arrival    SS                      FF
+==========================  ======================  ======================
+``clk``, registers          214.7 ps (185.9 to      127.2 ps (109.5 to
+                            251.3)                  149.6)
+``clk``, SRAMs              165.2 ps (151.8 to      102.4 ps (92.1 to
+                            179.7)                  112.5)
+``ring_clk``, registers     143.0 ps (126.5 to      92.2 ps (79.7 to
+                            158.9)                  101.8)
+==========================  ======================  ======================
+
+The ring's registers lie both by the station and by the command port in 3.0,
+so its tree is longer than in 2.3. For release 2.3, sign-off of the shipped
+block (run F16) measures it at
 245.1 ps at SS and 145.7 ps at FF, with 40.1 ps of skew between the
 registers, 6.0 and 3.5 ps earlier than in release 2.1. ``ring_clk`` reaches
 its registers after 124.0 ps at SS and 73.6 ps at FF on average, 19.2 and
@@ -246,8 +355,10 @@ Hand-off
 ========
 
 ``make handoff`` builds the views into ``build/handoff`` from the shipped
-layout, release 2.3's metal-only change on 2.2's recovered layout with
-spares. Run H9 built them from the layout of run F18:
+layout of release 3.0, its leakage recovery, and 2.3's views into
+``build/handoff_2_3`` from the first chip's shipped layout by the same rules.
+Run H10 built them from the layout of run X8 (the views of 2.3 were built the
+same way in run H9 from the layout of run F18):
 
 ===========================  =================================================
 View                         Contents
@@ -400,6 +511,13 @@ comparison in ``make handoff`` does so on both sides.
 
 Vt counts
 ---------
+
+Counted in run H10, release 3.0's closed design holds 59,294 cells: 5,613
+SLVT (9.5%), 53,487 LVT (90.2%) and 194 RVT (0.3%, all of them spares). Its
+recovery swaps cells to RVT in place, and the shipped layout holds 3,292
+SLVT (5.6%), 9,453 LVT (15.9%) and 46,549 RVT (78.5%). Without the 1,341
+spare and tie cells it holds 57,953 cells: 3,144 SLVT (5.4%), 8,454 LVT
+(14.6%) and 46,355 RVT (80.0%).
 
 Release 2.3 changed no cell's master, so its counts are release 2.2's (run
 H9, as H7). Counted in run H7, release 2.2's closed design holds 59,698 cells: 2,681

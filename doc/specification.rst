@@ -1466,7 +1466,7 @@ merger                 (49, 136)       west of the contexts
 result FIFO            (11, 130)       by the result pins on the west edge
 command unit           (106, 44)       in the arm beside the notch, by the point
                                        banks' east channel and the crossbar
-ring station           (209, 107)      by the ring pins on the east edge
+ring station           (211, 108)      by the ring pins on the east edge
 ring registers and     (121, 46)       by the command unit, across the crossings from
 command port                           the station
 =====================  ==============  ==============================================

@@ -114,3 +114,20 @@ run that decided something has a record beside this table.
    F18, "make signoff --release from a clean checkout of fb3d425, beside the locked limits and testbench (release 2.3)", sign-off and own checks, "+13.2, +13.1, +13.1", 0, "+9.2, +7.7, +7.7", 0, pass, "10,285", "17_release_2_3.rst: SIGNOFF PASS with the release bars for scone_kdt, scone_kdt_recovery and scone_kdt_metal_eco (30 checks each), lock and record included; own checks PASS on all three; figures equal to F17's; 88 min; release 2.3"
    H9, "make handoff in F18's checkout", views, , , , , , , "as H8: views within 0.8 ps of the block but rst_n's shift hold; against 2.2 size and 370 pins equal, ring ports' arcs moved; GDS: M2 to M7 and V1 to V6 differ, base layers the same; 243 s"
    CI8, "bash .ci/run with an empty home folder in a clean clone of 69dde31", CI, , , , , , , "PASS in 504 s"
+   J5, "make layout-2-3 from an empty build folder: release 2.2 rebuilt from f5c67a9, then release 2.3's change list", metal-only ECO, +9.5 (flow), 0, "+8.0 (flow, FF)", 0, 0, "10,285", "18_release_3_0.rst: start digest d4ced05b, DEF 0f984ded and netlist 48fd59eb as release 2.3's; 679 s"
+   J5s, "sign-off groups frozen and equiv on J5, with trunk's synthesis as the reference", sign-off, , , , , , , "frozen 5 of 5, equiv 6 of 6 pass"
+   J6, "J5 in the working checkout", metal-only ECO, +9.5 (flow), 0, "+8.0 (flow, FF)", 0, 0, "10,285", "same digests as J5"
+   K6, "make bench and make bench-broken on trunk with both 2.3 patches applied", bench, , , , , , , "15 of 15 runs pass, the two ignored-write runs among them; all 12 broken copies fail; 218 s"
+   K7, "signoff --only lock,design,bench on trunk beside the locked files", sign-off, , , , , , , "lock 3, design 14, bench 16 items pass"
+   X1, "first layout of the 1.25:1 outline with a south-east notch", GDS, +9.0, 0, +9.6, 0, 0, , "18_release_3_0.rst: placed +41.5 ps (2.2: +39.4); all eight memories on one clock branch; command spares 90 um from the command unit"
+   X2, "memory branches by macro kind, command cluster by 2.2's rule", GDS, +8.8, 0, +9.5, 0, 0, , "1,787 hold buffers; reviewed (rows XR1 to XR8)"
+   X3, "X2's scripts in trunk's build, and its recovery", recovery, "+8.8 (flow)", 0, "+9.5 (flow)", 0, 0, , "DEF 7f856816 as X2's; RVT 77.2% after recovery"
+   X3s, "sign-off of X3's closed layout", sign-off, +18.4, 0, +9.2, 0, pass, "10,286", "FAIL: record only (2.2's figures); 29 checks pass, frozen ports among them"
+   X4, "a ring cluster at the notch's corner, the channel between the bank rows (XR1, XR2)", GDS, +14.7, 0, +8.8, 0, 0, , "grid clusters lined the arbiter's place; SLVT 10.5%; 2,054 hold buffers"
+   X5, "grid points in the channel dropped", clock tree, , , , , , , "stopped: 2 memories lead the registers by more than 150 ps at SS (151.0 ps)"
+   X6, "memory branches aimed at a 50 ps lead at FF", GDS, +10.1, 0, +9.4, 0, 0, , "leads 35 to 58 ps at SS; 2,192 hold buffers; SLVT 7.6%"
+   X7, "grid points in the notch moved to its edge", GDS, +17.6, 0, +9.0, 0, 0, , "placed +36.9 ps; 2,026 hold buffers; leads 51 to 61 ps at SS"
+   X8, "X7's scripts in trunk's build, and its recovery", recovery, "+15.0 (flow)", 0, "+8.1 (flow)", 0, 0, "10,254", "DEF 95c1d493 as X7's; RVT 78.5%, SLVT 5.6% after recovery"
+   X8s, "sign-off of X8's closed layout", sign-off, +25.1, 0, +8.8, 0, pass, "10,254", "FAIL: record only; 29 checks pass; 64.20 mW; drop 1.13%"
+   X8r, "sign-off of X8's recovery", sign-off, +11.6, 0, +8.0, 0, pass, "10,254", "FAIL: record only; 29 checks pass; 63.64 mW"
+   H10, "make handoff on X8, working checkout", views, , , , , , , "views within 2 ps of the block but rst_n's shift hold; against 2.3: 370 ports equal, size and every pin moved, every GDS layer differs; 351 s of sessions"
