@@ -1591,8 +1591,8 @@ the straps beside it like any other. The macro straps follow the macros. The
 estimate before layout was 2.3's 1.48% of 0.7 V, because the currents, grid
 pitch and farthest rail distance are the same. The review's own analysis of
 run X2 gave 7.9 mV (1.13%), at node bank 2, with the rails at the notch's
-west edge 1.3 mV down. Sign-off's figure of the closed layout is in the
-README.
+west edge 1.3 mV down. Sign-off reads 7.92 mV (1.13%) on both layouts of
+release 3.0 (runs X8s and F19), against 10.33 mV on 2.3's.
 
 Scan and spares
 ---------------
