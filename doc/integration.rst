@@ -80,7 +80,7 @@ four timing views of 3.0, plan the pins and the power connection afresh, and
 run the chip's timing, power, drop, DRC, LVS and scan test program with them.
 The port budgets and the rules of the other sections hold as for 2.3.
 
-What differs from 2.3 (runs X8, F19 and H10):
+What differs from 2.3 (runs F19 and H11, with F18 and H9 for 2.3):
 
 =========================================  ==============  ==============
 Figure                                     2.3 shipped     3.0 shipped
@@ -96,7 +96,9 @@ power on the workload (``power_mw``)       63.71 mW        63.64 mW
 =========================================  ==============  ==============
 
 The timing views differ at every port, because every path to a port is laid
-out again. The largest moves and their causes:
+out again. ``make handoff`` lists each changed table (run H11, in
+``build/handoff/work/release_views.txt``). The largest moves and their
+causes:
 
 * ``ring_in_data`` setup grows by up to 421 ps at SS (190 ps at FF). The
   station sits by the ring pins, but the ring's registers that take a write
@@ -112,7 +114,14 @@ out again. The largest moves and their causes:
   of the table, with other output drivers. ``res_valid``'s clock-to-output at
   the smallest load is within 0.1 ps of 2.3's.
 * ``req_data`` setup moves by up to 100 ps at SS, since the request pins now
-  enter from the north with the front end below them.
+  enter from the north with the front end below them. ``req_ready`` and
+  ``res_ready`` move by up to 71 and 84 ps with their new paths to the front
+  end and the FIFO.
+* In the shift views, ``scan_en`` moves by up to 519 ps at SS (its setup to
+  ``clk`` is now 1,817 ps against 1,324 ps), ``rst_n`` by up to 291 ps,
+  ``test_mode`` by up to 248 ps and ``scan_in`` by up to 231 ps, because
+  the test pins sit on the north edge and their buffer trees and the chains'
+  first flops are new. Shift runs at 10 ns.
 * ``clk`` and ``ring_clk`` minimum period and pulse width arcs move by up to
   27 and 53 ps with the new trees.
 
@@ -298,7 +307,7 @@ The port budgets count from the mean arrival of ``clk`` at the block's
 registers, so balance the chip's tree to that insertion delay and not to the
 clock pin. For release 3.0, sign-off of the shipped block (run F19) measures
 it at 228.8 ps at SS and 134.2 ps at FF, and ``ring_clk`` reaches its
-registers after 167.4 and 103.1 ps, with the views (run H10) as follows:
+registers after 167.4 and 103.1 ps, with the views (run H11, as H10) as follows:
 
 ==========================  ======================  ======================
 Clock pins, mean arrival    SS                      FF
@@ -357,8 +366,8 @@ Hand-off
 ``make handoff`` builds the views into ``build/handoff`` from the shipped
 layout of release 3.0, its leakage recovery, and 2.3's views into
 ``build/handoff_2_3`` from the first chip's shipped layout by the same rules.
-Run H10 built them from the layout of run X8 (the views of 2.3 were built the
-same way in run H9 from the layout of run F18):
+Run H11 built them from the layout of run F20, and 2.3's views from 2.3's
+layout rebuilt in the same checkout (as run H9 did from run F18's):
 
 ===========================  =================================================
 View                         Contents
@@ -512,7 +521,7 @@ comparison in ``make handoff`` does so on both sides.
 Vt counts
 ---------
 
-Counted in run H10, release 3.0's closed design holds 59,294 cells: 5,613
+Counted in run H11, release 3.0's closed design holds 59,294 cells: 5,613
 SLVT (9.5%), 53,487 LVT (90.2%) and 194 RVT (0.3%, all of them spares). Its
 recovery swaps cells to RVT in place, and the shipped layout holds 3,292
 SLVT (5.6%), 9,453 LVT (15.9%) and 46,549 RVT (78.5%). Without the 1,341

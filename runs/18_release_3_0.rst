@@ -153,6 +153,33 @@ the tables' new index points: tables are now compared at the later table's
 points with the earlier one interpolated there, and ``res_valid``'s
 clock-to-output at the smallest load is 405.6 ps against 405.7 ps.
 
+Release runs
+------------
+
+Run F19 (``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
+ab7e264, beside the locked files) gave SIGNOFF PASS for ``scone_kdt``,
+``scone_kdt_recovery`` and ``scone_kdt_metal_eco``, 29 checks each, with the
+own checks and the routed floorplan check passing, in 98 minutes. Its 3.0
+DEFs equal the working checkout's (95c1d493... and 66dd3ff3...), 2.2's
+database was rebuilt with digest d4ced05b..., and 2.3's DEF and netlist came
+out as released. Commit 3d8077f holds its record. Only 3.0's rows of the
+record moved; 2.3's figures are unchanged.
+
+Run F20 (``make signoff SIGNOFF_FLAGS=--release`` on 3d8077f): SIGNOFF PASS with
+the release bars for all three configurations, 30 checks each, lock and
+record included, and the own checks and the routed floorplan check passing,
+in 99 minutes. Every figure of its three reports equals F19's but the
+simulator's run time::
+
+  SIGNOFF PASS scone_kdt: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS scone_kdt_recovery: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS scone_kdt_metal_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Run H11 (``make handoff`` in F20's checkout, 262 s) gave views, read-back and
+Vt counts equal to H10's, and the comparison with 2.3's views with the
+tables compared at common index points (``runs/vt_counts.rst`` is its
+generated Vt table). CI passed on 3d8077f in 710 s (run CI9).
+
 What was not done
 -----------------
 

@@ -133,3 +133,5 @@ run that decided something has a record beside this table.
    H10, "make handoff on X8, working checkout", views, , , , , , , "views within 2 ps of the block but rst_n's shift hold; against 2.3: 370 ports equal, size and every pin moved, every GDS layer differs; 351 s of sessions"
    F19, "make signoff --record from a clean checkout of ab7e264, beside the locked limits and testbench", sign-off and own checks, "+25.1, +11.6, +13.1", 0, "+8.8, +8.0, +7.7", 0, pass, "10,254; 10,285", "18_release_3_0.rst: SIGNOFF PASS for scone_kdt (29 checks), scone_kdt_recovery (29) and scone_kdt_metal_eco (29); own checks and the routed floorplan check PASS; 3.0 DEFs 95c1d493 and 66dd3ff3 equal the working checkout's, 2.2 digest d4ced05b, 2.3 DEF 0f984ded and netlist 48fd59eb; 98 min"
    CI9, "bash .ci/run with an empty home folder in a clean clone of 3d8077f", CI, , , , , , , "PASS in 710 s, the 12 broken copies of the ignored-write logic included"
+   H11, "make handoff in F20's checkout", views, , , , , , , "views, read-back and Vt counts as H10; against 2.3: 370 ports equal, size and every pin listed, tables compared at common index points, every GDS layer differs; 262 s"
+   F20, "make signoff --release from a clean checkout of 3d8077f, beside the locked limits and testbench (release 3.0)", sign-off and own checks, "+25.1, +11.6, +13.1", 0, "+8.8, +8.0, +7.7", 0, pass, "10,254; 10,285", "18_release_3_0.rst: SIGNOFF PASS with the release bars for scone_kdt, scone_kdt_recovery and scone_kdt_metal_eco (30 checks each), lock and record included; own checks and the routed floorplan check PASS; figures equal to F19's; 99 min; release 3.0"
