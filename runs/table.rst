@@ -135,3 +135,4 @@ run that decided something has a record beside this table.
    CI9, "bash .ci/run with an empty home folder in a clean clone of 3d8077f", CI, , , , , , , "PASS in 710 s, the 12 broken copies of the ignored-write logic included"
    H11, "make handoff in F20's checkout", views, , , , , , , "views, read-back and Vt counts as H10; against 2.3: 370 ports equal, size and every pin listed, tables compared at common index points, every GDS layer differs; 262 s"
    F20, "make signoff --release from a clean checkout of 3d8077f, beside the locked limits and testbench (release 3.0)", sign-off and own checks, "+25.1, +11.6, +13.1", 0, "+8.8, +8.0, +7.7", 0, pass, "10,254; 10,285", "18_release_3_0.rst: SIGNOFF PASS with the release bars for scone_kdt, scone_kdt_recovery and scone_kdt_metal_eco (30 checks each), lock and record included; own checks and the routed floorplan check PASS; figures equal to F19's; 99 min; release 3.0"
+   CI10, "bash .ci/run with an empty home folder in a clean clone of 3b55d57", CI, , , , , , , "PASS in 633 s"
