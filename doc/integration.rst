@@ -30,7 +30,8 @@ asynchronous, and every crossing between them is inside the block. ``rst_n``
 and ``ring_rst_n`` are active low and may be driven asynchronously, because
 the block synchronizes both edges. Hold each low for at least 8 ``ring_clk``
 cycles (80 ns) with both clocks running. A reset given while a clock is
-stopped takes effect only when the clock starts. The ring of one copy can be
+stopped takes effect only when the clock starts. Stop a clock only while no
+request, result, flit or command is in flight. The ring of one copy can be
 reset without disturbing its core's tree or traffic, but CONTROL returns to
 its reset value.
 

@@ -100,6 +100,10 @@ was dispatched.
   it is accepted, node 0 and a nonzero status when it is rejected. An op of 3
   is answered the same way with status 4.
 
+A nearest query that runs alone (no other request or node read in flight) on
+a non-empty tree, with ``res_ready`` high, gives its result 4 V + 10 core
+cycles after the edge that accepted it, where V is its visit count.
+
 Result order
 ------------
 
@@ -223,8 +227,8 @@ must not rely on STATUS[3].
 With CONTROL enable at 0 nothing is dispatched and ``req_ready`` stays low.
 Requests already accepted wait, and those already dispatched run to their
 results. The core clamps the active contexts to 1 to ``NUM_CONTEXTS``, and the
-register reads back the value written. A CONTROL write applies to dispatches
-from at most six core cycles after the ring edge at which its answer leaves,
+register reads back the value written. A CONTROL write applies to dispatches and
+to ``req_ready`` from at most six core cycles after the ring edge at which its answer leaves,
 so before the next ring cycle.
 
 A COMMAND write of 1, 2 or 3 starts that command, sets busy and clears done,
@@ -234,12 +238,14 @@ taken, write 0x8 to STATUS to clear the flag, write COMMAND, and read STATUS:
 bit 3 at 1 means the write was ignored. A command that was taken can still be
 cancelled by a core reset (see Resets). When
 the command completes, busy clears, done sets, and a node read or snapshot
-loads its registers. A clear loads neither.
+loads its registers. A clear loads neither. A snapshot or node read completes
+within 8 ring cycles of the edge that takes its COMMAND write.
 
 The core counts in 32 bits and wraps. VISITS counts every node read for a
 query visit or an insert descent, but not the ring's node reads. A node whose
 subtree is dropped when it is read still counts, and an insert rejected with
-status 3 counts the 32 reads of its descent. A nearest query's count depends
+status 3 counts the 32 reads of its descent, and one rejected with status 1, 2
+or 4 counts none. A nearest query's count depends
 on how closely the engine prunes, and it can exceed the count of an exact
 search. The Scone-KDT specification, section Pruning timing, gives the rule.
 The counters are cleared by a core reset, never by a clear, and a snapshot
@@ -407,9 +413,9 @@ Core reset alone (``rst_n``)
   the counters are zero. The ring registers keep their values (NODES too,
   until the next snapshot, which counts the nodes inserted after the reset),
   and the core keeps the active-context count it last took from CONTROL. STATUS[0] reads 0
-  while the ring sees the core in reset, a command in flight is cancelled
-  (busy 0, done 0), and done from a command completed before the reset is
-  kept. STATUS[3] keeps its value, and a COMMAND write while STATUS[0] reads 0
+  while the ring sees the core in reset, and a command in flight is cancelled
+  (busy 0, done 0) one ring cycle later, so one STATUS read can show bit 0 at
+  0 with busy at 1. Done from a command completed before the reset is kept. STATUS[3] keeps its value, and a COMMAND write while STATUS[0] reads 0
   sets it.
 
 Ring reset alone (``ring_rst_n``)
@@ -422,7 +428,11 @@ Ring reset alone (``ring_rst_n``)
   written after the reset waits until that one has completed, and STATUS
   shows it busy meanwhile. The core keeps its tree, and its traffic runs on.
   NODES and the counter registers read 0 until the next snapshot, which
-  returns the tree's count as if the ring reset had not happened.
+  returns the tree's count as if the ring reset had not happened. A ring reset
+  leaves STATUS[0] as it is.
 
-After either reset, the first transfer offered is taken normally. Neither
+After either reset, the first transfer offered is taken normally:
+``req_ready`` rises at the fourth or fifth ``clk`` edge after ``rst_n`` rises
+(with CONTROL enable at 1), and the station answers every flit from the fifth
+``ring_clk`` edge after ``ring_rst_n`` rises. Neither
 reset starts or repeats a command.

@@ -770,8 +770,8 @@ would drop or repeat a result. In run X2 its worst path runs through the
 input buffer and five gates into the FIFO's read pointer, 188 ps after the
 port at SS, with 162 ps to spare. The budgets count from the mean clock arrival
 at the block's registers, so the clock tree's insertion delay is not charged
-to the port paths. In mode ``func`` the scan outputs are timed with no time
-outside, and the scan inputs are held by case analysis.
+to the port paths. In mode ``func`` no path to the scan outputs is timed, and
+the scan inputs are held by case analysis.
 
 The macros need 50 ps of hold from their typical-only view, 55 ps with the
 10% derate, plus 8 ps of hold uncertainty, at every corner. They have
