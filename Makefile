@@ -65,38 +65,12 @@ RECOVERY_OWN := OWN_DIR=build/ownchecks_recovery OWN_NETLIST=$(RECOVERY_DIR)/sco
 
 signoff: layout-final layout-recovery release-3-0 $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/scone_kdt $(SIGNOFF_FLAGS) || status=$$?; \
-	$(MAKE) power-stand-in POWER_CONFIG=$(SIGNOFF_CONFIG) POWER_OUT=build/signoff/power_closed || status=$$?; \
 	$(MAKE) own-checks || status=$$?; \
 	$(MAKE) layout-check-final || status=$$?; \
 	signoff run $(RECOVERY_CONFIG) -j $(THREADS) --out build/signoff/scone_kdt_recovery $(SIGNOFF_FLAGS) || status=$$?; \
-	$(MAKE) power-stand-in POWER_CONFIG=$(RECOVERY_CONFIG) POWER_OUT=build/signoff/power_recovery || status=$$?; \
 	$(MAKE) own-checks $(RECOVERY_OWN) || status=$$?; \
 	$(MAKE) layout-check-final LAYOUT_CHECK_DEF=$(RECOVERY_DIR)/scone_kdt.def || status=$$?; \
 	exit $${status:-0}
-
-# Power and drop with the limits less the power of a macro that the layout does not hold
-# The locked limits give fakeram_256x128, release 3.0's point memory, a power, and sign-off stops
-# its power and ir groups on a macro power for a macro that the layout lacks (pending list). This
-# run of those two groups, on a copy of the limits without that one entry, gives release 4.0's
-# power and drop figures. It is not a sign-off: the lock and every other group are left out, and
-# the run has a name of its own, which the pending rows do not cover.
-POWER_CONFIG ?= $(SIGNOFF_CONFIG)
-POWER_OUT ?= build/signoff/power_closed
-POWER_FLAGS ?=
-POWER_ABSENT_MACRO := fakeram_256x128
-POWER_WORK = build/power_stand_in/$(notdir $(POWER_OUT))
-
-.PHONY: power-stand-in
-power-stand-in:
-	@mkdir -p $(POWER_WORK)
-	@grep -q '^macro_mw = .*\b$(POWER_ABSENT_MACRO) = ' signoff/scone_kdt.limits.toml \
-		|| { echo "power stand-in: the limits give $(POWER_ABSENT_MACRO) no power, so sign-off's own power and ir groups serve"; exit 1; }
-	sed -E 's/\b$(POWER_ABSENT_MACRO) = [0-9.]+, //' signoff/scone_kdt.limits.toml > $(POWER_WORK)/scone_kdt.limits.toml
-	@! grep -q '$(POWER_ABSENT_MACRO) =' $(POWER_WORK)/scone_kdt.limits.toml
-	sed 's#^include = "signoff/scone_kdt.limits.toml"#include = "$(POWER_WORK)/scone_kdt.limits.toml"\nname = "power_stand_in_$(notdir $(POWER_OUT))"#' \
-		$(POWER_CONFIG) > $(POWER_WORK)/$(notdir $(POWER_CONFIG))
-	@grep -q '^include = "$(POWER_WORK)/' $(POWER_WORK)/$(notdir $(POWER_CONFIG))
-	signoff run $(POWER_WORK)/$(notdir $(POWER_CONFIG)) -j $(THREADS) --out $(POWER_OUT) --only power,ir $(POWER_FLAGS)
 
 # Release bars on every configuration
 signoff-release: layout-final layout-recovery release-3-0 $(SYNTH_NETLIST)

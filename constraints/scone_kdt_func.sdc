@@ -80,8 +80,9 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # Scan ports
 # scan_in carries data only while scan_en is high, which is mode shift, so it is held here like
-# scan_en. Each chain's last flop drives its scan_out directly; the port keeps the shift budget so
-# that it stays constrained, and chain 15, which holds the ring-domain flops, counts on the ring clock.
+# scan_en. Each chain's last flop drives its scan_out directly. The output delays below give each
+# scan_out the shift budget (chain 15, which holds the ring-domain flops, on the ring clock), and the
+# false path after them then takes every path to scan_out out of timing in this mode.
 set_case_analysis 0 [get_ports {scan_in[*]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 set_output_delay {*}$core_outside -max 5000 $core_scan_outputs

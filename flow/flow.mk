@@ -203,9 +203,6 @@ CLOSED_4_0_SIGNOFF ?= build/signoff/scone_kdt
 RECOVERED_4_0_LABEL ?= 4.0 recovered
 RECOVERED_4_0_DEF ?= $(RECOVERY_DIR)/scone_kdt.def
 RECOVERED_4_0_SIGNOFF ?= build/signoff/scone_kdt_recovery
-# Power and drop of both 4.0 layouts come from make power-stand-in (pending list)
-CLOSED_4_0_POWER ?= build/signoff/power_closed
-RECOVERED_4_0_POWER ?= build/signoff/power_recovery
 FIGURES_SDC ?= constraints/scone_kdt_func.sdc
 FIGURES_DIR ?= build/release_figures_4_0
 
@@ -218,7 +215,6 @@ release-figures-4-0: scripts/release_figures.py scripts/def_figures.py scripts/c
 		--layout "$(SHIPPED_3_0_LABEL)" $(SHIPPED_3_0_DEF) $(SHIPPED_3_0_SIGNOFF) $(FIGURES_SDC) \
 		--layout "$(CLOSED_4_0_LABEL)" $(CLOSED_4_0_DEF) $(CLOSED_4_0_SIGNOFF) $(FIGURES_SDC) \
 		--layout "$(RECOVERED_4_0_LABEL)" $(RECOVERED_4_0_DEF) $(RECOVERED_4_0_SIGNOFF) $(FIGURES_SDC) \
-		--power-run "$(CLOSED_4_0_LABEL)" $(CLOSED_4_0_POWER) --power-run "$(RECOVERED_4_0_LABEL)" $(RECOVERED_4_0_POWER) \
 		-- env $(LAYOUT_ENV) $(LAYOUT_TOOL)
 
 # Sign-off's failing endpoints by path class, with each class's worst path traced on the layout.

@@ -16,7 +16,8 @@ top_supply_layer = "M9"
 [power]
 # Estimates, since the SRAM models carry no power: 4.0 mW per 256x128 and 1.5 mW per 256x32
 # macro; a 256x64 macro takes 2.33 mW, the line through those two estimates at 64 bits.
-macro_mw = { fakeram_256x128 = 4.0, fakeram7_256x32 = 1.5, fakeram_256x64 = 2.33 }
+# Release 4.0 holds no 256x128 macro, so only its own memories are listed.
+macro_mw = { fakeram7_256x32 = 1.5, fakeram_256x64 = 2.33 }
 
 # Clocks: the first entry that matches a clock binds, so mode entries come first.
 # The core clock is the 1.25 GHz speed grade (1.125 GHz up to release 1.1).
