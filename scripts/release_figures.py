@@ -429,7 +429,7 @@ def table(layouts):
         + (f", except for {', '.join(summed)}, whose leakage is summed over power/instances.tsv. " if summed else ". ")
         + "Energy per visit is a power times the signed-off period times the cycles per visit."
         + (f" The power, leakage and drop of {', '.join(separate)} come from a separate run of sign-off's power "
-           "and ir groups (make power-stand-in)." if separate else ""),
+           "and ir groups (--power-run)." if separate else ""),
         "The utilization of the L is sign-off's standard-cell and macro area over the core less the notch. The core "
         "is the box of the DEF's rows, and the notch is the placement blockage, or failing that the routing "
         "obstruction, that holds a corner of the die. Spare cells are the instances named spare_*. Routed wire "
