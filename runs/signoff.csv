@@ -11,6 +11,7 @@ scone_kdt,exceptions,19
 scone_kdt,hold_slack_ns,0.008079
 scone_kdt,max_delays_ns,10.8
 scone_kdt,period_ns,0.8
+scone_kdt,power_mw,80.6538
 scone_kdt,setup_slack_ns,0.013007
 scone_kdt,synth_cells,51946
 scone_kdt,timed_endpoints,64798
@@ -27,6 +28,7 @@ scone_kdt_recovery,exceptions,19
 scone_kdt_recovery,hold_slack_ns,0.00732
 scone_kdt_recovery,max_delays_ns,10.8
 scone_kdt_recovery,period_ns,0.8
+scone_kdt_recovery,power_mw,80.1779
 scone_kdt_recovery,setup_slack_ns,0.012817
 scone_kdt_recovery,synth_cells,51946
 scone_kdt_recovery,timed_endpoints,64798
