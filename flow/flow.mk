@@ -179,8 +179,9 @@ release-figures: scripts/release_figures.py scripts/def_figures.py scripts/clock
 	@mkdir -p $(REFERENCE_SDC_DIR)
 	git show $(REFERENCE_COMMIT):constraints/scone_kdt_func.sdc > $(REFERENCE_SDC_DIR)/scone_kdt_func.sdc
 	git show $(REFERENCE_COMMIT):constraints/scone_kdt_common.sdc > $(REFERENCE_SDC_DIR)/scone_kdt_common.sdc
+	git show $(REFERENCE_COMMIT):signoff/scone_kdt.limits.toml > $(REFERENCE_SDC_DIR)/scone_kdt.limits.toml
 	$(PYTHON) scripts/release_figures.py --work $(RELEASE_FIGURES_DIR) --output $(RELEASE_FIGURES_DIR)/release_figures.rst \
-		--limits signoff/scone_kdt.limits.toml \
+		--limits signoff/scone_kdt.limits.toml --limits $(REFERENCE_SDC_DIR)/scone_kdt.limits.toml \
 		--layout "$(REFERENCE_LABEL) closed" $(REFERENCE_BUILD)/layout/scone_kdt.def \
 			$(REFERENCE_BUILD)/signoff/scone_kdt $(REFERENCE_SDC_DIR)/scone_kdt_func.sdc \
 		--layout "$(REFERENCE_LABEL) recovery" $(REFERENCE_BUILD)/layout_recovery/scone_kdt.def \
@@ -192,11 +193,12 @@ release-figures: scripts/release_figures.py scripts/def_figures.py scripts/clock
 		-- env $(LAYOUT_ENV) $(LAYOUT_TOOL)
 
 # Figures of release 3.0 as shipped and release 4.0 closed and recovered, all timed with this
-# release's functional constraints. Release 3.0's column needs a sign-off of its shipped layout,
-# run in its own checkout (README).
+# release's functional constraints, each macro's power estimate from the limits of its release.
+# Release 3.0's column needs a sign-off of its shipped layout, run in its own checkout (README).
 SHIPPED_3_0_LABEL ?= 3.0 shipped
 SHIPPED_3_0_DEF ?= $(RELEASE_3_0_LAYOUT)/scone_kdt.def
 SHIPPED_3_0_SIGNOFF ?= $(RELEASE_3_0_DIR)/build/signoff/scone_kdt_recovery
+SHIPPED_3_0_LIMITS ?= $(RELEASE_3_0_DIR)/signoff/scone_kdt.limits.toml
 CLOSED_4_0_LABEL ?= 4.0 closed
 CLOSED_4_0_DEF ?= $(LAYOUT_DIR)/scone_kdt.def
 CLOSED_4_0_SIGNOFF ?= build/signoff/scone_kdt
@@ -211,7 +213,7 @@ FIGURES_DIR ?= build/release_figures_4_0
 release-figures-4-0: scripts/release_figures.py scripts/def_figures.py scripts/clock_arrivals.tcl scripts/cell_groups.tcl scripts/path_nets.tcl
 	@mkdir -p $(FIGURES_DIR)
 	$(PYTHON) scripts/release_figures.py --work $(FIGURES_DIR) --output $(FIGURES_DIR)/release_figures.rst \
-		--limits signoff/scone_kdt.limits.toml \
+		--limits signoff/scone_kdt.limits.toml --limits $(SHIPPED_3_0_LIMITS) \
 		--layout "$(SHIPPED_3_0_LABEL)" $(SHIPPED_3_0_DEF) $(SHIPPED_3_0_SIGNOFF) $(FIGURES_SDC) \
 		--layout "$(CLOSED_4_0_LABEL)" $(CLOSED_4_0_DEF) $(CLOSED_4_0_SIGNOFF) $(FIGURES_SDC) \
 		--layout "$(RECOVERED_4_0_LABEL)" $(RECOVERED_4_0_DEF) $(RECOVERED_4_0_SIGNOFF) $(FIGURES_SDC) \

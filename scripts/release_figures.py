@@ -470,17 +470,26 @@ def main():
     parser.add_argument("--work", required=True, type=Path, help="folder for the router's lists and logs")
     parser.add_argument("--power-run", nargs=2, action="append", default=[], metavar=("LABEL", "SIGNOFF"),
                         help="a separate sign-off run of the power and ir groups for the layout of that label")
-    parser.add_argument("--limits", required=True, type=Path, help="the limits file, whose [power] macro_mw gives each macro's estimate")
+    parser.add_argument("--limits", required=True, type=Path, action="append",
+                        help="a limits file, whose [power] macro_mw gives each macro's estimate; repeat it for the "
+                             "limits of each release, which must agree on a macro that two of them give")
     parser.add_argument("--output", required=True, type=Path)
     parser.add_argument("command", nargs="+", help="router command that runs a Tcl script, after --")
     options = parser.parse_args()
 
-    try:
-        macro_mw.update(tomllib.loads(options.limits.read_text())["power"]["macro_mw"])
-    except (OSError, KeyError, tomllib.TOMLDecodeError) as error:
-        progress(f"{options.limits}: no [power] macro_mw ({error})")
-        progress("FAIL")
-        return 1
+    for limits in options.limits:
+        try:
+            estimates = tomllib.loads(limits.read_text())["power"]["macro_mw"]
+        except (OSError, KeyError, tomllib.TOMLDecodeError) as error:
+            progress(f"{limits}: no [power] macro_mw ({error})")
+            progress("FAIL")
+            return 1
+        differing = sorted(name for name, value in estimates.items() if macro_mw.get(name, value) != value)
+        if differing:
+            progress(f"{limits}: macro power of {', '.join(differing)} differs from an earlier limits file")
+            progress("FAIL")
+            return 1
+        macro_mw.update(estimates)
 
     power_runs = {label: Path(folder).resolve() for label, folder in options.power_run}
     unknown = sorted(set(power_runs) - {layout[0] for layout in options.layout})
