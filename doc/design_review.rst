@@ -558,7 +558,7 @@ as the sign-off configuration lists them. The run table is kept in ``runs/``.
      - The specification and the integration notes give the memory power as
        view plus estimate, and the block's power with it. The drop is taken
        from sign-off's own analysis, not from the estimate.
-     - Sign-off power and drop on both 4.0 layouts (``make power-stand-in``)
+     - Sign-off power and drop on both 4.0 layouts
    * - MR2. The plan put every rail within 5.4 um of an M9 strap. The rows at
        the west core edge are 7.2 um from the centre of the nearest VDD
        strap, in 4.0 as in 3.0.

@@ -67,7 +67,7 @@ variant's memories draw 16.6 mW more than 3.0's in sign-off's figure.
 Both parts are estimates, because neither comes from a characterized memory.
 Budget the chip's power with sign-off's figure.
 
-What differs from 3.0 (runs F21 and H12 for 4.0, F20 and H11 for 3.0):
+What differs from 3.0 (runs F23 and H12 for 4.0, F20 and H11 for 3.0):
 
 =========================================  ==============  ==============
 Figure                                     3.0 shipped     4.0 shipped
@@ -84,16 +84,13 @@ of it in the memories                      50.2 mW         66.83 mW
 of it in the standard cells                13.44 mW        13.35 mW
 =========================================  ==============  ==============
 
-4.0's power and drop come from sign-off's power and ir groups run apart from
-its sign-off, on the limits less the power of 3.0's point memory, which the
-locked limits still give and which stops those groups on 4.0's layout
-(Scone-KDT specification, section Memories of release 4.0). 4.0 is not signed
-off until the limits give only its own memories.
+4.0's power and drop are those of sign-off's power and ir groups, on the
+limits' estimates for 4.0's own memories.
 
 The timing views differ at every port, because every cell is placed and
 routed again around the new memories. ``make handoff`` lists each changed
 table against 3.0's views, built from 3.0's rebuilt shipped layout by the
-same rules (run H13, in ``build/handoff/work/release_views.txt``). The
+same rules (run H14, in ``build/handoff/work/release_views.txt``). The
 largest moves and their causes:
 
 * ``ring_in_data`` setup falls by up to 285 ps at SS (137 ps at FF), and
@@ -474,8 +471,8 @@ Hand-off
 ``make handoff`` builds the views into ``build/handoff`` from the shipped
 layout of release 4.0, its leakage recovery, and 3.0's views into
 ``build/handoff_3_0`` from 3.0's shipped layout, rebuilt from its release
-commit, by the same rules. Run H13 built them from the layout of run
-F22 (as run H12 did in the working checkout, with the same layout). Release
+commit, by the same rules. Run H14 built them from the layout of run
+F24 (as run H12 did in the working checkout, with the same layout). Release
 3.0's own views came from run H11:
 
 ===========================  =================================================
@@ -542,7 +539,7 @@ scan ports carry budgets of the 10 ns shift clock. The functional analysis
 would report both as failures at 1.25 GHz. The model writer produces no
 mode-dependent arcs, so each chip mode reads the views of its own mode.
 
-Release 4.0's views (runs H12 and H13) read back at the smallest
+Release 4.0's views (runs H12 and H14) read back at the smallest
 index of their tables as follows, and every port timed through them agreed
 with the routed block within 0.8 ps in both modes and at both corners, but
 for the same ``rst_n`` shift hold as below (172.8 ps at SS, 83.0 ps at FF):

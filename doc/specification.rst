@@ -1795,14 +1795,9 @@ holds it. The recovered configuration's frozen check keeps the closed
 layout's ports, logic, clock tree, placement, pins, pin order and outline, as
 before.
 
-The locked limits give a power to ``fakeram_256x128``, 3.0's point memory,
-which the variant does not hold, and sign-off stops its power and ir groups
-on a macro power for a macro that the layout lacks. Both groups stand in the
-pending list with that reason, so neither layout of 4.0 can reach SIGNOFF
-PASS until the limits give only the variant's own memories. ``make
-power-stand-in`` runs the two groups on a copy of the limits without that one
-entry, and gives the power and drop figures of this section. It is not a
-sign-off.
+The limits give the power of the variant's own memories only, 2.33 mW for
+each ``fakeram_256x64`` and 1.5 mW for each ``fakeram7_256x32``, and
+sign-off's power and ir groups judge both layouts of 4.0 on them.
 
 Targets and 3.0's worst paths
 -----------------------------
@@ -1810,11 +1805,10 @@ Targets and 3.0's worst paths
 Besides the limits, the variant has two targets on its shipped layout, both
 measured by ``make release-figures-4-0`` on sign-off's instance power at TT
 with the workload, the SRAMs left out: standard-cell power at most 3.0's
-13.436 mW, and standard-cell leakage at most 3.0's 68.4 uW (run F20). For
-4.0 the instance power comes from the power group of ``make
-power-stand-in``. Run F21's shipped layout meets both, with 13.352 mW and
-64.3 uW (13.350 mW and 62.2 uW without the spares), and its closed layout
-draws 13.827 mW and 128.9 uW.
+13.436 mW, and standard-cell leakage at most 3.0's 68.4 uW (run F20). Run
+F23's shipped layout meets both, with 13.352 mW and 64.3 uW (13.350 mW and
+62.2 uW without the spares), and its closed layout draws 13.827 mW and
+128.9 uW.
 
 3.0's shipped layout (run F20) has these worst setup paths by class, each
 with the net of the path that carries the most wire:
@@ -2101,10 +2095,8 @@ recovery ECO, at the same locked limits. The first keeps the ports, pins,
 pin order and outline of release 3.0's shipped layout, rebuilt from its
 release commit. The second freezes ports, logic, clock tree, placement, pins
 and every wiring layer against the closed layout. Earlier releases are
-signed off from their own release commits. ``make power-stand-in`` runs the
-power and ir groups on the limits less the power of release 3.0's point
-memory, which release 4.0 does not hold (section Memories of release 4.0).
-The project's own checks (``make own-checks``) add a scan
+signed off from their own release commits. The project's own checks (``make
+own-checks``) add a scan
 shift through every chain, a four-state simulation of the RTL and the final
 netlist in which no control output is unknown after reset, the utilization of
 the L and the Vt shares, and the clock insertion delay, skew and slew of the

@@ -1,4 +1,4 @@
-.. Written by make release-figures-4-0 (scripts/release_figures.py) from the sign-off runs F20 (3.0 shipped) and F21 (4.0 closed and recovered, with their power stand-in runs)
+.. Written by make release-figures-4-0 (scripts/release_figures.py) from the sign-off runs J9 (3.0 shipped, its rebuilt layout) and F23 (4.0 closed and recovered)
 
 Release figures, 3.0 shipped against 4.0
 ========================================
@@ -114,9 +114,7 @@ The shortest period is the signed-off period less sign-off's setup slack in mode
 (setup_slack_func_SS_ns). Each hold slack is the worse of modes func and shift. Standard-cell power
 is sign-off's instance power on the workload at TT without the SRAM macros, and fill, tap and decap
 cells count with what they carry. Leakage power is sign-off's leakage_power_mw, SRAM macros
-included. Energy per visit is a power times the signed-off period times the cycles per visit. The
-power, leakage and drop of 4.0 closed, 4.0 recovered come from a separate run of sign-off's power
-and ir groups (make power-stand-in).
+included. Energy per visit is a power times the signed-off period times the cycles per visit.
 
 The utilization of the L is sign-off's standard-cell and macro area over the core less the notch.
 The core is the box of the DEF's rows, and the notch is the placement blockage, or failing that the

@@ -157,3 +157,9 @@ run that decided something has a record beside this table.
    F22, "make signoff --release from a clean checkout of 747d9b1, beside the locked limits and testbench (release 4.0)", sign-off and own checks, "+13.0, +12.8", 0, "+8.1, +7.3", 0, pass, "10,266", "19_release_4_0.rst: SIGNOFF FAIL for scone_kdt and scone_kdt_recovery under the release bars, 28 checks pass each (lock and record included), power and ir fail as open items; power stand-ins, own checks and the routed floorplan check PASS; figures equal to F21's; 84 min"
    H13, "make handoff in F22's checkout", views, , , , , , , "views as H12; against 3.0: size, 370 ports and every pin's shape equal, obstructions and tables listed, GDS equal only on the M4 and M5 pins and the V7 to M9 mesh; 200 s"
    CI12, "bash .ci/run with an empty home folder in a clean clone of 700fad8", CI, , , , , , , "PASS in 659 s, the point bank wrapper's testbench and its 10 broken copies included"
+   P5, "layouts rebuilt in the working checkout on a new machine; sign-off groups power and ir on the closed layout with limits giving only 4.0's memories", "power, ir", , , , , , "10,266", "20_release_4_0_signoff.rst: DEFs 2f999aae and 003619a6 as F21's; power and ir pass every item, 80.654 mW, 7.921 mV; fail only on the pending rows, then removed"
+   F23, "make signoff --record from a clean checkout of 8acbaba, beside the locked limits and testbench", sign-off and own checks, "+13.0, +12.8", 0, "+8.1, +7.3", 0, pass, "10,266", "20_release_4_0_signoff.rst: SIGNOFF PASS for scone_kdt and scone_kdt_recovery, 29 checks each; 80.654 and 80.178 mW, drop 7.92 mV (1.13%); own checks and the routed floorplan check PASS; DEFs 2f999aae and 003619a6; 86 min"
+   CI13, "bash .ci/run with an empty home folder in a clean clone of 9aa6f58", CI, , , , , , , "PASS in 951 s, beside F24 and J9"
+   J9, "sign-off groups bench, placement, routing, power, ir, slack, parasitics and clocks on 3.0's rebuilt shipped layout, in its release checkout", sign-off (partial), "+11.6", 0, "+8.0", , , "10,254", "SIGNOFF PARTIAL, 8 groups pass; 63.636 mW as F20; 3.0's column of release_figures_4_0.rst"
+   F24, "make signoff --release from a clean checkout of 9aa6f58, beside the locked limits and testbench (release 4.0)", sign-off and own checks, "+13.0, +12.8", 0, "+8.1, +7.3", 0, pass, "10,266", "20_release_4_0_signoff.rst: SIGNOFF PASS for scone_kdt and scone_kdt_recovery under the release bars, 30 checks each (lock and record included); own checks and the routed floorplan check PASS; figures and DEFs equal to F23's; 94 min"
+   H14, "make handoff in F24's checkout", views, , , , , , , "view checks PASS; views within 0.8 ps of the block but rst_n's shift hold; against 3.0 as H13; 342 s"
