@@ -163,3 +163,4 @@ run that decided something has a record beside this table.
    J9, "sign-off groups bench, placement, routing, power, ir, slack, parasitics and clocks on 3.0's rebuilt shipped layout, in its release checkout", sign-off (partial), "+11.6", 0, "+8.0", , , "10,254", "SIGNOFF PARTIAL, 8 groups pass; 63.636 mW as F20; 3.0's column of release_figures_4_0.rst"
    F24, "make signoff --release from a clean checkout of 9aa6f58, beside the locked limits and testbench (release 4.0)", sign-off and own checks, "+13.0, +12.8", 0, "+8.1, +7.3", 0, pass, "10,266", "20_release_4_0_signoff.rst: SIGNOFF PASS for scone_kdt and scone_kdt_recovery under the release bars, 30 checks each (lock and record included); own checks and the routed floorplan check PASS; figures and DEFs equal to F23's; 94 min"
    H14, "make handoff in F24's checkout", views, , , , , , , "view checks PASS; views within 0.8 ps of the block but rst_n's shift hold; against 3.0 as H13; 342 s"
+   CI14, "bash .ci/run with an empty home folder in a clean clone of 0dcfdc5", CI, , , , , , , "PASS in 917 s"
